@@ -1,0 +1,610 @@
+Gavdos-LIN specification
+========================
+
+Gavdos-LIN is the digital linearizer behind the four-way time-interleaved
+12-bit ADC of the radar receiver. The ADC runs at 560 MS/s, and the block takes
+one word of four samples per 140 MHz clock cycle, one sample from each
+sub-converter phase. It returns four corrected 16-bit samples per cycle, with no
+stall. Each sample is corrected by a short polynomial kernel whose coefficients
+follow the die temperature and the supply through interpolated tables and a
+learned residual.
+
+The block is one flat level, ``gavdos_lin``, in the IHP SG13G2 kit. Flat timing
+across a hierarchy is not needed, since there is no hardened partition.
+
+This document gives the bit-exact behaviour that the reference model and the
+testbench follow. The ports and registers are tabulated in *Gavdos-LIN
+interface*, which also gives the outcome wherever two requests meet on one
+resource.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - format
+   * - ADC sample x12
+     - 12
+     - two's complement, full scale -2048 to 2047
+   * - term (x, x², x³, x·x_prev)
+     - 16
+     - signed Q1.15
+   * - coefficient and residual field
+     - 16
+     - signed Q2.14, so 1.0 is 16384
+   * - corrected sample
+     - 16
+     - signed Q1.15
+
+The 12-bit sample is widened to a term by ``x = x12 * 16`` (four zero bits
+appended). Phase p of a word is ``adc_samples[12p+11:12p]``, and the corrected
+sample of lane p is ``corr_samples[16p+15:16p]``.
+
+We write ``sat16(v)`` for v clipped to -32768 and 32767, and ``>>>`` for the
+arithmetic right shift, which rounds towards minus infinity.
+
+Kernel
+------
+
+Lane p serves phase p. For each word it forms four terms from its sample x and
+x_prev, where x_prev is lane p-1's sample of the same word, and for lane 0
+lane 3's sample of the previous word. After reset, lane 0's x_prev for the
+first word is lane 3's sample of whatever word was last captured, because the
+data path registers carry no reset (see *Resets*).
+
+::
+
+   t1 = x
+   t2 = sat16((x * x) >>> 15)
+   t3 = sat16((t2 * x) >>> 15)
+   t4 = sat16((x * x_prev) >>> 15)
+
+Each coefficient table word holds the four coefficients of one phase as 16-bit
+fields: c1 (linear) in bits [15:0], c2 (square) in [31:16], c3 (cube) in
+[47:32] and c4 (cross) in [63:48]. The corrected sample is
+
+::
+
+   s = c1*t1 + c2*t2 + c3*t3 + c4*t4        (exact, 34 bits)
+   y = sat16((s + 8192) >>> 14)
+
+so the sum is rounded half up to Q1.15 and then saturated. The identity set
+(c1 = 16384, the others 0) returns y = x exactly.
+
+The RTL parameter ``KERNEL_TERMS`` is 3 or 4. With 3 the square product is left
+out (``c2*t2`` is taken as 0), because a differential front end suppresses even
+order. t2 is still formed, for the cube. The value is fixed at trial synthesis
+(see *Size*). Throughput is four samples per cycle for either value.
+
+Pipeline and latency
+--------------------
+
+Each lane is a pipeline of registers R0 to R6, one word per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+     - placed
+   * - R0
+     - the ADC word and adc_frame
+     - south edge, under the lanes
+   * - R1
+     - x, x_prev, marker copy
+     - lane
+   * - R2
+     - x, x², x·x_prev, marker copy
+     - lane
+   * - R3
+     - the four terms, marker copy
+     - lane
+   * - R4
+     - the four coefficient products, from R3 and the active set
+     - lane, next to the active coefficients
+   * - R5
+     - the rounded sum, before saturation
+     - lane
+   * - R6
+     - y and corr_frame (output register)
+     - north edge, over the lane
+
+A word captured into R0 at rising edge n is in R6 after edge n+6. A testbench
+that drives a word before edge n and samples outputs at each rising edge
+therefore sees the corrected word at edge n+7. The latency is 7 cycles,
+within the limit of 10, and corr_frame is adc_frame delayed by the same 7
+cycles. The multiply trees take no further stage, so the three spare cycles
+stay in reserve.
+
+The waveform bus is a feed-through of exactly two registers: wave_out after
+edge n+1 equals wave_in sampled at edge n. It has no reset, so a core reset
+does not interrupt the waveform to the DAC.
+
+Coefficient tables and interpolation
+------------------------------------
+
+Each phase p has a coefficient table of 256 words of 64 bits, at address
+``{bin[5:0], point[1:0]}``, and a residual table of 64 words of 64 bits, at
+address ``bin``. Residual words have the same four fields as coefficient words.
+
+A sensor code is a 12-bit temperature code and an 8-bit supply code. The
+temperature code gives ``bin = temp[11:6]`` and ``ft = temp[5:0]``, the supply
+code ``point = supply[7:6]`` and ``fv = supply[5:0]``. At the top bin (63) the
+upper bin is clamped to 63 and ft is taken as 0, and at the top point (3) the
+upper point is clamped to 3 and fv is taken as 0. The four corner words are
+
+::
+
+   w00 = T[bin][point]      w10 = T[bin+1][point]
+   w01 = T[bin][point+1]    w11 = T[bin+1][point+1]
+
+and for each field k the interpolated coefficient is
+
+::
+
+   a = w00.k * (64 - ft) + w10.k * ft
+   b = w01.k * (64 - ft) + w11.k * ft
+   v = a * (64 - fv) + b * fv
+   c = sat16(((v + 2048) >>> 12) + R[bin].k)
+
+where R is the phase's residual table. The interpolated part is a convex
+combination and cannot overflow. Only the sum with the residual saturates.
+
+Shadow set, complete flag and swap
+----------------------------------
+
+Every lane holds an active set (its four coefficients, used in R4) and a
+shadow set of the same size. After reset the active set is the identity, so the
+block passes samples through unchanged until the first swap.
+
+An update computes all 16 coefficients (four phases by four fields) for one
+sensor code and writes them into the lanes' shadow sets over one registered
+broadcast bus, one coefficient per cycle. The complete flag travels through the
+same registers as the bus, so it is set in every lane at the same edge as the
+last shadow write. The block keeps one central copy of the flag, timed like the
+lanes' copies, for the status register and the interpolator.
+
+An update starts when all of these hold:
+
+- INTERP_EN is 1 (it resets to 0);
+- at least one sensor code has been accepted since reset;
+- the complete flag is clear;
+- no LMS apply is pending or running (see *LMS*);
+- no other requester holds the tables (see *Table access*).
+
+It takes the last accepted sensor code as the set's code. With no other
+requester active, the complete flag is set at most 64 cycles after the update
+starts.
+
+The complete flag is cleared by:
+
+- a swap;
+- a ring write to any coefficient or residual table word;
+- an accepted sensor code that differs, in any bit, from the code of the set
+  in the shadow registers (complete or not).
+
+A clear that the second or third cause makes is sent down the broadcast bus,
+so it reaches the central flag and the lanes at the same edge, two cycles after
+the write or the accepted code.
+
+The active set loads from the shadow set at the edge that moves the marker word
+(the word captured with adc_frame = 1) into R3, if the complete flag is set
+at that edge. The flag clears at the same edge, and the set's code becomes the
+active code. The marker word is thus the first word on the new set in all four
+lanes, and no word mixes two sets. A marker that finds the flag clear leaves
+the active set as it is and increments SKIP_COUNT. A swap increments
+SWAP_COUNT. Markers in consecutive words are allowed. The second finds the flag
+clear, since no update can finish in one cycle.
+
+Because the flag is set at the same edge as the last shadow write, a marker
+that sees it set swaps in a whole set, and one that sees it clear swaps in
+nothing (design review row R7).
+
+Sensor codes
+------------
+
+Codes arrive with sens_valid and are accepted at an edge where sens_valid and
+sens_ready are both 1. sens_ready is 1 whenever the core is out of reset and no
+update is running or waiting for its clear to land. Codes are thus accepted
+only between updates, and a code that changes every cycle cannot starve them.
+A code that equals the shadow set's code changes nothing. No set is computed
+before the first code has arrived.
+
+LMS unit
+--------
+
+The LMS unit learns the residual tables from a 16-bit reference converter.
+
+Picks. While LMS_EN is 1, the unit is idle, and at least 16 cycles have
+passed since the last ref_start, it raises ref_start for one cycle and drives
+ref_phase with the phase to train. ref_phase is the count of completed pairs
+modulo 4, so all four phases are trained in turn, and it holds its value
+between picks. The converter samples the analog input at the instant of that
+sub-converter. The picked word is the ADC word captured into R0 REF_DELAY
+cycles after the edge that raised ref_start (REF_DELAY = 0 picks the word
+captured at that same edge). REF_DELAY covers the ADC's own latency from its
+sampling instant to the word's arrival.
+
+The unit takes lane ref_phase's terms t1 to t4 of the picked word from R3 and
+its corrected sample y from R6. The pick opens at the edge after the picked
+word reaches R6, seven cycles after it was captured.
+
+Pairing. ref_ready is 1 whenever the core is out of reset. A reference is
+taken at an edge where ref_valid is 1. If a pick is open, the reference closes
+it as a pair: PAIR_COUNT increments and the phase advances. A reference that
+arrives while no pick is open is dropped and DROP_COUNT increments. A pick
+that receives no reference within REF_TIMEOUT cycles of opening ends unpaired,
+MISS_COUNT increments, and the phase stays. The unit then stays quiet for
+REF_QUIET cycles, raising no ref_start and dropping every reference, so a late
+reference cannot be paired with a later pick. After a core reset the unit is
+quiet for REF_QUIET's reset value (256 cycles) for the same reason.
+
+Accumulation. For each completed pair of phase p, with err = ref_sample - y
+(17 bits), the unit adds ``err * t_k`` to a 40-bit accumulator acc[p][k] for
+each field k, and increments count[p]. A pair is not accumulated when the
+active set is the identity set, when count[p] has already reached
+N = 2^AVG_LOG2, or when a swap happened between its ref_start and its
+reference. It still counts as a pair and advances the phase.
+
+Apply. Corrections are applied once per active set, at the swap that replaces
+it, so that every pair of a set measures the same coefficients. When a swap
+replaces a set that was not the identity, each phase p with count[p] = N gets
+
+::
+
+   sh    = 16 + AVG_LOG2 + STEP_SHIFT
+   delta = (acc[p][k] + 2^(sh-1)) >>> sh
+   R[bin][k] = sat16(R[bin][k] + delta)
+
+for every field k, in its residual table, at the temperature bin of the
+replaced set's code. Phases with fewer pairs are left alone. All accumulators
+and counts then clear. The step is the mean correction over N pairs times
+2^-STEP_SHIFT, so it stays stable for any chirp length, and the 40-bit
+accumulators keep the mean's resolution below one LSB of the residual.
+
+The apply is a read, modify and write of one word in each applied residual
+table. The unit holds the tables from its read to its last write, and the next
+update starts after it, so the new shadow set contains the updated residual.
+
+Table access
+------------
+
+One arbiter grants the tables to one requester at a time, with fixed priority
+and no pre-emption: the LMS apply first, then the interpolator's update, then a
+ring access. A grant lasts for the requester's whole sequence: the LMS apply
+until its last write, the update until its last broadcast word, a ring access
+for its one read or write. A request that arrives during a grant waits.
+
+The outcome where requests meet on one word is given in *Gavdos-LIN
+interface*.
+
+Register ring
+-------------
+
+The register ring runs on ring_clk (50 MHz, asynchronous to clk). A request is
+a header word, followed for a write by one data word. A transfer is a cycle
+with ring_in_valid = 1. The header holds the write flag in bit 31 and the
+32-bit word address in bits [15:0]. Bits [30:16] are ignored.
+
+Every request is answered by exactly two consecutive words on ring_out with
+ring_out_valid = 1: a response header (bit 31 echoes the write flag, bits
+[17:16] the status, bits [15:0] the address) and a data word (the read value,
+or 0 for writes and errors). The master keeps at most one request outstanding.
+A header that arrives before the response to the previous request has ended is
+discarded without a response and sets RING_STATUS.OVERRUN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+   * - 0
+     - done
+   * - 1
+     - the core is in reset, so nothing was done
+   * - 2
+     - no register or table at this address, so nothing was done
+
+The ring node keeps a synchronized copy of the core's reset. While it is set,
+every request to a core address is answered at once with status 1, and an open
+request to the core is withdrawn and answered with status 1. RING_STATUS is
+held in the ring node and answered in every state of the core.
+
+Tables are written in halves. A write to the low half of a table word (address
+bit 0 = 0) stores the data in the core's staging register and touches no
+table. A write to the high half writes ``{data, staging}`` to the addressed
+word as one 64-bit write. A read of either half reads the whole word from the
+table and returns that half.
+
+The ring-to-core crossing is a request and acknowledge handshake with two-flop
+synchronizers in both directions, and held request and response words. The
+held words carry no reset, since only the request and the acknowledge qualify
+them. The core copies the held request when it sees the request rise, and
+finishes that access even if the ring side is reset meanwhile. The core acts
+only on a request that rises after its own reset is released.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - serves
+   * - clk
+     - 140 MHz (7.142 ns)
+     - everything but the ring node
+   * - ring_clk
+     - 50 MHz (20 ns), asynchronous to clk
+     - the ring node and its side of the crossing
+   * - clk and ring_clk in shift
+     - 25 MHz (40 ns)
+     - every scan flop
+
+Clock gates sit in front of the active and shadow coefficient registers of
+each lane, the LMS accumulators and the residual staging register. Each gate
+is a test-enabled latch gate behind a wrapper, and test_mode holds it open.
+
+Resets
+------
+
+rst_n resets the clk domain and ring_rst_n the ring domain. Both are
+asynchronous inputs, active low. Each passes through a two-flop synchronizer
+of its own domain on both edges, so the domain's registers enter and leave
+reset at a clock edge. The table request logic, the LMS unit and the register
+file therefore never change between two edges of the SRAM input registers, and
+a reset can't write a partly cleared address into a table (second review,
+case 5). The ring node's copy of the core reset passes a two-flop synchronizer
+of ring_clk on both edges, with no asynchronous set.
+
+In reset, every output of the domain holds its reset value, and no ready is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value in core reset
+   * - corr_samples, corr_frame
+     - 0
+   * - ref_start, ref_phase, ref_ready, sens_ready
+     - 0
+   * - wave_out
+     - keeps running (no reset)
+   * - ring_out_valid, ring_out_data (ring reset)
+     - 0
+
+A core reset clears the control registers, the register file, the complete
+flag, the LMS accumulators and counts, the sensor code and the marker pipeline,
+and loads the identity into every active set. It does not clear the tables, the
+shadow sets or the data path registers R0 to R5, which keep running. The six
+words that leave R6 after the release are the words captured during the last
+six cycles of reset, corrected with the identity set, and their corr_frame is
+0. A ring access that is open during a core reset is answered with status 1.
+A table write that the core had copied but not issued when its reset took
+effect is lost, and its requester has already seen status 1 or sees it.
+
+A ring reset clears the ring node and drops its request. The core finishes an
+access it has already copied, and then drops its acknowledge when it sees the
+request low. After the release the node raises no request until it sees the
+acknowledge low. The core's reset state is not affected.
+
+Minimum lengths. rst_n must stay low for at least 16 clk cycles (114 ns). Two
+cycles enter the synchronizer, and the rest let the ring node's copy (three
+ring_clk cycles, 60 ns) withdraw an open request before the core leaves reset.
+ring_rst_n must stay low for at least 4 ring_clk cycles (80 ns): two to enter
+the synchronizer and two to clear the node. Both may be asserted at any time,
+alone or together, and released in any order. The first access after either
+release is served normally.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - func
+     - 0
+     - 0
+     - clk 140 MHz, ring_clk 50 MHz
+   * - shift
+     - 1
+     - 1
+     - both 25 MHz
+
+test_mode bypasses the reset synchronizers (each domain's reset then follows its
+pin) and holds every clock gate open. Scan is full scan with eight chains,
+each within one clock domain: seven in the clk domain and one in the ring
+domain, stitched by placement. No chain ends on a synchronizer's first stage.
+scan_out is gated by scan_en, so it is constant 0 in func. SRAMs are not
+scanned.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and
+ignore writes. Counters are 16 bits, saturate at 65535, and are cleared by a
+write of any value. A write and an increment in the same cycle leave the
+counter at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - read
+     - 0x4C494E01
+     - constant
+   * - 0x0001
+     - CTRL
+     - read, write
+     - 0
+     - [0] INTERP_EN, [1] LMS_EN
+   * - 0x0002
+     - STATUS
+     - read
+     - 0x2
+     - [0] COMPLETE, [1] ACTIVE_IDENTITY, [2] CODE_RECEIVED, [3] UPDATE_BUSY, [4] LMS_BUSY
+   * - 0x0003
+     - SWAP_COUNT
+     - read, write clears
+     - 0
+     - [15:0]
+   * - 0x0004
+     - SKIP_COUNT
+     - read, write clears
+     - 0
+     - [15:0]
+   * - 0x0005
+     - SENS_CODE
+     - read
+     - 0
+     - [11:0] temperature, [19:12] supply, of the last accepted code
+   * - 0x0006
+     - ACTIVE_CODE
+     - read
+     - 0
+     - the code of the active set, as SENS_CODE
+   * - 0x0007
+     - LMS_CFG
+     - read, write
+     - 0x44
+     - [3:0] STEP_SHIFT, [6:4] AVG_LOG2
+   * - 0x0008
+     - REF_DELAY
+     - read, write
+     - 0
+     - [7:0] cycles from ref_start to the picked word
+   * - 0x0009
+     - REF_TIMEOUT
+     - read, write
+     - 256
+     - [11:0] cycles
+   * - 0x000A
+     - REF_QUIET
+     - read, write
+     - 256
+     - [11:0] cycles
+   * - 0x000B
+     - PAIR_COUNT
+     - read, write clears
+     - 0
+     - [15:0]
+   * - 0x000C
+     - MISS_COUNT
+     - read, write clears
+     - 0
+     - [15:0]
+   * - 0x000D
+     - DROP_COUNT
+     - read, write clears
+     - 0
+     - [15:0]
+   * - 0x1000 + 0x200p + 2w + h
+     - coefficient table p, word w, half h
+     - read, write
+     - none
+     - h = 0: bits [31:0], h = 1: bits [63:32]
+   * - 0x2000 + 0x80p + 2w + h
+     - residual table p, word w, half h
+     - read, write
+     - none
+     - as above
+   * - 0xFF00
+     - RING_STATUS (ring node)
+     - read, write clears
+     - 0
+     - [0] OVERRUN, [1] CORE_IN_RESET (read only)
+
+LMS_BUSY is 1 while a pick is open or waiting for its word, or an apply is
+pending or running. UPDATE_BUSY is 1 while an update runs.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - clock
+     - budget
+   * - ADC
+     - adc_samples[47:0], adc_frame
+     - south
+     - clk
+     - input 2.9 ns
+   * - corrected samples
+     - corr_samples[63:0], corr_frame
+     - north
+     - clk
+     - output 3.2 ns (3.9 ns in revision B)
+   * - waveform bus
+     - wave_in[71:0], wave_out[71:0]
+     - west in, east out (north-east in revision B)
+     - clk
+     - 3.6 ns in and out
+   * - reference converter
+     - ref_start, ref_phase[1:0], ref_valid, ref_sample[15:0], ref_ready
+     - west
+     - clk
+     - 2.9 ns
+   * - sensor codes
+     - sens_valid, sens_temp[11:0], sens_supply[7:0], sens_ready
+     - west
+     - clk
+     - 2.9 ns
+   * - register ring
+     - ring_in_valid, ring_in_data[31:0], ring_out_valid, ring_out_data[31:0]
+     - west
+     - ring_clk
+     - 8 ns
+   * - clocks and resets
+     - clk, rst_n (south); ring_clk, ring_rst_n (west)
+     -
+     -
+     - asynchronous resets
+   * - test
+     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - south
+     - both, in shift
+     - 10 ns
+
+Budgets count from the mean clock arrival at the block's registers. ref_phase
+is the one port beyond the architecture's list. It was added for the second
+review's case 1 and falls under the reference converter's budget.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (µm)
+   * - coefficient table, phase p
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+   * - residual table, phase p
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+
+Each macro sits behind a wrapper that registers its address, data and enables
+(no asynchronous reset on address and data, enables cleared synchronously),
+registers its read data in flip-flops at its pins, ties the BIST pins
+inactive, A_DLY to 1 and A_BM to all ones. A read presented to the wrapper in
+cycle t is in the read register after edge t+3.
