@@ -229,9 +229,9 @@ ring_clk cycle with ring_in_valid = 1. Idle cycles may stand between the two.
 
 Every request is answered by exactly two consecutive words with
 ring_out_valid = 1, the response header and the response data. The master
-keeps at most one request outstanding. A header that arrives before the
-previous response has ended is discarded without a response and sets
-RING_STATUS.OVERRUN.
+keeps at most one request outstanding. A header that arrives before the cycle
+after the second response word is discarded without a response, together with
+the data word of a discarded write, and sets RING_STATUS.OVERRUN.
 
 Requests to RING_STATUS are answered by the ring node itself in every state of
 the core. Every other request goes to the core across the clock crossing.
@@ -347,7 +347,7 @@ any value. A write and an increment in the same cycle leave the counter at 0.
    * - 0xFF00
      - RING_STATUS
      - read, write clears
-     - 0
+     - 0x2
      - [0] OVERRUN, [1] CORE_IN_RESET (read only)
 
 COMPLETE is the central copy of the complete flag. ACTIVE_IDENTITY is 1 until

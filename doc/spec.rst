@@ -175,9 +175,16 @@ An update starts when all of these hold:
 - no LMS apply is pending or running (see *LMS*);
 - no other requester holds the tables (see *Table access*).
 
-It takes the last accepted sensor code as the set's code. With no other
-requester active, the complete flag is set at most 64 cycles after the update
-starts.
+The update raises its table request at the edge after these hold, and takes
+as the set's code the last accepted sensor code, including one accepted at
+that same edge. The grant follows one edge later when no other requester holds
+the tables. From the request edge, the sixteen coefficients go out on the
+broadcast bus in four bursts of four, and the complete flag is set 44 edges
+after the request edge when the grant comes at once. The update counts as
+running, and holds the tables, from its request edge until its flag is set,
+so a second update cannot start while the first one's words are still on the
+bus. An update that has started always finishes, even if INTERP_EN is
+cleared.
 
 The complete flag is cleared by:
 
@@ -207,8 +214,11 @@ Sensor codes
 ------------
 
 Codes arrive with sens_valid and are accepted at an edge where sens_valid and
-sens_ready are both 1. sens_ready is 1 whenever the core is out of reset and no
-update is running or waiting for its clear to land. Codes are thus accepted
+sens_ready are both 1. sens_ready is 1 whenever the core is out of reset, no
+update is running (from its request edge until its flag is set) and no clear
+is on its way to the flag. An accepted code that differs from the set's code
+sends a clear even when the flag is already clear, so sens_ready is 0 for the
+two cycles after it. Codes are thus accepted
 only between updates, and a code that changes every cycle cannot starve them.
 A code that equals the shadow set's code changes nothing. No set is computed
 before the first code has arrived.
@@ -218,36 +228,40 @@ LMS unit
 
 The LMS unit learns the residual tables from a 16-bit reference converter.
 
-Picks. While LMS_EN is 1, the unit is idle, and at least 16 cycles have
+Picks. While LMS_EN is 1, no pick is waiting or open, no apply is pending or
+running, the quiet period is over, and at least 16 cycles have
 passed since the last ref_start, it raises ref_start for one cycle and drives
-ref_phase with the phase to train. ref_phase is the count of completed pairs
-modulo 4, so all four phases are trained in turn, and it holds its value
-between picks. The converter samples the analog input at the instant of that
+ref_phase with the phase to train. ref_phase is a 2-bit counter of completed
+pairs of its own, cleared only by reset, so all four phases are trained in
+turn, and it holds its value between picks. The converter samples the analog input at the instant of that
 sub-converter. The picked word is the ADC word captured into R0 REF_DELAY
 cycles after the edge that raised ref_start (REF_DELAY = 0 picks the word
 captured at that same edge). REF_DELAY covers the ADC's own latency from its
 sampling instant to the word's arrival.
 
 The unit takes lane ref_phase's terms t1 to t4 of the picked word from R3 and
-its corrected sample y from R6. The pick opens at the edge after the picked
-word reaches R6, seven cycles after it was captured.
+its corrected sample y from R6. For a picked word captured at edge n, the pick
+is open for references sampled at edges n+8 to n+7+REF_TIMEOUT, both
+included (REF_TIMEOUT = 0 acts as 1).
 
 Pairing. ref_ready is 1 whenever the core is out of reset. A reference is
 taken at an edge where ref_valid is 1. If a pick is open, the reference closes
 it as a pair: PAIR_COUNT increments and the phase advances. A reference that
 arrives while no pick is open is dropped and DROP_COUNT increments. A pick
-that receives no reference within REF_TIMEOUT cycles of opening ends unpaired,
+that receives no reference in its window ends unpaired,
 MISS_COUNT increments, and the phase stays. The unit then stays quiet for
 REF_QUIET cycles, raising no ref_start and dropping every reference, so a late
 reference cannot be paired with a later pick. After a core reset the unit is
 quiet for REF_QUIET's reset value (256 cycles) for the same reason.
 
 Accumulation. For each completed pair of phase p, with err = ref_sample - y
-(17 bits), the unit adds ``err * t_k`` to a 40-bit accumulator acc[p][k] for
+(17 bits, both in Q1.15), the unit adds ``err * t_k`` to a 40-bit accumulator acc[p][k] for
 each field k, and increments count[p]. A pair is not accumulated when the
 active set is the identity set, when count[p] has already reached
-N = 2^AVG_LOG2, or when a swap happened between its ref_start and its
-reference. It still counts as a pair and advances the phase.
+N = 2^AVG_LOG2, or when a swap happened at an edge after the one that raised
+its ref_start, up to and including the edge that takes its reference. It still
+counts as a pair and advances the phase. With KERNEL_TERMS = 3 the square
+field is neither accumulated nor changed, since c2 does not reach the output.
 
 Apply. Corrections are applied once per active set, at the swap that replaces
 it, so that every pair of a set measures the same coefficients. When a swap
@@ -264,6 +278,10 @@ replaced set's code. Phases with fewer pairs are left alone. All accumulators
 and counts then clear. The step is the mean correction over N pairs times
 2^-STEP_SHIFT, so it stays stable for any chirp length, and the 40-bit
 accumulators keep the mean's resolution below one LSB of the residual.
+Because an apply first reaches the output with the set after next, the loop
+has one set of delay, and four full-scale terms can give it a gain of up to
+four. STEP_SHIFT must therefore be 3 or more for the loop to settle. Smaller
+values are allowed but can oscillate.
 
 The apply is a read, modify and write of one word in each applied residual
 table. The unit holds the tables from its read to its last write, and the next
@@ -308,14 +326,19 @@ discarded without a response and sets RING_STATUS.OVERRUN.
    * - 2
      - no register or table at this address, so nothing was done
 
-The ring node keeps a synchronized copy of the core's reset. While it is set,
-every request to a core address is answered at once with status 1, and an open
-request to the core is withdrawn and answered with status 1. RING_STATUS is
-held in the ring node and answered in every state of the core.
+The ring node keeps a synchronized copy of the core's reset, which a ring reset
+sets (core taken as in reset) until the synchronizer has passed the core's
+real state. While it is set, every request to a core address is answered at
+once with status 1, and an open request to the core is withdrawn and answered
+with status 1. Status 1 means that the access met a core reset, so a write
+answered with it may or may not have been done. RING_STATUS is held in the
+ring node and answered in every state of the core. A core access is served
+normally once RING_STATUS.CORE_IN_RESET reads 0, which is at most three
+ring_clk cycles after the core leaves reset.
 
 Tables are written in halves. A write to the low half of a table word (address
-bit 0 = 0) stores the data in the core's staging register and touches no
-table. A write to the high half writes ``{data, staging}`` to the addressed
+bit 0 = 0) stores the data in the core's one staging register, which has no
+reset, and touches no table, so it does not clear the complete flag. A write to the high half writes ``{data, staging}`` to the addressed
 word as one 64-bit write. A read of either half reads the whole word from the
 table and returns that half.
 
@@ -323,8 +346,11 @@ The ring-to-core crossing is a request and acknowledge handshake with two-flop
 synchronizers in both directions, and held request and response words. The
 held words carry no reset, since only the request and the acknowledge qualify
 them. The core copies the held request when it sees the request rise, and
-finishes that access even if the ring side is reset meanwhile. The core acts
-only on a request that rises after its own reset is released.
+finishes that access even if the ring side is reset meanwhile. If the request
+falls before the core acknowledges, the core finishes the access without an
+acknowledge and waits for a new rise, so a later request never receives an
+earlier response. The core acts only on a request that it has seen low after
+its own reset was released.
 
 Clocks
 ------
@@ -346,8 +372,9 @@ Clocks
      - every scan flop
 
 Clock gates sit in front of the active and shadow coefficient registers of
-each lane, the LMS accumulators and the residual staging register. Each gate
-is a test-enabled latch gate behind a wrapper, and test_mode holds it open.
+each lane, five to a lane. Each gate is a test-enabled latch gate behind a
+wrapper, and test_mode holds it open. Other registers with a load condition
+use a plain enable.
 
 Resets
 ------
@@ -361,7 +388,16 @@ a reset can't write a partly cleared address into a table (second review,
 case 5). The ring node's copy of the core reset passes a two-flop synchronizer
 of ring_clk on both edges, with no asynchronous set.
 
-In reset, every output of the domain holds its reset value, and no ready is 1.
+A domain enters reset at the second rising edge of its clock after its pin
+falls, and leaves it at the second rising edge after the pin rises (a third
+edge if the change meets an edge inside the synchronizer's setup window). Its
+logic acts first at the next edge. So sens_ready and ref_ready rise after the
+second edge, and a ring word sampled at the third rising edge of ring_clk after
+ring_rst_n rises is taken, while earlier words are ignored, because the ring
+has no ready. In reset, every output of the domain holds its reset value, and
+no ready is 1. A sensor code or reference taken at the edge that enters
+reset is lost with the rest of the state, so the sensor must offer a code
+again after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +414,8 @@ In reset, every output of the domain holds its reset value, and no ready is 1.
      - 0
 
 A core reset clears the control registers, the register file, the complete
-flag, the LMS accumulators and counts, the sensor code and the marker pipeline,
+flag, the LMS accumulators and counts, the sensor code and the marker pipeline
+(from adc_frame in R0 on),
 and loads the identity into every active set. It does not clear the tables, the
 shadow sets or the data path registers R0 to R5, which keep running. The six
 words that leave R6 after the release are the words captured during the last
@@ -525,7 +562,7 @@ counter at 0.
    * - 0xFF00
      - RING_STATUS (ring node)
      - read, write clears
-     - 0
+     - 0x2
      - [0] OVERRUN, [1] CORE_IN_RESET (read only)
 
 LMS_BUSY is 1 while a pick is open or waiting for its word, or an apply is

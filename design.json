@@ -1,0 +1,51 @@
+{
+  "top": "gavdos_lin",
+  "files": [
+    "rtl/gavdos_clock_gate.sv",
+    "rtl/gavdos_sync.sv",
+    "rtl/gavdos_reset_sync.sv",
+    "rtl/gavdos_lane.sv",
+    "rtl/gavdos_coef_ram.sv",
+    "rtl/gavdos_resid_ram.sv",
+    "rtl/gavdos_table_arbiter.sv",
+    "rtl/gavdos_interp.sv",
+    "rtl/gavdos_lms.sv",
+    "rtl/gavdos_ring_node.sv",
+    "rtl/gavdos_ring_core.sv",
+    "rtl/gavdos_lin.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "gavdos_lin_tb",
+    "files": ["tb/gavdos_lin_model.sv", "tb/gavdos_lin_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=swap",
+      "+test=tables",
+      "+test=lms",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=rmw",
+      "+test=sensor"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/gavdos_lin_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "samples_per_cycle", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}
