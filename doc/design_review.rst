@@ -164,3 +164,92 @@ Second reading of the plan
      - Both resets are synchronized on both edges, and the ring node's copy of
        the core reset passes a two-flop synchronizer with no asynchronous set.
      - ``core_reset``, ``both_resets``: resets at minimum length from traffic
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in four places (LMS apply per set, sensor
+codes between updates, resets synchronized on both edges, ref_phase and
+REF_DELAY), so it was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Both resets low, ring released first. A request that rises as the core
+       leaves reset is either never acknowledged (the ring stalls) or done and
+       answered with status 1
+     - high
+     - The ring node's copy of the core reset is set by a ring reset until the
+       synchronizer has passed the core's state, and the core acts only on a
+       request it has seen low after its release.
+     - ``both_resets``
+   * - T2
+     - A ring reset during a slow core access lets the next request receive
+       the earlier access's response
+     - high
+     - A request that falls before the acknowledge is finished without one, and
+       the node's acknowledge synchronizer resets to 1.
+     - ``ring_reset``
+   * - T3
+     - The first access after a release meets the node's late copy of the
+       core reset, or the ring's unsynchronized edges, and a sensor code taken
+       at the reset entry edge is lost
+     - medium
+     - The edges at which each domain enters and leaves reset are stated, a
+       core access is served once CORE_IN_RESET reads 0, and the sensor must
+       offer a code again after a core reset.
+     - ``core_reset``, ``ring_reset``
+   * - T4
+     - A second update starts while the first one's flag is still on the
+       broadcast bus, so a set can be computed before the LMS apply
+     - medium
+     - An update counts as running until its flag is set.
+     - ``workload``, ``lms``
+   * - T5
+     - The LMS loop oscillates for STEP_SHIFT of 2 or less, because an apply
+       reaches the output one set late
+     - medium
+     - Not changed in hardware. The stability condition (STEP_SHIFT of 3 or
+       more) is stated, and the reset value is 4.
+     - ``lms`` runs at STEP_SHIFT 4
+   * - T6
+     - A code accepted at the edge that starts an update is lost for a whole
+       chirp
+     - medium
+     - The update takes a code accepted at its request edge as its own.
+     - ``sensor``
+   * - T7
+     - A write finished just before a core reset is answered with status 1
+     - medium
+     - Status 1 is defined as an access that met a core reset, whose write may
+       or may not have been done.
+     - ``ring``
+   * - T8
+     - The update length was only bounded, so a marker near the end of an
+       update could swap or skip, and no bit-exact model could follow
+     - medium
+     - The exact timing from the request edge to the flag is stated.
+     - ``swap``
+   * - T9
+     - The data word of a discarded write header is taken as a new header
+     - low
+     - It is discarded with its header.
+     - ``ring``
+   * - T10
+     - With KERNEL_TERMS = 3 the square residual learns without feedback and
+       drifts to saturation
+     - low
+     - The square field is neither accumulated nor changed with three terms.
+     - Not covered by a run (the bench runs KERNEL_TERMS as synthesized)
+
+The review also named five ambiguities (the reference sample's format,
+ref_phase against PAIR_COUNT, whether a low-half write clears the flag, which
+staging register is meant, and same-edge cases of swaps and references). Each
+is now settled in the specification.
