@@ -240,9 +240,10 @@ captured at that same edge). REF_DELAY covers the ADC's own latency from its
 sampling instant to the word's arrival.
 
 The unit takes lane ref_phase's terms t1 to t4 of the picked word from R3 and
-its corrected sample y from R6. For a picked word captured at edge n, the pick
-is open for references sampled at edges n+8 to n+7+REF_TIMEOUT, both
-included (REF_TIMEOUT = 0 acts as 1).
+its corrected sample y from R6. References are taken into an input register at
+the port. For a picked word captured at edge n, the pick is open for
+references taken at edges n+7 to n+6+REF_TIMEOUT, both included
+(REF_TIMEOUT = 0 acts as 1).
 
 Pairing. ref_ready is 1 whenever the core is out of reset. A reference is
 taken at an edge where ref_valid is 1. If a pick is open, the reference closes
@@ -259,7 +260,7 @@ Accumulation. For each completed pair of phase p, with err = ref_sample - y
 each field k, and increments count[p]. A pair is not accumulated when the
 active set is the identity set, when count[p] has already reached
 N = 2^AVG_LOG2, or when a swap happened at an edge after the one that raised
-its ref_start, up to and including the edge that takes its reference. It still
+its ref_start, up to and including the edge after its reference was taken. It still
 counts as a pair and advances the phase. With KERNEL_TERMS = 3 the square
 field is neither accumulated nor changed, since c2 does not reach the output.
 

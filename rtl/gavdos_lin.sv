@@ -270,6 +270,24 @@ module gavdos_lin #(
     .active_identity   (active_identity)
   );
 
+  // REFERENCE INPUT REGISTER
+  // The reference is taken at the port, so the LMS arithmetic does not start
+  // from a pin a millimetre away.
+  logic        ref_taken;
+  logic [15:0] ref_sample_r0;
+
+  always_ff @(posedge clk) begin
+    ref_sample_r0 <= ref_sample;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ref_taken <= 1'b0;
+    end else begin
+      ref_taken <= ref_valid & ref_ready;
+    end
+  end
+
   // LMS
   logic        lms_en;
   logic [3:0]  step_shift;
@@ -296,8 +314,8 @@ module gavdos_lin #(
     .ref_start       (ref_start),
     .ref_phase       (ref_phase),
     .ref_ready       (ref_ready),
-    .ref_valid       (ref_valid),
-    .ref_sample      (ref_sample),
+    .ref_valid       (ref_taken),
+    .ref_sample      (ref_sample_r0),
     .terms_r3        (terms_r3),
     .y_r6            (y_r6),
     .swap            (swap),

@@ -46,6 +46,7 @@ module gavdos_lms #(
     APPLY_IDLE,
     APPLY_FLUSH,
     APPLY_REQUEST,
+    APPLY_WAIT,
     APPLY_SHIFT,
     APPLY_DRAIN
   } apply_state_t;
@@ -270,7 +271,7 @@ module gavdos_lms #(
   assign multiply_busy = multiply_left != '0 || add_valid;
   assign clear_shift   = apply_state == APPLY_SHIFT;
   assign read_issue    = apply_state == APPLY_REQUEST && grant;
-  assign req           = apply_state == APPLY_REQUEST || (apply_pending && (apply_state == APPLY_SHIFT || apply_state == APPLY_DRAIN));
+  assign req           = apply_state == APPLY_REQUEST || apply_state == APPLY_WAIT || (apply_pending && (apply_state == APPLY_SHIFT || apply_state == APPLY_DRAIN));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,7 +297,10 @@ module gavdos_lms #(
         end
         APPLY_REQUEST: begin
           if (grant)
-            apply_state <= APPLY_SHIFT;
+            apply_state <= APPLY_WAIT;
+        end
+        APPLY_WAIT: begin
+          apply_state <= APPLY_SHIFT;
         end
         APPLY_SHIFT: begin
           shift_index <= shift_index + 4'd1;
@@ -321,13 +325,12 @@ module gavdos_lms #(
   logic signed [24:0] shifted;
   logic signed [24:0] rounded;
   logic signed [17:0] field_sum;
-  logic [15:0]        field_old;
+  logic [15:0]        field_old;   // residual field, taken one stage early
   logic [15:0]        field_new;
 
   assign shift_amount = 5'(avg_log2) + 5'(step_shift);
   assign shifted      = 25'((acc[0] >>> 15) >>> shift_amount);
   assign rounded      = (stage1_value + 25'sd1) >>> 1;
-  assign field_old    = resid_rdata[16 * stage2_index +: 16];
   assign field_sum    = 18'($signed(field_old)) + 18'(stage2_delta);
 
   always_comb begin
@@ -358,6 +361,7 @@ module gavdos_lms #(
   always_ff @(posedge clk) begin
     stage1_value <= shifted;
     stage1_index <= shift_index;
+    field_old    <= resid_rdata[16 * stage1_index +: 16];
     stage2_index <= stage1_index;
     if (rounded > 25'sd65535)
       stage2_delta <= 17'sd65535;

@@ -191,6 +191,7 @@ module gavdos_ring_core (
   // One access per grant. The request drops at the edge after the access is
   // issued, so the arbiter releases the tables one cycle later.
   logic [63:0] read_word;
+  logic [31:0] read_half;         // registered near the tables, since their read registers are far away
   logic [1:0]  read_wait;
 
   assign req         = state == CORE_TABLE;
@@ -228,14 +229,15 @@ module gavdos_ring_core (
         finish = ring_en && access_write;
       end
       CORE_READ: begin
-        finish      = read_wait == 2'd2;
-        finish_data = access_addr[0] ? read_word[63:32] : read_word[31:0];
+        finish      = read_wait == 2'd3;
+        finish_data = read_half;
       end
       default: ;
     endcase
   end
 
   always_ff @(posedge clk) begin
+    read_half <= access_addr[0] ? read_word[63:32] : read_word[31:0];
     if (finish)
       xrsp_data <= finish_data;
   end
