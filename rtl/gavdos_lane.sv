@@ -129,9 +129,12 @@ module gavdos_lane #(
   logic signed [15:0] c3;
   logic signed [15:0] c4;
 
+  // The gate is also open in reset. An edge-driven simulator otherwise never
+  // loads the identity set when reset is low from time zero, since neither a
+  // reset edge nor a clock edge reaches these registers.
   gavdos_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (swap),
+    .enable      (swap || !rst_n),
     .test_enable (test_mode),
     .gclk        (active_clk)
   );
