@@ -4,6 +4,7 @@
     "rtl/gavdos_clock_gate.sv",
     "rtl/gavdos_sync.sv",
     "rtl/gavdos_reset_sync.sv",
+    "rtl/gavdos_reset_copy.sv",
     "rtl/gavdos_lane.sv",
     "rtl/gavdos_coef_ram.sv",
     "rtl/gavdos_resid_ram.sv",
@@ -16,14 +17,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gavdos_lin_tb",
-    "files": ["tb/gavdos_lin_model.sv", "tb/gavdos_lin_tb.sv"],
+    "files": [
+      "tb/gavdos_lin_model.sv",
+      "tb/gavdos_lin_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -43,9 +65,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/gavdos_lin_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "samples_per_cycle", "claimed": 4.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "samples_per_cycle",
+    "claimed": 4.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

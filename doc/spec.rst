@@ -389,13 +389,19 @@ a reset can't write a partly cleared address into a table (second review,
 case 5). The ring node's copy of the core reset passes a two-flop synchronizer
 of ring_clk on both edges, with no asynchronous set.
 
-A domain enters reset at the second rising edge of its clock after its pin
-falls, and leaves it at the second rising edge after the pin rises (a third
-edge if the change meets an edge inside the synchronizer's setup window). Its
-logic acts first at the next edge. So sens_ready and ref_ready rise after the
-second edge, and a ring word sampled at the third rising edge of ring_clk after
-ring_rst_n rises is taken, while earlier words are ignored, because the ring
-has no ready. In reset, every output of the domain holds its reset value, and
+The core reset passes the two synchronizer stages and then one registered
+copy for each region of the block (each lane, the interpolator, the tables,
+the LMS unit, and the ring core with the input registers), so that no reset
+net spans the die. The core domain therefore enters reset at the third rising
+edge of clk after rst_n falls and leaves it at the third rising edge after
+rst_n rises (one edge more if the change meets an edge inside the
+synchronizer's setup window). The lane registers reset synchronously, so they,
+and with them corr_samples and corr_frame, follow one edge later. The ring
+domain has no copies and enters and leaves reset at the second rising edge of
+ring_clk. A domain's logic acts first at the edge after it leaves reset. So
+sens_ready and ref_ready rise after the third clk edge, and a ring word
+sampled at the third rising edge of ring_clk after ring_rst_n rises is taken,
+while earlier words are ignored, because the ring has no ready. In reset, every output of the domain holds its reset value, and
 no ready is 1. A sensor code or reference taken at the edge that enters
 reset is lost with the rest of the state, so the sensor must offer a code
 again after a core reset.
@@ -430,8 +436,8 @@ access it has already copied, and then drops its acknowledge when it sees the
 request low. After the release the node raises no request until it sees the
 acknowledge low. The core's reset state is not affected.
 
-Minimum lengths. rst_n must stay low for at least 16 clk cycles (114 ns). Two
-cycles enter the synchronizer, and the rest let the ring node's copy (three
+Minimum lengths. rst_n must stay low for at least 16 clk cycles (114 ns).
+Four cycles reach every register, and the rest let the ring node's copy (three
 ring_clk cycles, 60 ns) withdraw an open request before the core leaves reset.
 ring_rst_n must stay low for at least 4 ring_clk cycles (80 ns): two to enter
 the synchronizer and two to clear the node. Both may be asserted at any time,

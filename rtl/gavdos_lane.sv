@@ -32,7 +32,7 @@ module gavdos_lane #(
   logic m5;
   logic m6;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       m1 <= 1'b0;
       m2 <= 1'b0;
@@ -53,29 +53,29 @@ module gavdos_lane #(
   assign frame_r6 = m6;
 
   // BROADCAST BUS STAGE B2
-  logic        b2_valid;
+  // The shadow write enables are decoded before this stage, so each clock
+  // gate is driven straight from a register.
   logic        b2_last;
   logic        b2_clear;
-  logic [1:0]  b2_phase;
-  logic [1:0]  b2_term;
+  logic [3:0]  b2_write;
   logic [15:0] b2_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b2_valid <= 1'b0;
       b2_last  <= 1'b0;
       b2_clear <= 1'b0;
+      b2_write <= '0;
     end else begin
-      b2_valid <= bc_valid;
       b2_last  <= bc_last;
       b2_clear <= bc_clear;
+      for (int k = 0; k < 4; k++) begin
+        b2_write[k] <= bc_valid && (bc_phase == 2'(PHASE)) && (bc_term == 2'(k));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    b2_phase <= bc_phase;
-    b2_term  <= bc_term;
-    b2_data  <= bc_data;
+    b2_data <= bc_data;
   end
 
   // COMPLETE FLAG AND SWAP
@@ -84,7 +84,7 @@ module gavdos_lane #(
 
   assign swap = m2 & complete;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete <= 1'b0;
     end else if (swap || b2_clear) begin
@@ -95,10 +95,7 @@ module gavdos_lane #(
   end
 
   // SHADOW SET
-  logic               shadow_write;
   logic signed [15:0] shadow [4];
-
-  assign shadow_write = b2_valid && (b2_phase == 2'(PHASE));
 
   for (genvar k = 0; k < 4; k++) begin : g_shadow
     if (k == 1 && KERNEL_TERMS == 3) begin : g_unused
@@ -109,7 +106,7 @@ module gavdos_lane #(
 
       gavdos_clock_gate u_gate (
         .clk         (clk),
-        .enable      (shadow_write && (b2_term == 2'(k))),
+        .enable      (b2_write[k]),
         .test_enable (test_mode),
         .gclk        (shadow_clk)
       );
@@ -129,9 +126,9 @@ module gavdos_lane #(
   logic signed [15:0] c3;
   logic signed [15:0] c4;
 
-  // The gate is also open in reset. An edge-driven simulator otherwise never
-  // loads the identity set when reset is low from time zero, since neither a
-  // reset edge nor a clock edge reaches these registers.
+  // The lane's registers reset synchronously, so the reset is timed and
+  // buffered like the lane's other nets. The gate is open in reset to let the
+  // identity set load.
   gavdos_clock_gate u_active_gate (
     .clk         (clk),
     .enable      (swap || !rst_n),
@@ -141,7 +138,7 @@ module gavdos_lane #(
 
   // The coefficient registers have no hold mux. With test_mode high the gates
   // stay open, so both sets then load at every edge.
-  always_ff @(posedge active_clk or negedge rst_n) begin
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       c1 <= UNITY;
       c3 <= '0;
@@ -156,7 +153,7 @@ module gavdos_lane #(
   if (KERNEL_TERMS == 3) begin : g_no_c2
     assign c2 = '0;
   end else begin : g_c2
-    always_ff @(posedge active_clk or negedge rst_n) begin
+    always_ff @(posedge active_clk) begin
       if (!rst_n) begin
         c2 <= '0;
       end else begin
@@ -261,7 +258,7 @@ module gavdos_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       y_r6 <= '0;
     end else begin

@@ -1,6 +1,6 @@
 // Linearizer for the four-way interleaved ADC, four corrected samples per cycle.
 module gavdos_lin #(
-  parameter int KERNEL_TERMS = 4
+  parameter int KERNEL_TERMS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -48,6 +48,45 @@ module gavdos_lin #(
     .rst_n     (core_rst_n)
   );
 
+  // One registered copy per region, so that no reset net spans the die. The
+  // copies delay entry and release by one clk edge.
+  logic interp_rst_n;
+  logic table_rst_n;
+  logic lms_rst_n;
+  logic io_rst_n;
+
+  gavdos_reset_copy u_interp_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_pin (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (interp_rst_n)
+  );
+
+  gavdos_reset_copy u_table_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_pin (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (table_rst_n)
+  );
+
+  gavdos_reset_copy u_lms_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_pin (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (lms_rst_n)
+  );
+
+  gavdos_reset_copy u_io_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .rst_n_pin (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (io_rst_n)
+  );
+
   gavdos_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
@@ -63,8 +102,8 @@ module gavdos_lin #(
     adc_word_r0 <= adc_samples;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge io_rst_n) begin
+    if (!io_rst_n) begin
       frame_r0 <= 1'b0;
     end else begin
       frame_r0 <= adc_frame;
@@ -108,6 +147,15 @@ module gavdos_lin #(
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [11:0] prev_sample;
+    logic        lane_rst_n;
+
+    gavdos_reset_copy u_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .rst_n_pin (rst_n),
+      .test_mode (test_mode),
+      .rst_n     (lane_rst_n)
+    );
 
     if (lane == 0) begin : g_wrap
       assign prev_sample = sample_r1[3];
@@ -120,7 +168,7 @@ module gavdos_lin #(
       .KERNEL_TERMS (KERNEL_TERMS)
     ) u_lane (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (lane_rst_n),
       .test_mode   (test_mode),
       .sample      (adc_word_r0[12*lane+11 -: 12]),
       .prev_sample (prev_sample),
@@ -179,7 +227,7 @@ module gavdos_lin #(
 
   gavdos_table_arbiter u_arbiter (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (table_rst_n),
     .req_lms           (lms_req),
     .req_interp        (interp_req),
     .req_ring          (ring_req),
@@ -213,7 +261,7 @@ module gavdos_lin #(
   for (genvar phase = 0; phase < 4; phase++) begin : g_table
     gavdos_coef_ram u_coef (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (table_rst_n),
       .en    (coef_en[phase]),
       .we    (coef_we[phase]),
       .addr  (coef_addr[8*phase+7 -: 8]),
@@ -223,7 +271,7 @@ module gavdos_lin #(
 
     gavdos_resid_ram u_resid (
       .clk   (clk),
-      .rst_n (core_rst_n),
+      .rst_n (table_rst_n),
       .en    (resid_en[phase]),
       .we    (resid_we[phase]),
       .addr  (resid_addr[6*phase+5 -: 6]),
@@ -237,7 +285,7 @@ module gavdos_lin #(
 
   gavdos_interp u_interp (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (interp_rst_n),
     .interp_en         (interp_en),
     .sens_valid        (sens_valid),
     .sens_temp         (sens_temp),
@@ -280,8 +328,8 @@ module gavdos_lin #(
     ref_sample_r0 <= ref_sample;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge io_rst_n) begin
+    if (!io_rst_n) begin
       ref_taken <= 1'b0;
     end else begin
       ref_taken <= ref_valid & ref_ready;
@@ -304,7 +352,7 @@ module gavdos_lin #(
     .KERNEL_TERMS (KERNEL_TERMS)
   ) u_lms (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (lms_rst_n),
     .lms_en          (lms_en),
     .step_shift      (step_shift),
     .avg_log2        (avg_log2),
@@ -351,7 +399,7 @@ module gavdos_lin #(
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (io_rst_n),
     .xreq           (xreq),
     .xreq_write     (xreq_write),
     .xreq_addr      (xreq_addr),
@@ -363,7 +411,7 @@ module gavdos_lin #(
 
   gavdos_ring_core u_ring_core (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (io_rst_n),
     .xreq            (xreq),
     .xreq_write      (xreq_write),
     .xreq_addr       (xreq_addr),
