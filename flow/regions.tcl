@@ -1,0 +1,115 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set step [expr {round($region_step * $dbu)}]
+
+# MEMBERS
+set owner [dict create]
+set area [dict create]
+foreach {region pattern} $region_patterns {
+  dict set area $region 0
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach {region pattern} $region_patterns {
+    if {[regexp $pattern $name]} {
+      dict set owner $inst $region
+      break
+    }
+  }
+}
+
+# Logic cells carry no module name, so each region also takes the unnamed fan-in of its members.
+set front [dict keys $owner]
+while {[llength $front]} {
+  set next {}
+  foreach inst $front {
+    set region [dict get $owner $inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK GATE SCE SCD RESET_B}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set source [[$net getFirstOutput] getInst]
+      if {[dict exists $owner $source] || [[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+        continue
+      }
+      dict set owner $source $region
+      lappend next $source
+    }
+  }
+  set front $next
+}
+set members [dict create]
+dict for {inst region} $owner {
+  dict lappend members $region $inst
+  set master [$inst getMaster]
+  dict incr area $region [expr {[$master getWidth] * [$master getHeight]}]
+}
+foreach {region pattern} $region_patterns {
+  if {![dict exists $members $region]} {
+    error "region $region: no instance matches $pattern"
+  }
+}
+
+# Width of a box of the given height that holds its members at the region density.
+proc box_width {area region height} {
+  global region_density step
+  set width [expr {[dict get $area $region] / ($height * $region_density)}]
+  return [expr {int(ceil($width / $step)) * $step}]
+}
+
+# BOXES
+set column_x1 [$core xMin]
+set column_y0 [$core yMax]
+set column_y1 [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set column_x1 [expr {max($column_x1, [$box xMax])}]
+    set column_y0 [expr {min($column_y0, [$box yMin])}]
+    set column_y1 [expr {max($column_y1, [$box yMax])}]
+  }
+}
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set core_height [$core dy]
+set band_height [expr {[$core yMax] - $column_y1 - $halo_y}]
+
+set interp_x0 [expr {$column_x1 + $halo_x}]
+set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$column_y1 - $column_y0}]]}]
+set lms_x1 [expr {$interp_x1 + [box_width $area lms $core_height]}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set lane_width [expr {([$core xMax] - $lms_x1) / 4 / $site_width * $site_width}]
+set wave2_x0 [expr {[$core xMax] - [box_width $area wave2 $band_height]}]
+set wave_y0 [expr {[$core yMax] - $band_height}]
+
+set boxes [dict create \
+  interp [list $interp_x0 $column_y0 $interp_x1 $column_y1] \
+  lms    [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]] \
+  south  [list [$core xMin] [$core yMin] $column_x1 [expr {$column_y0 - $halo_y}]] \
+  wave1  [list $interp_x0 $wave_y0 [expr {$interp_x0 + [box_width $area wave1 $band_height]}] [$core yMax]] \
+  wave2  [list $wave2_x0 $wave_y0 [$core xMax] [$core yMax]]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x0 [expr {$lms_x1 + $lane * $lane_width}]
+  set x1 [expr {$lane == 3 ? [$core xMax] : $x0 + $lane_width}]
+  set y1 [expr {$lane == 3 ? $wave_y0 : [$core yMax]}]
+  dict set boxes lane$lane [list $x0 [$core yMin] $x1 $y1]
+}
+
+# REGIONS
+foreach {name pattern} $region_patterns {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[dict get $boxes $name]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $members $name] {
+    $group addInst $inst
+  }
+  puts [format "Region %-7s %6d cells %10.0f um2  box %s" $name [llength [dict get $members $name]] \
+    [expr {[dict get $area $name] / double($dbu * $dbu)}] \
+    [lmap value [dict get $boxes $name] {expr {$value / double($dbu)}}]]
+}

@@ -1,0 +1,98 @@
+# DESIGN AND KIT
+set design gavdos_lin
+set results $::env(FLOW_RESULTS)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# The platform's LEF views are the ones sign-off reads. The kit's own technology
+# LEF names its TopMetal1 via rule differently, and a DEF made with it does not
+# load there.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
+set coef_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set resid_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_lefs [list $platform_lef/$coef_master.lef $platform_lef/$resid_master.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${coef_master}_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${resid_master}_slow_1p08V_125C.lib]
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# FLOORPLAN
+set site CoreSite
+set core_sites 4373                    ;# 2,099.04 um
+set core_rows 347                      ;# 1,311.66 um
+set core_margin {10.08 11.34}          ;# x: 21 sites, y: 3 rows
+set growth_scan 0.12
+set growth_repair 0.18
+set target_utilization 0.50
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set tracks {
+  Metal1    {0.48 0.42 0.0 0.0}
+  Metal2    {0.48 0.42 0.0 0.0}
+  Metal3    {0.48 0.42 0.0 0.0}
+  Metal4    {0.48 0.42 0.0 0.0}
+  Metal5    {0.48 0.42 0.0 0.0}
+  TopMetal1 {2.28 2.28 1.46 1.46}
+}
+
+# MACROS
+set phase_top_to_bottom {0 1 2 3}
+set wave_band_rows 16                  ;# 60.48 um, room for the wave_in pins
+set macro_phase_regex {\[?([0-3])\]?[^0-9]*$}
+set pin_channel 60.0
+set pair_gap 20.0
+set macro_halo_x 5.0
+set macro_halo_y 3.78
+
+# PINS
+set pin_layer_ns Metal2
+set pin_layer_ew Metal3
+set wave_pin_pitch 0.84
+set revb_north_span 300.0
+set clock_pin_fraction 0.45
+
+# POWER GRID
+set rail_width 0.44
+set m5_strap_width 2.2
+set m5_strap_pitch 75.6
+set m5_strap_offset 13.6
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 14.0
+set macro_strap_offset 4.0
+
+# REGIONS
+set region_density 0.55
+set region_step 10.0
+set region_patterns {
+  lane0  {^g_lane\[0\]\.}
+  lane1  {^g_lane\[1\]\.}
+  lane2  {^g_lane\[2\]\.}
+  lane3  {^g_lane\[3\]\.}
+  interp {^u_interp\.|^u_arbiter\.}
+  lms    {^u_lms\.}
+  south  {^u_ring_node\.|^u_ring_reset\.|^u_ring_core\.u_xreq_sync\.}
+  wave1  {^wave_stage1}
+  wave2  {^wave_stage2}
+}
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chain_count 8
+set scan_ring_chain 7
+set scan_sync_pattern {^u_core_reset\.|^u_ring_reset\.|_sync\.}
+set scan_gate_master sg13g2_and2_1
+set scan_band 15.0
+
+# PLACEMENT
+set place_density 0.75
+set place_effort high
+set place_seed 1

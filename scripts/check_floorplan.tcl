@@ -1,0 +1,252 @@
+source [file dirname [file normalize [info script]]]/../flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set faults {}
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# OUTLINE AND UTILIZATION
+set aspect [expr {[$core dx] / double([$core dy])}]
+if {abs($aspect / 1.6 - 1.0) > 0.02} {
+  lappend faults [format "core aspect %.3f, planned 1.6 within 2%%" $aspect]
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight])}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {($cell_area * (1.0 + $growth_repair) + $macro_area) / $core_area}]
+puts [format "Core %.2f x %.2f um, aspect %.3f, utilization %.1f%% now and %.1f%% with the tree and repairs" \
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > 0.05} {
+  lappend faults [format "utilization with the tree and repairs %.1f%%, planned %.0f%%" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
+
+# TABLES AND KEEP-OUTS
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set tables 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $coef_master $resid_master]} {
+    continue
+  }
+  incr tables
+  set planned [expr {$master eq $coef_master ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $planned} {
+    lappend faults "[plain_name $inst] has orientation [$inst getOrient], planned $planned"
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] != [$core xMin]} {
+    lappend faults "[plain_name $inst] is not against the west core edge"
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$row_box xMax] &&
+        [$row_box yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$row_box yMax]} {
+      lappend faults "row [$row getName] lies in the keep-out of [plain_name $inst]"
+    }
+  }
+}
+if {$tables != 8} {
+  lappend faults "$tables tables, planned 8"
+}
+
+# PORTS
+set edge_plan {
+  adc_* south  corr_* north  wave_in* west  wave_out* east  ref_* west  sens_* west  ring_* west
+  clk south  rst_n south  scan_* south  test_mode south
+}
+set pin_layers [list $pin_layer_ns $pin_layer_ew Metal4]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set planned ""
+  foreach {pattern edge} $edge_plan {
+    if {[string match $pattern $name]} {
+      set planned $edge
+      break
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box yMin] == [$die yMin]} {
+        set edge south
+      } elseif {[$box yMax] == [$die yMax]} {
+        set edge north
+      } elseif {[$box xMin] == [$die xMin]} {
+        set edge west
+      } elseif {[$box xMax] == [$die xMax]} {
+        set edge east
+      } else {
+        set edge inside
+      }
+      if {$edge ne $planned} {
+        lappend faults "$name is on the $edge edge, not on its planned edge ($planned): wrong edge"
+      }
+      if {$edge eq "north" && [$box xMax] > [$die xMax] - round($revb_north_span * $dbu)} {
+        lappend faults "$name lies in the revision B span of the north edge"
+      }
+      if {$layer ni $pin_layers} {
+        lappend faults "$name is on $layer"
+      }
+    }
+  }
+}
+
+# SCAN CHAINS
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set inputs [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Pins that a net reaches, also through buffers and inverters that placement may have put in.
+proc reached_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set stitched 0
+set domains {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    foreach iterm [reached_pins $net] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "" || [llength $flops] > $scan_flops} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+  }
+  if {![llength $flops]} {
+    lappend faults "scan chain $chain is empty"
+    continue
+  }
+  set clocks [lsort -unique [lmap flop $flops {clock_port [$flop findITerm CLK]}]]
+  if {[llength $clocks] != 1} {
+    lappend faults "scan chain $chain mixes clock domains: $clocks"
+  }
+  lappend domains [lindex $clocks 0]
+  set last [lindex $flops end]
+  set name [plain_name $last]
+  if {[regexp $scan_sync_pattern $name]} {
+    set module [string range $name 0 [string last . $name]]
+    foreach load [[[$last findITerm Q] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [string first $module [plain_name [$load getInst]]] == 0} {
+        lappend faults "scan chain $chain ends on the synchronizer first stage $name"
+      }
+    }
+  }
+  set gate [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]
+  set gated 0
+  foreach iterm [reached_pins [[$last findITerm Q] getNet]] {
+    if {[$iterm getInst] eq $gate} {
+      set gated 1
+    }
+  }
+  set enables [lmap iterm [reached_pins [[$block findBTerm $scan_enable_port] getNet]] {$iterm getInst}]
+  if {!$gated || $gate ni $enables} {
+    lappend faults "scan_out\[$chain\] is not the last flop of chain $chain gated by $scan_enable_port"
+  }
+  incr stitched [llength $flops]
+}
+if {$stitched != $scan_flops} {
+  lappend faults "$stitched of $scan_flops scan flops are in a chain"
+}
+set clk_chains [llength [lsearch -all $domains clk]]
+set ring_chains [llength [lsearch -all $domains ring_clk]]
+if {$clk_chains != $scan_chain_count - 1 || $ring_chains != 1} {
+  lappend faults "scan chains by clock: $clk_chains clk and $ring_chains ring_clk, planned 7 and 1"
+}
+puts "Scan chains: $scan_chain_count, $stitched flops ($clk_chains clk, $ring_chains ring_clk)"
+
+# ROUTING LAYERS
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+foreach layer [list $min_signal_layer $max_signal_layer] {
+  if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    lappend faults "signal routing reaches $layer, above Metal5"
+  }
+}
+
+if {[llength $faults]} {
+  puts "Floorplan check failed:\n  [join $faults "\n  "]"
+  exit 1
+}
+puts "Floorplan check passed"
