@@ -1,0 +1,55 @@
+# COMMANDS FOR THE OTHER MAKEFILES
+#   SYNTH_NETLIST  synthesized netlist, rebuilt by 'make synth'
+#   PNR            runs a Tcl script in the router, in batch
+#   STA            runs a Tcl timing script
+#   SIM            compiles and runs a testbench, given its file list and options
+#   EQCHECK        the equivalence checker, run by 'make eqcheck NETLIST=...'
+
+# Included first, this file would set the default goal. It restores the includer's at the end.
+tools_saved_goal := $(.DEFAULT_GOAL)
+
+THREADS ?= 4
+KERNEL_TERMS ?= 3
+GATESYN ?= gatesyn
+PNR ?= laypnr -exit -no_splash -threads $(THREADS)
+STA ?= laypnr -exit -no_splash -threads $(THREADS)
+SIM ?= poppy sim
+EQCHECK ?= eqcheck
+
+RTL_FILES := $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files]]' | tclsh 2>/dev/null)
+
+# SYNTHESIS
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/gavdos_lin.v
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+
+.PHONY: synth synth-inputs eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp is rewritten only when its content changes, so the netlist follows the content of its inputs and not
+# their dates.
+$(SYNTH_DIR)/inputs.sha: synth-inputs
+	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files read from design.json" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS) && echo "KERNEL_TERMS $(KERNEL_TERMS)" && $(GATESYN) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth-inputs: ;
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	rm -f $@
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(KERNEL_TERMS) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h '\[FLOW-040\]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# EQUIVALENCE
+NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_DIR ?= build/eqcheck
+
+eqcheck: $(SYNTH_NETLIST) $(NETLIST)
+	GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck.sh $(NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR) \
+	  $(KERNEL_TERMS) $(THREADS) $(RTL_FILES)
+
+.DEFAULT_GOAL := $(tools_saved_goal)
