@@ -21,6 +21,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORT BUDGETS BEYOND THE LIMITS
+# scan_in only reaches scan data pins in func, where scan_en holds the muxes on
+# functional data. It is timed like the other south-edge inputs so that no pin
+# is left unconstrained.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
