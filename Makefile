@@ -81,3 +81,27 @@ check-floorplan-cases: $(PNR_DIR)/2_place.def
 signoff-early: $(PNR_DIR)/2_place.def
 	@test -f signoff/gavdos_lin.toml || { echo "signoff/gavdos_lin.toml is missing"; exit 1; }
 	signoff run signoff/gavdos_lin.toml --early $(PNR_DIR)/2_place.def --out build/signoff_early
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the summary line counts them.
+CI_STEPS := ci-signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-cases
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-eqcheck
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	test -z "$$failures" || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/gavdos_lin.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+
+ci-eqcheck: $(PNR_DIR)/2_place.v
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_DIR)/2_place.v
