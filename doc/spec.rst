@@ -303,29 +303,9 @@ interface*.
 Register ring
 -------------
 
-The register ring runs on ring_clk (50 MHz, asynchronous to clk). A request is
-a header word, followed for a write by one data word. A transfer is a cycle
-with ring_in_valid = 1. The header holds the write flag in bit 31 and the
-32-bit word address in bits [15:0]. Bits [30:16] are ignored.
-
-Every request is answered by exactly two consecutive words on ring_out with
-ring_out_valid = 1: a response header (bit 31 echoes the write flag, bits
-[17:16] the status, bits [15:0] the address) and a data word (the read value,
-or 0 for writes and errors). The master keeps at most one request outstanding.
-A header that arrives before the response to the previous request has ended is
-discarded without a response and sets RING_STATUS.OVERRUN.
-
-.. list-table::
-   :header-rows: 1
-
-   * - status
-     - meaning
-   * - 0
-     - done
-   * - 1
-     - the core is in reset, so nothing was done
-   * - 2
-     - no register or table at this address, so nothing was done
+The register ring runs on ring_clk (50 MHz, asynchronous to clk). Its request
+and response words, the status codes and the rule for a request that arrives
+too early are given in *Gavdos-LIN interface*, section Register ring.
 
 The ring node keeps a synchronized copy of the core's reset, which a ring reset
 sets (core taken as in reset) until the synchronizer has passed the core's
@@ -339,8 +319,9 @@ ring_clk cycles after the core leaves reset.
 
 Tables are written in halves. A write to the low half of a table word (address
 bit 0 = 0) stores the data in the core's one staging register, which has no
-reset, and touches no table, so it does not clear the complete flag. A write to the high half writes ``{data, staging}`` to the addressed
-word as one 64-bit write. A read of either half reads the whole word from the
+reset, and touches no table, so it does not clear the complete flag. A write
+to the high half writes ``{data, staging}`` to the addressed word as one 64-bit
+write. A read of either half reads the whole word from the
 table and returns that half.
 
 The ring-to-core crossing is a request and acknowledge handshake with two-flop
@@ -470,166 +451,13 @@ domain, stitched by placement. No chain ends on a synchronizer's first stage.
 scan_out is gated by scan_en, so it is constant 0 in func. SRAMs are not
 scanned.
 
-Register map
-------------
+Ports and registers
+-------------------
 
-Registers are 32 bits wide at word addresses. Bits not listed read 0 and
-ignore writes. Counters are 16 bits, saturate at 65535, and are cleared by a
-write of any value. A write and an increment in the same cycle leave the
-counter at 0.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x0000
-     - ID
-     - read
-     - 0x4C494E01
-     - constant
-   * - 0x0001
-     - CTRL
-     - read, write
-     - 0
-     - [0] INTERP_EN, [1] LMS_EN
-   * - 0x0002
-     - STATUS
-     - read
-     - 0x2
-     - [0] COMPLETE, [1] ACTIVE_IDENTITY, [2] CODE_RECEIVED, [3] UPDATE_BUSY, [4] LMS_BUSY
-   * - 0x0003
-     - SWAP_COUNT
-     - read, write clears
-     - 0
-     - [15:0]
-   * - 0x0004
-     - SKIP_COUNT
-     - read, write clears
-     - 0
-     - [15:0]
-   * - 0x0005
-     - SENS_CODE
-     - read
-     - 0
-     - [11:0] temperature, [19:12] supply, of the last accepted code
-   * - 0x0006
-     - ACTIVE_CODE
-     - read
-     - 0
-     - the code of the active set, as SENS_CODE
-   * - 0x0007
-     - LMS_CFG
-     - read, write
-     - 0x44
-     - [3:0] STEP_SHIFT, [6:4] AVG_LOG2
-   * - 0x0008
-     - REF_DELAY
-     - read, write
-     - 0
-     - [7:0] cycles from ref_start to the picked word
-   * - 0x0009
-     - REF_TIMEOUT
-     - read, write
-     - 256
-     - [11:0] cycles
-   * - 0x000A
-     - REF_QUIET
-     - read, write
-     - 256
-     - [11:0] cycles
-   * - 0x000B
-     - PAIR_COUNT
-     - read, write clears
-     - 0
-     - [15:0]
-   * - 0x000C
-     - MISS_COUNT
-     - read, write clears
-     - 0
-     - [15:0]
-   * - 0x000D
-     - DROP_COUNT
-     - read, write clears
-     - 0
-     - [15:0]
-   * - 0x1000 + 0x200p + 2w + h
-     - coefficient table p, word w, half h
-     - read, write
-     - none
-     - h = 0: bits [31:0], h = 1: bits [63:32]
-   * - 0x2000 + 0x80p + 2w + h
-     - residual table p, word w, half h
-     - read, write
-     - none
-     - as above
-   * - 0xFF00
-     - RING_STATUS (ring node)
-     - read, write clears
-     - 0x2
-     - [0] OVERRUN, [1] CORE_IN_RESET (read only)
-
-LMS_BUSY is 1 while a pick is open or waiting for its word, or an apply is
-pending or running. UPDATE_BUSY is 1 while an update runs.
-
-Ports
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - ports
-     - edge
-     - clock
-     - budget
-   * - ADC
-     - adc_samples[47:0], adc_frame
-     - south
-     - clk
-     - input 2.9 ns
-   * - corrected samples
-     - corr_samples[63:0], corr_frame
-     - north
-     - clk
-     - output 3.2 ns (3.9 ns in revision B)
-   * - waveform bus
-     - wave_in[71:0], wave_out[71:0]
-     - west in, east out (north-east in revision B)
-     - clk
-     - 3.6 ns in and out
-   * - reference converter
-     - ref_start, ref_phase[1:0], ref_valid, ref_sample[15:0], ref_ready
-     - west
-     - clk
-     - 2.9 ns
-   * - sensor codes
-     - sens_valid, sens_temp[11:0], sens_supply[7:0], sens_ready
-     - west
-     - clk
-     - 2.9 ns
-   * - register ring
-     - ring_in_valid, ring_in_data[31:0], ring_out_valid, ring_out_data[31:0]
-     - west
-     - ring_clk
-     - 8 ns
-   * - clocks and resets
-     - clk, rst_n (south); ring_clk, ring_rst_n (west)
-     -
-     -
-     - asynchronous resets
-   * - test
-     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
-     - south
-     - both, in shift
-     - 10 ns
-
-Budgets count from the mean clock arrival at the block's registers. ref_phase
-is the one port beyond the architecture's list. It was added for the second
-review's case 1 and falls under the reference converter's budget.
+Every port, with its edge, clock and budget, and every register are tabulated
+in *Gavdos-LIN interface*, together with the outcome where requests meet.
+ref_phase is the one port beyond the architecture's list. It was added for the
+second review's case 1 and falls under the reference converter's budget.
 
 Memories
 --------
@@ -652,3 +480,88 @@ Each macro sits behind a wrapper that registers its address, data and enables
 registers its read data in flip-flops at its pins, ties the BIST pins
 inactive, A_DLY to 1 and A_BM to all ones. A read presented to the wrapper in
 cycle t is in the read register after edge t+3.
+
+Size
+----
+
+The first synthesis of the whole RTL at the slow corner, with registers kept,
+gave 39,232 cells without synthesis buffers and ties for ``KERNEL_TERMS`` = 4
+and 34,214 for 3. Three terms is nearer the planned 31,000, so
+``KERNEL_TERMS`` is 3 (square term left out). The layout flow builds for
+speed, which gives 38,731 cells for three terms, within the specification's
+ceiling of 62,000. The lanes hold about 60 % of the standard-cell area, the
+LMS accumulators and the interpolator most of the rest.
+
+Floorplan and clocking
+----------------------
+
+The block is a rectangle of 1.6:1, long side east-west, sized for 50 %
+utilization counted as standard cells without fill plus SRAMs over the core
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - placed standard cells, scan and design repair included
+     - 675,844 µm²
+   * - growth still to come for the clock tree and timing repair
+     - 18 %
+   * - SRAMs
+     - 574,679 µm²
+   * - core (347 rows of 4,373 sites)
+     - 2,099.04 x 1,311.66 µm
+   * - die
+     - 2,119.20 x 1,334.34 µm
+   * - utilization after placement, and with the growth
+     - 45.2 % and 49.6 %
+   * - signal layers
+     - Metal2 to Metal5
+
+The core is (675,844 x 1.18 + 574,679) / 0.5 = 2,744,350 µm² at 1.6:1, rounded
+up to whole rows and sites. The core margin is 10.08 µm at the east and west
+edges (21 sites) and 11.34 µm at the north and south edges (3 rows).
+
+SRAM column. The eight tables stand in one column flush with the west core
+edge, in four pairs, phase 0 at the top. In each pair the coefficient table
+is mirrored (pins up) below a pin channel of 60 µm, and the residual table
+(pins down) is above it, so that both face the channel that holds their
+wrapper registers. Pairs are 20 µm apart, and every table sits on a row
+boundary. The column is about 1,036 µm tall. A band of 16 rows (60.48 µm)
+above it carries the waveform bus and room for its 72 west-edge pins at
+0.84 µm. The keep-out around each table is 5 µm east-west and one row
+(3.78 µm) north-south.
+
+Regions. Placement regions hold each unit's registers and their fan-in logic.
+The interpolator and the table arbiter take a 120 µm strip east of the column,
+the LMS unit a 160 µm strip at the lane row's west end, and lanes 0 to 3 share
+the rest from west to east, each over the full height. The ring node and its
+reset synchronizer lie in the strip south of the column. Waveform stage 1
+sits east of the column in the band, stage 2 in the north-east corner.
+
+Pins. adc_samples of phase p lie on the south edge under lane p, and
+corr_samples of lane p on the north edge over it, except that lane 3's
+corrected samples sit over the east part of lane 2, because the east-most
+300 µm of the north edge stay free for the revision B waveform exit. wave_in
+enters at the top of the west edge and wave_out leaves at the top of the east
+edge. The ring, reference and sensor ports with ring_clk and ring_rst_n lie
+on the west edge beside the south strip, clk and rst_n on the south edge at
+0.45 of the width, and the test ports on the south edge, west part. Pins are
+on Metal2 (north and south) and Metal3 (east and west).
+
+Power grid. Metal1 rails follow the rows. Metal5 straps run east-west (2.2 µm
+wide, 75.6 µm pitch) and TopMetal1 straps north-south (2.2 µm, 75.6 µm pitch),
+and the TopMetal1 straps are the block's supply pins. Each table has Metal5
+straps of its own (2 µm, 14 µm pitch) across its Metal4 supply pins, with
+VDD! and VDDARRAY! on VDD and VSS! on VSS.
+
+Clocks and scan. clk enters on the south edge near 0.45 of the width, close
+to the centroid of its sinks, and ring_clk on the west edge. Scan is stitched
+by placement into eight chains: chains 0 to 6 hold the clk flops, split west
+to east with lengths equal within one flop, and chain 7 the ring_clk flops.
+No chain ends on a synchronizer's first stage, and each chain's last flop
+drives scan_out through an AND with scan_en.
+
+Timing across levels. The block is one flat level, so no flat timing across a
+hierarchy is needed.

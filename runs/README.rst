@@ -1,0 +1,114 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner (1.08 V, 125 °C) with 5 % derates and 210 ps uncertainty, ideal clocks
+and placement parasitics, unless the row says otherwise. Overflow is the
+global placer's final overflow. Area is cells and SRAMs. A record of cause and
+fix stands beside each numbered run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 10 10 8 10 8 14
+
+   * - run
+     - change
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (µm²)
+   * - 01
+     - first placement, KERNEL_TERMS 4, balanced synthesis, no repair
+     - global placement
+     - -1.306
+     - -38.88
+     - not run
+     - 0.0965
+     - not run
+     - 1,244,040
+   * - 02
+     - reference input register, registered ring read, LMS apply stage,
+       KERNEL_TERMS 3, port buffers and design repair after placement
+     - global placement
+     - -1.112
+     - -22.60
+     - not run
+     - 0.097
+     - not run
+     - 1,206,547
+   * - 03
+     - reset copies per region, synthesis buffers removed, timing repair
+     - global placement
+     - -1.934
+     - -63.22
+     - not run
+     - 0.097
+     - not run
+     - 1,205,090
+   * - 04
+     - synchronous resets in the lanes, timing repair without downsizing
+     - global placement
+     - -1.133
+     - -12.04
+     - not run
+     - 0.097
+     - not run
+     - 1,207,853
+   * - 05
+     - synthesis for speed, shadow gate enables from registers
+     - global placement
+     - +0.236
+     - 0.000
+     - not run
+     - 0.0966
+     - not run
+     - 1,250,523
+   * - 06
+     - core re-derived for 50 % after tree and repairs (2,099 x 1,312 µm),
+       placement density 0.60
+     - global placement
+     - -0.421
+     - -3.31
+     - not run
+     - 0.0966
+     - not run
+     - 1,238,341
+   * - 07
+     - placement density 0.75
+     - global placement
+     - +0.291
+     - 0.000
+     - not run
+     - 0.0966
+     - not run
+     - 1,243,946
+
+Trial synthesis
+---------------
+
+The first synthesis of the whole RTL, at the slow corner with registers kept,
+gave these counts. The architecture sets ``KERNEL_TERMS`` to the value whose
+count without synthesis buffers lies nearest the planned 31,000, which is 3.
+The speed build that the flow uses since run 05 is listed for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - KERNEL_TERMS 4
+     - KERNEL_TERMS 3
+   * - balanced, cells without buffers and ties
+     - 39,232
+     - 34,214
+   * - balanced, all cells
+     - 40,407
+     - 35,399
+   * - speed, cells without buffers and ties
+     - 43,693
+     - 38,731
+   * - speed, standard-cell area without buffers, ties and SRAMs (µm²)
+     - 614,520
+     - 558,672
