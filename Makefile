@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
