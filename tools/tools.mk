@@ -52,4 +52,10 @@ eqcheck: $(SYNTH_NETLIST) $(NETLIST)
 	GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck.sh $(NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR) \
 	  $(KERNEL_TERMS) $(THREADS) $(RTL_FILES)
 
+# SIMULATION OPTIONS
+# SIM_MODELS runs the kit's cell and SRAM models as zero-delay functional models.
+SIM_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
+SIM_TOP = --top
+SIM_MODELS = -nospecify +define+FUNCTIONAL
+
 .DEFAULT_GOAL := $(tools_saved_goal)
