@@ -85,7 +85,8 @@ signoff-early: $(PNR_DIR)/2_place.def
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
-CI_STEPS := ci-signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-cases
+CI_STEPS := ci-signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-cases scan-shift \
+  scan-shift-case four-state four-state-case
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-eqcheck

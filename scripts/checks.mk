@@ -1,1 +1,75 @@
 # OWN CHECKS
+CHECKS_DIR := build/checks
+CHECK_TIMEOUT := 1800
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+
+.PHONY: scan-shift scan-shift-case four-state four-state-case
+
+# SCAN SHIFT
+# NETLIST already names the synthesized netlist for the equivalence check, so the scan targets set a
+# default of their own. A NETLIST given on the command line still takes precedence.
+scan-shift scan-shift-case: NETLIST = build/pnr/2_place.v
+CHAINS ?= build/pnr/scan_chains.txt
+SCAN_CHAIN_COUNT := 8
+
+# $(call scan_shift_run,NETLIST,LOG) shifts both patterns through every chain of NETLIST.
+define scan_shift_run
+rm -f $(2) $(2:.log=.plusargs); \
+test -s $(1) || { echo "no netlist $(1)"; exit 1; }; \
+scripts/chain_plusargs.sh $(CHAINS) $(SCAN_CHAIN_COUNT) > $(2:.log=.plusargs) && \
+timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_TOP) scan_shift_tb tb/scan_shift_tb.sv $(1) \
+  $(KIT_MODELS) $$(cat $(2:.log=.plusargs)) > $(2) 2>&1 && grep -q '^SCAN SHIFT PASS' $(2)
+endef
+
+scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call scan_shift_run,$(NETLIST),$(CHECKS_DIR)/scan_shift.log); then \
+	  grep -E '^(chain|SCAN)' $(CHECKS_DIR)/scan_shift.log; \
+	else \
+	  tail -n 30 $(CHECKS_DIR)/scan_shift.log 2>/dev/null; echo "scan-shift failed on $(NETLIST)"; exit 1; \
+	fi
+
+# The bad netlist has two links of chain 1 swapped, which closes a loop and shortens the chain.
+scan-shift-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@tclsh tests/cases/scan_links_swapped.tcl $(NETLIST) $(CHAINS) $(CHECKS_DIR)/cases/scan_links_swapped.v \
+	  || { echo "scan_links_swapped: no bad netlist made"; exit 1; }
+	@if $(call scan_shift_run,$(CHECKS_DIR)/cases/scan_links_swapped.v,$(CHECKS_DIR)/cases/scan_links_swapped.log); \
+	then echo "scan_links_swapped: the check passed a bad netlist"; exit 1; fi
+	@grep -E 'chain 1: data leaves after [0-9]+ shifts' $(CHECKS_DIR)/cases/scan_links_swapped.log \
+	  || { echo "scan_links_swapped: failed, but not on the length of chain 1"; exit 1; }
+	@echo "scan_links_swapped: rejected"
+
+# FOUR-STATE RESET
+FOUR_STATE_FILES = tb/four_state_tb.sv $(RTL_FILES) $(KIT_MODELS)
+
+# $(call four_state_run,PLUSARGS,LOG) runs the reset bench on the RTL from an unknown start.
+define four_state_run
+rm -f $(2); \
+test -n "$(RTL_FILES)" || { echo "no RTL files read from design.json"; exit 1; }; \
+timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_TOP) four_state_tb $(FOUR_STATE_FILES) $(1) \
+  > $(2) 2>&1 && grep -q '^FOUR STATE PASS' $(2)
+endef
+
+four-state:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call four_state_run,,$(CHECKS_DIR)/four_state.log); then \
+	  echo "four-state: passed"; \
+	else \
+	  tail -n 30 $(CHECKS_DIR)/four_state.log 2>/dev/null; echo "four-state failed"; exit 1; \
+	fi
+
+# The bad case is the same bench with rst_n never asserted.
+four-state-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@if $(call four_state_run,+no_core_reset,$(CHECKS_DIR)/cases/no_core_reset.log); \
+	then echo "no_core_reset: the check passed a bad input"; exit 1; fi
+	@grep -m 3 'unknown' $(CHECKS_DIR)/cases/no_core_reset.log \
+	  || { echo "no_core_reset: failed, but not on an unknown output"; exit 1; }
+	@echo "no_core_reset: rejected"
