@@ -49,8 +49,8 @@ reason = "core acknowledge level, two-flop synchronizer in the ring node"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.*"]
-reason = "the core's synchronized reset, seen by the ring node through a two-flop synchronizer"
+from = ["u_io_reset.copy"]
+reason = "the core's synchronized reset (the copy that serves the ring core), seen by the ring node through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
