@@ -252,7 +252,9 @@ arrives while no pick is open is dropped and DROP_COUNT increments. A pick
 that receives no reference in its window ends unpaired,
 MISS_COUNT increments, and the phase stays. The unit then stays quiet for
 REF_QUIET cycles, raising no ref_start and dropping every reference, so a late
-reference cannot be paired with a later pick. After a core reset the unit is
+reference cannot be paired with a later pick. Counted from the last edge E of
+the missed window, the next ref_start rises at edge E + REF_QUIET + 2, or later
+where the 16-cycle spacing or LMS_EN holds it back. After a core reset the unit is
 quiet for REF_QUIET's reset value (256 cycles) for the same reason.
 
 Accumulation. For each completed pair of phase p, with err = ref_sample - y

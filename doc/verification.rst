@@ -64,8 +64,13 @@ rest from the data:
   update and high again) and must skip shortly after a swap, a new code or
   before any code. Other markers are judged by whether all four lanes match
   the active set or one whole shadow set.
-- References, swaps and markers are kept two cycles away from the pick's
-  opening edge, its timeout and the end of the quiet period.
+- In the workload and most other runs, references, swaps and markers are
+  kept two cycles away from the pick's opening edge, its timeout and the end
+  of the quiet period. The lms run then hits the window edges exactly (a
+  reference at the last edge pairs, one edge later it is dropped after a
+  miss). The restart after a miss is checked exactly where the 16-cycle
+  spacing sets it, and within edges E + REF_QUIET to E + REF_QUIET + 2 where
+  the quiet period sets it, which is looser than the specification.
 - In the residual read-modify-write run, either the ring's word or the
   apply's result on it is accepted, since the ring latency moves the write
   within the apply window. A lost write or a partial update fails.
@@ -74,12 +79,19 @@ rest from the data:
 Not covered
 -----------
 
-- Counter saturation at 65535.
+- Counter saturation at 65535 (a surviving mutant, out of reach of a short
+  run).
 - The status of a bad address during a core reset (1 or 2), and of a write to
   a read-only register (only the unchanged value is checked).
 - LMS_EN cleared during an open pick, overrun with a write header, and
   ref_phase between picks.
-- Scan and test mode. A scan shift simulation through every chain of the
-  final netlist is planned with the first routed layout.
+- Test mode is checked only at the ports of the core reset (the bypass of
+  the reset synchronizers). What gated registers load while test mode holds
+  their gates open is not specified, so the clock gates' test pins are not
+  checked by the bench (a surviving mutant). Scan shift is checked on the
+  netlist by its own simulation (``make scan-shift``).
+- With three terms the bench ignores the square field of residual
+  read-backs, so the rule that the LMS leaves that field alone is not
+  checked.
 - KERNEL_TERMS = 4, since the bench cannot override parameters and the RTL
   is built with 3.

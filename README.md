@@ -70,6 +70,6 @@ inputs changes.
 
 - The clock tree, routing, antenna repair, fill, GDS, power and IR drop, and
   the full sign-off in both modes are not built yet.
-- Five mutants survive (two in test mode, a counter's saturation, the ring's withdrawn request and the LMS timeout edge). Better tests for the last two are under way; the others are listed in doc/verification.rst.
+- Two mutants survive: a clock gate's test pin, whose effect the specification leaves open, and a counter's saturation at 65,535 (see doc/verification.rst).
 - Coverage is added to CI at RTL freeze.
 - Revision B is not built.
