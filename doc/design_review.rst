@@ -247,7 +247,8 @@ REF_DELAY), so it was reviewed again in the same way.
        drifts to saturation
      - low
      - The square field is neither accumulated nor changed with three terms.
-     - Not covered by a run (the bench runs KERNEL_TERMS as synthesized)
+     - Not checked: with three terms the bench ignores the square field of
+       residual read-backs (listed in the verification note)
 
 The review also named five ambiguities (the reference sample's format,
 ref_phase against PAIR_COUNT, whether a low-half write clears the flag, which
