@@ -56,6 +56,88 @@ doc/images/placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl flow/settings.tcl
 	  timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture.log
 	@test -s $@
 
+# CLOCK TREE, ROUTING AND FINISHING
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/cts.tcl
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/route.tcl
+FINISH_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) flow/settings.tcl flow/finish.tcl
+
+.PHONY: cts route finish gds layout picture-routed clock-figures clock-figures-case
+
+cts: $(PNR_DIR)/3_cts.odb
+
+route: $(PNR_DIR)/4_route.odb
+
+finish: $(PNR_DIR)/5_final.odb
+
+gds: $(PNR_DIR)/5_final.gds
+
+layout: $(PNR_DIR)/5_final.gds
+
+$(PNR_DIR)/3_cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
+$(PNR_DIR)/3_cts.sha: $(CTS_INPUTS)
+$(PNR_DIR)/4_route.sha: STAGE_INPUTS = $(ROUTE_INPUTS)
+$(PNR_DIR)/4_route.sha: $(ROUTE_INPUTS)
+$(PNR_DIR)/5_final.sha: STAGE_INPUTS = $(FINISH_INPUTS)
+$(PNR_DIR)/5_final.sha: $(FINISH_INPUTS)
+
+$(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/3_cts.sha
+	rm -f $(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def
+	$(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/3_cts.log
+
+# The router runs on eight threads, whatever THREADS says. A route that stops
+# at global routing leaves 4_route_global.odb and its reports behind.
+$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def: THREADS = 8
+$(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def &: $(PNR_DIR)/4_route.sha
+	rm -f $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def $(PNR_DIR)/4_route_global.odb
+	$(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/4_route.log
+
+$(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v &: $(PNR_DIR)/5_final.sha
+	rm -f $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v
+	$(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/5_final.log
+
+# GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/gds/$(master).gds)
+# Cells inside the SRAMs that the kit ships without layout.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def flow/gds.py
+	rm -f $@
+	timeout 1800 klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
+	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNR_DIR)/5_final_gds.log
+	@test -s $@
+
+picture-routed: doc/images/routed.png
+
+doc/images/routed.png: $(PNR_DIR)/5_final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture_routed.log
+	@test -s $@
+
+# CLOCK FIGURES
+CLOCK_DB ?= $(PNR_DIR)/5_final.odb
+
+clock-figures: $(CLOCK_DB)
+	CLOCK_DB=$(abspath $(CLOCK_DB)) $(STA) scripts/clock_figures.tcl 2>&1 | tee $(PNR_DIR)/clock_figures.log
+
+# Limits of 0.1 ns must make the check fail on the limits, not on a missing input.
+clock-figures-case: $(CLOCK_DB)
+	@mkdir -p $(PNR_DIR)/cases
+	@if CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_LIMITS=$(abspath tests/cases/clock_limits_tight.tcl) \
+	    CLOCK_FIGURES=$(abspath $(PNR_DIR))/cases/clock_limits_tight.txt \
+	    $(STA) scripts/clock_figures.tcl > $(PNR_DIR)/cases/clock_limits_tight.log 2>&1; then \
+	  echo "clock_limits_tight: the check passed a bad input"; exit 1; fi
+	@grep -q 'exceeds 0.100 ns' $(PNR_DIR)/cases/clock_limits_tight.txt \
+	  || { echo "clock_limits_tight: failed, but not on the limits"; exit 1; }
+	@echo "clock_limits_tight: rejected ($$(grep -c 'exceeds 0.100 ns' $(PNR_DIR)/cases/clock_limits_tight.txt) limits exceeded)"
+
 # FLOORPLAN CHECK
 CHECK_DEF ?= $(PNR_DIR)/2_place.def
 

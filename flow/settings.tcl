@@ -96,3 +96,34 @@ set scan_band 15.0
 set place_density 0.75
 set place_effort high
 set place_seed 1
+
+# CLOCK TREE
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${coef_master}_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/${resid_master}_fast_1p32V_m55C.lib]
+set clock_trunk_layers Metal4-Metal5
+set clock_cluster_size 8               ;# Liberty fanout limit
+set clock_insertion_target 2.7
+set clock_skew_target 0.6
+set sram_clock_buffer sg13g2_buf_4
+set trunk_rule_width *2
+set trunk_rule_spacing *2
+
+# TIMING REPAIR
+set hold_margin 0.03
+set sram_hold_margin 0.1
+
+# ROUTING
+set route_layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# FINISHING
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

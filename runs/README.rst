@@ -85,6 +85,17 @@ fix stands beside each numbered run.
      - 0.0966
      - not run
      - 1,243,946
+   * - 08
+     - clock tree with the unit regions dropped and one buffer before each
+       SRAM clock pin, repair at both corners, global route (slacks from
+       global routes)
+     - global route, 34,694 tracks over (stopped)
+     - -0.919
+     - -3.04
+     - -0.054
+     - 0.0966
+     - not run
+     - 1,267,807
 
 Trial synthesis
 ---------------

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/gavdos_lin.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/5_final.def"
+gds = "build/pnr/5_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

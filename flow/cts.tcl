@@ -1,0 +1,146 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+set reports $results/reports
+file mkdir $reports
+
+proc read_constraints {} {
+  global sdc_file
+  tee -variable sdc_log [list read_sdc $sdc_file]
+  if {[regexp -nocase -line {^.*not found.*$} $sdc_log missing]} {
+    error "SDC names an object that does not exist: $missing"
+  }
+}
+
+proc report_corners {path} {
+  set report [open $path w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      puts $report [format "%-4s %-5s WNS %7.3f TNS %9.3f" $corner $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+    }
+  }
+  close $report
+  tee -file $path -append {report_check_types -recovery -removal -digits 3}
+  tee -file $path -append {report_design_area}
+}
+
+# READ PLACEMENT
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/2_place.odb
+read_constraints
+source $rc_file
+set_dont_use $dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
+
+# REGIONS
+# The legalizer keeps every cell that is not a member out of the unit regions,
+# clock buffers included. With the regions in place the tree drove the lanes
+# from buffers west of the LMS strip (2.4 ns of skew), so they are dropped once
+# placement is done.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# CLOCK TREE
+set_wire_rc -clock -layers {Metal5 Metal4}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_target -apply_ndr none
+tee -file $reports/3_cts_tree.rpt {report_cts}
+
+# SRAM CLOCK OFFSET
+# The tree builder hangs the SRAMs on a short tree of their own, about 0.5 ns
+# ahead of the registers, which leaves too little of the skew target for the
+# registers. One buffer in front of each A_CLK takes the SRAMs back by about
+# 0.13 ns. It is kept from repair, which would take it out again.
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_full_name $pin] \
+    -buffer_name sram_clock -net_name sram_clock]
+  set_dont_touch $buffer
+}
+detailed_placement
+
+# TRUNK RULE
+create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
+set trunk_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    if {![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+  } elseif {[$net getName] ni {clk ring_clk}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $loads] && [lsearch -not -glob $loads clkbuf_*] < 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_nets [$net getName]
+  }
+}
+puts "Clock trunk rule on [llength $trunk_nets] nets"
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+tee -file $reports/3_cts_latency.rpt {report_clock_latency -digits 3}
+report_corners $reports/3_cts_before_repair.rpt
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -skip_size_down
+report_check_types -recovery -removal -digits 3
+
+# HOLD REPAIR
+# The SRAM inputs get a larger hold margin than the registers. It is applied as
+# hold uncertainty on their clock pins for the repair alone and taken off again
+# before the reports. A pin value replaces the clock's 0.05 ns, which is
+# therefore added back.
+set sram_clock_pins [get_pins -hierarchical */A_CLK]
+set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+unset_clock_uncertainty -hold $sram_clock_pins
+report_check_types -recovery -removal -digits 3
+
+# LEGALIZE
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_corners $reports/3_cts_summary.rpt
+set report [open $reports/3_cts_summary.rpt a]
+puts $report "hold cells added $hold_cells"
+close $report
+tee -file $reports/3_cts_latency.rpt -append {report_clock_latency -digits 3}
+tee -file $reports/3_cts_paths.rpt {report_checks -path_delay min_max -group_path_count 10 \
+  -format full_clock_expanded -fields {capacitance slew fanout} -digits 3}
+
+# SAVE
+write_db $results/3_cts.odb
+write_def $results/3_cts.def

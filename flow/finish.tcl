@@ -1,0 +1,72 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $threads
+set reports $results/reports
+file mkdir $reports
+
+# READ ROUTE
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results/4_route.odb
+set ::clock_tree_built 1
+tee -variable sdc_log [list read_sdc $sdc_file]
+if {[regexp -nocase -line {^.*not found.*$} $sdc_log missing]} {
+  error "SDC names an object that does not exist: $missing"
+}
+source $rc_file
+set_dont_use $dont_use
+
+# FILLERS
+# Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+filler_placement $filler_masters
+set fillers [expr {[llength [$block getInsts]] - $cells_before}]
+global_connect
+check_placement
+
+# ROUTING CHECKS
+detailed_route -check_only -output_drc $reports/5_final_drc.rpt -verbose 0
+set drc [open $reports/5_final_drc.rpt]
+set markers [llength [regexp -all -inline -line {^violation type} [read $drc]]]
+close $drc
+set antennas [check_antennas -report_file $reports/5_final_antenna.rpt]
+set wiring [check_wiring]
+
+# SAVE
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $results/5_final.odb
+write_def $results/5_final.def
+write_verilog -remove_cells $filler_masters $results/5_final.v
+
+# SIGN-OFF TIMING
+extract_parasitics -ext_model_file $rcx_rules
+set report [open $reports/5_final_summary.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  foreach {check side} {setup max hold min} {
+    puts $report [format "%-4s %-5s WNS %7.3f TNS %9.3f" $corner $check \
+      [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+  }
+}
+puts $report "router violations $markers"
+puts $report "antenna violations $antennas"
+puts $report "wiring faults $wiring"
+puts $report "filler cells $fillers"
+close $report
+tee -file $reports/5_final_summary.rpt -append {report_check_types -recovery -removal -digits 3}
+tee -file $reports/5_final_summary.rpt -append {report_design_area}
+tee -file $reports/5_final_paths.rpt {report_checks -path_delay min_max -group_path_count 10 \
+  -format full_clock_expanded -fields {capacitance slew fanout} -digits 3}
