@@ -356,7 +356,8 @@ Clocks
      - every scan flop
 
 Clock gates sit in front of the active and shadow coefficient registers of
-each lane, five to a lane. Each gate is a test-enabled latch gate behind a
+each lane, one for the active set and one for each shadow coefficient (four
+to a lane with three terms). Each gate is a test-enabled latch gate behind a
 wrapper, and test_mode holds it open. Other registers with a load condition
 use a plain enable.
 
