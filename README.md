@@ -49,9 +49,11 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/gavdos_lin.toml --only lock,design,bench,mutants`, the
 flow from synthesis through global placement (`make ci-flow`), the
 equivalence proof of the placed netlist (`make eqcheck`), early sign-off on
-the placed layout (`make signoff-early`), and the floorplan and scan check
-with its two bad cases (`make check-floorplan check-floorplan-cases`). It ends
-with a line `N passed, N failed`.
+the placed layout (`make signoff-early`), the floorplan and scan check with
+its two bad cases (`make check-floorplan check-floorplan-cases`), a scan
+shift through all eight chains of the placed netlist (`make scan-shift`) and a
+four-state reset simulation of the RTL (`make four-state`), each with a bad
+case. It ends with a line `N passed, N failed`.
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes.
