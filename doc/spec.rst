@@ -527,21 +527,31 @@ up to whole rows and sites. The core margin is 10.08 µm at the east and west
 edges (21 sites) and 11.34 µm at the north and south edges (3 rows).
 
 SRAM column. The eight tables stand in one column flush with the west core
-edge, in four pairs, phase 0 at the top. In each pair the coefficient table
-is mirrored (pins up) below a pin channel of 60 µm, and the residual table
-(pins down) is above it, so that both face the channel that holds their
-wrapper registers. Pairs are 20 µm apart, and every table sits on a row
-boundary. The column is about 1,036 µm tall. A band of 16 rows (60.48 µm)
-above it carries the waveform bus and room for its 72 west-edge pins at
-0.84 µm. The keep-out around each table is 5 µm east-west and one row
-(3.78 µm) north-south.
+edge, all pins down (R0), phase 0 at the top and the coefficient table of each
+phase above its residual table. Every table faces a pin channel of its own
+directly below it, which holds its wrapper registers and ends at the top of
+the next table. A channel is at least 54 µm tall, sized for the about 150 nets
+that leave it at its east end on Metal3 and Metal5. Every table sits on a row
+boundary, so the channels measure 55.10 to 56.70 µm, and the column is about
+1,181 µm tall with its channels. A band of 16 rows (60.48 µm) above it carries
+the waveform bus and room for its 72 west-edge pins at 0.84 µm, and no cell is
+placed in that band over the column. The strip south of the column is
+68.04 µm tall and must keep at least 60 µm for the ring node and its west-edge
+ports. The keep-out around each table is 5 µm east-west and one row (3.78 µm)
+north-south.
 
 Regions. Placement regions hold each unit's registers and their fan-in logic.
-The interpolator and the table arbiter take a 120 µm strip east of the column,
-the LMS unit a 160 µm strip at the lane row's west end, and lanes 0 to 3 share
-the rest from west to east, each over the full height. The ring node and its
-reset synchronizer lie in the strip south of the column. Waveform stage 1
-sits east of the column in the band, stage 2 in the north-east corner.
+Each table wrapper is fenced in the pin channel under its table, without its
+fan-in, and no other cell is placed there at placement. A free strip of 60 µm
+east of the column, at the channel mouths, takes the cells of no region, such
+as the ring core and the table write multiplexers. The interpolator and the
+table arbiter take a 150 µm strip east of it, the LMS unit a 160 µm strip at
+the lane row's west end, and lanes 0 to 3 share the rest from west to east
+(about 235 µm each), each over the full height. The ring node and its reset
+synchronizer lie in the strip south of the column. Waveform stage 1 sits east
+of the free strip in the band, stage 2 in the north-east corner. Buffers and
+tie cells that placement adds join the region or channel of their neighbours
+when all their neighbours lie in it.
 
 Pins. adc_samples of phase p lie on the south edge under lane p, and
 corr_samples of lane p on the north edge over it, except that lane 3's

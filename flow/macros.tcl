@@ -1,6 +1,6 @@
 proc sram_plan {} {
   global coef_master resid_master macro_phase_regex phase_top_to_bottom
-  global wave_band_rows pin_channel pair_gap
+  global wave_band_rows pin_channel south_strip
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -29,24 +29,24 @@ proc sram_plan {} {
     error "expected eight tables, found [dict size $tables]: [dict keys $tables]"
   }
 
-  # STACK THE PAIRS FROM THE TOP
+  # STACK THE TABLES FROM THE TOP
+  # Every table faces down onto a pin channel of its own, so the channels never
+  # share a mouth.
   set x [$core xMin]
   set y0 [$core yMin]
   set cursor [expr {[$core yMax] - $wave_band_rows * $row_height}]
   set plan [dict create]
   foreach phase $phase_top_to_bottom {
-    set resid [dict get $tables resid$phase]
-    set coef [dict get $tables coef$phase]
-    set resid_y [expr {$cursor - [[$resid getMaster] getHeight]}]
-    set resid_y [expr {$y0 + (($resid_y - $y0) / $row_height) * $row_height}]
-    dict set plan [$resid getName] [list $x $resid_y R0]
-    set coef_y [expr {$resid_y - round($pin_channel * $dbu) - [[$coef getMaster] getHeight]}]
-    set coef_y [expr {$y0 + (($coef_y - $y0) / $row_height) * $row_height}]
-    dict set plan [$coef getName] [list $x $coef_y MX]
-    set cursor [expr {$coef_y - round($pair_gap * $dbu)}]
+    foreach kind {coef resid} {
+      set inst [dict get $tables $kind$phase]
+      set y [expr {$cursor - [[$inst getMaster] getHeight]}]
+      set y [expr {$y0 + (($y - $y0) / $row_height) * $row_height}]
+      dict set plan [$inst getName] [list $x $y R0]
+      set cursor [expr {$y - round($pin_channel * $dbu)}]
+    }
   }
-  if {$cursor < $y0} {
-    error "the table column does not fit the core height"
+  if {$cursor - $y0 < round($south_strip * $dbu)} {
+    error "the table column leaves [expr {($cursor - $y0) / double($dbu)}] um for the south strip"
   }
   return $plan
 }
@@ -102,4 +102,40 @@ proc check_srams {} {
     error "illegal tables:\n  [join $faults "\n  "]"
   }
   puts "Tables placed as planned: [dict size [sram_plan]]"
+}
+
+# Pin channel under each table, down to the next table. The lowest one ends on
+# the row boundary one channel height down.
+proc pin_channels {} {
+  global coef_master resid_master macro_phase_regex pin_channel macro_halo_x
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set tables {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [list $coef_master $resid_master] && [regexp $macro_phase_regex [$inst getName] -> phase]} {
+      set kind [expr {$master eq $coef_master ? "coef" : "resid"}]
+      lappend tables [list $kind$phase [$inst getBBox]]
+    }
+  }
+  set channels [dict create]
+  foreach table $tables {
+    lassign $table name box
+    set bottom [expr {[$box yMin] - round($pin_channel * $dbu)}]
+    set bottom [expr {[$core yMin] + (($bottom - [$core yMin]) / $row_height) * $row_height}]
+    set below {}
+    foreach other $tables {
+      set other_box [lindex $other 1]
+      if {[$other_box yMax] <= [$box yMin]} {
+        lappend below [$other_box yMax]
+      }
+    }
+    if {[llength $below]} {
+      set bottom [tcl::mathfunc::max {*}$below]
+    }
+    dict set channels $name [list [$core xMin] $bottom [expr {[$box xMax] + round($macro_halo_x * $dbu)}] [$box yMin]]
+  }
+  return $channels
 }

@@ -24,8 +24,88 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_effort $place_effort
 
+# Placement and repair add buffers and tie cells outside every region, and the
+# legalizer keeps such cells out of all regions. A new cell therefore joins a
+# group when all its neighbours belong to it. A new cell whose loads all lie in
+# one channel joins that channel too, whatever drives it: otherwise the reset
+# and scan enable trees enter each channel with some 50 nets instead of a few.
+# Cells of the netlist are left alone, because a multiplexer drawn into a
+# channel brings all its inputs through the mouth.
+proc adopt_new_cells {} {
+  global coef_master resid_master macro_phase_regex netlist_cells
+  set block [ord::get_db_block]
+  set table_groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in [list $coef_master $resid_master] && [regexp $macro_phase_regex [$inst getName] -> phase]} {
+      dict set table_groups $inst [$block findGroup [expr {$master eq $coef_master ? "coef" : "resid"}]$phase]
+    }
+  }
+  set channels [lmap name [dict keys [pin_channels]] {$block findGroup $name}]
+  set adopted 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [dict exists $netlist_cells [$inst getName]]} {
+        continue
+      }
+      set neighbours {}
+      set loads {}
+      set port 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set output [$iterm isOutputSignal]
+        if {[llength [$net getBTerms]]} {
+          set port 1
+          if {$output} {
+            lappend loads port
+          }
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $table_groups $neighbour]} {
+            set group [dict get $table_groups $neighbour]
+          } else {
+            set group [$neighbour getGroup]
+          }
+          lappend neighbours $group
+          if {$output && [$other isInputSignal]} {
+            lappend loads $group
+          }
+        }
+      }
+      set neighbours [lsort -unique $neighbours]
+      set loads [lsort -unique $loads]
+      set group ""
+      if {[llength $neighbours] == 1 && $neighbours ne "NULL" && !($port && $neighbours in $channels)} {
+        set group $neighbours
+      } elseif {[llength $loads] == 1 && $loads in $channels} {
+        set group $loads
+      }
+      if {$group ne ""} {
+        $group addInst $inst
+        incr adopted
+        set changed 1
+      }
+    }
+  }
+  puts "Cells given to the group of their neighbours: $adopted"
+}
+
 # FIRST PLACEMENT
+set netlist_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set netlist_cells [$inst getName] 1
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+adopt_new_cells
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
@@ -33,6 +113,7 @@ source $flow_dir/scan_stitch.tcl
 # FINAL PLACEMENT
 tee -variable place_log [list global_placement -incremental -timing_driven -density $place_density \
   -random_seed $place_seed]
+adopt_new_cells
 global_connect
 
 # PLACEMENT CHECKS
@@ -58,6 +139,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -pre_placement
 repair_timing -setup -skip_size_down
+adopt_new_cells
 detailed_placement
 global_connect
 

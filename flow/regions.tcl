@@ -49,6 +49,36 @@ dict for {inst region} $owner {
   set master [$inst getMaster]
   dict incr area $region [expr {[$master getWidth] * [$master getHeight]}]
 }
+
+# Each table wrapper goes into the channel under its table, without its fan-in.
+set channels [pin_channels]
+set wrapper_members [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni [list $coef_master $resid_master]} {
+    continue
+  }
+  regexp $macro_phase_regex [$inst getName] -> phase
+  set channel [expr {[$master getName] eq $coef_master ? "coef" : "resid"}]$phase
+  set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+  dict set wrapper_members $channel {}
+  foreach member [$block getInsts] {
+    if {[string first $prefix [$member getName]] == 0 && ![[$member getMaster] isBlock]} {
+      dict lappend wrapper_members $channel $member
+      dict set owner $member $channel
+    }
+  }
+}
+
+# The cells of no region (the ring core and the table write multiplexers) get
+# a free strip at the channel mouths, sized like a region.
+dict set area free 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $owner $inst] && ![$master isBlock]} {
+    dict incr area free [expr {[$master getWidth] * [$master getHeight]}]
+  }
+}
 foreach {region pattern} $region_patterns {
   if {![dict exists $members $region]} {
     error "region $region: no instance matches $pattern"
@@ -64,22 +94,21 @@ proc box_width {area region height} {
 
 # BOXES
 set column_x1 [$core xMin]
-set column_y0 [$core yMax]
 set column_y1 [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set column_x1 [expr {max($column_x1, [$box xMax])}]
-    set column_y0 [expr {min($column_y0, [$box yMin])}]
     set column_y1 [expr {max($column_y1, [$box yMax])}]
   }
 }
+set column_y0 [tcl::mathfunc::min {*}[lmap box [dict values $channels] {lindex $box 1}]]
 set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 set core_height [$core dy]
 set band_height [expr {[$core yMax] - $column_y1 - $halo_y}]
 
-set interp_x0 [expr {$column_x1 + $halo_x}]
+set interp_x0 [expr {$column_x1 + $halo_x + [box_width $area free $core_height]}]
 set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$column_y1 - $column_y0}]]}]
 set lms_x1 [expr {$interp_x1 + [box_width $area lms $core_height]}]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -90,7 +119,7 @@ set wave_y0 [expr {[$core yMax] - $band_height}]
 set boxes [dict create \
   interp [list $interp_x0 $column_y0 $interp_x1 $column_y1] \
   lms    [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]] \
-  south  [list [$core xMin] [$core yMin] $column_x1 [expr {$column_y0 - $halo_y}]] \
+  south  [list [$core xMin] [$core yMin] $column_x1 $column_y0] \
   wave1  [list $interp_x0 $wave_y0 [expr {$interp_x0 + [box_width $area wave1 $band_height]}] [$core yMax]] \
   wave2  [list $wave2_x0 $wave_y0 [$core xMax] [$core yMax]]]
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -113,3 +142,25 @@ foreach {name pattern} $region_patterns {
     [expr {[dict get $area $name] / double($dbu * $dbu)}] \
     [lmap value [dict get $boxes $name] {expr {$value / double($dbu)}}]]
 }
+
+# CHANNEL FENCES
+dict for {name box} $channels {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $wrapper_members $name] {
+    $group addInst $inst
+  }
+  puts [format "Channel %-7s %6d cells  box %s" $name [llength [dict get $wrapper_members $name]] \
+    [lmap value $box {expr {$value / double($dbu)}}]]
+}
+puts [format "Free strip %.2f um wide for %.0f um2 of cells in no region" \
+  [expr {($interp_x0 - $column_x1 - $halo_x) / double($dbu)}] [expr {[dict get $area free] / double($dbu * $dbu)}]]
+
+# WAVE BAND OVER THE COLUMN
+# No cell is placed in the band over the column, so that its tracks stay free
+# for the wave_in bus from the west edge. Cells of no region crowded it out
+# once the channels were fenced.
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$column_y1 / double($dbu)}] \
+  [expr {($column_x1 + $halo_x) / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]

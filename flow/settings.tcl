@@ -45,8 +45,8 @@ set tracks {
 set phase_top_to_bottom {0 1 2 3}
 set wave_band_rows 16                  ;# 60.48 um, room for the wave_in pins
 set macro_phase_regex {\[?([0-3])\]?[^0-9]*$}
-set pin_channel 60.0
-set pair_gap 20.0
+set pin_channel 54.0                   ;# about 150 nets leave each channel on Metal3 and Metal5
+set south_strip 60.0                   ;# ring node and its 111 west-edge ports
 set macro_halo_x 5.0
 set macro_halo_y 3.78
 

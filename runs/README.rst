@@ -96,6 +96,27 @@ fix stands beside each numbered run.
      - 0.0966
      - not run
      - 1,267,807
+   * - 09
+     - one 54 µm pin channel under each table, all tables R0, wrappers fenced
+       in their channels, free strip for cells of no region, new cells join
+       the group of their neighbours (slacks from global routes)
+     - global route, 5,976 tracks over (stopped)
+     - -0.501
+     - -5.18
+     - +0.005
+     - 0.0958
+     - not run
+     - 1,270,517
+   * - 10
+     - reset and scan enable leaf buffers drawn into the channels, wave band
+       over the column blocked (slacks from global routes)
+     - global route, 2,750 tracks over (stopped)
+     - -0.834
+     - -3.74
+     - -0.041
+     - 0.0963
+     - not run
+     - 1,261,674
 
 Trial synthesis
 ---------------

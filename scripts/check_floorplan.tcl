@@ -47,16 +47,15 @@ if {abs($utilization - $target_utilization) > 0.05} {
 # TABLES AND KEEP-OUTS
 set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
-set tables 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni [list $coef_master $resid_master]} {
     continue
   }
-  incr tables
-  set planned [expr {$master eq $coef_master ? "MX" : "R0"}]
-  if {[$inst getOrient] ne $planned} {
-    lappend faults "[plain_name $inst] has orientation [$inst getOrient], planned $planned"
+  if {[$inst getOrient] ne "R0"} {
+    lappend faults "[plain_name $inst] has orientation [$inst getOrient], planned R0 (pins down)"
   }
   set box [$inst getBBox]
   if {[$box xMin] != [$core xMin]} {
@@ -69,9 +68,55 @@ foreach inst [$block getInsts] {
       lappend faults "row [$row getName] lies in the keep-out of [plain_name $inst]"
     }
   }
+  if {![regexp $macro_phase_regex [$inst getName] -> phase]} {
+    lappend faults "no phase in the name of [plain_name $inst]"
+    continue
+  }
+  lappend tables [list [expr {$master eq $coef_master ? "coef" : "resid"}]$phase $inst [$box yMin] [$box yMax]]
 }
-if {$tables != 8} {
-  lappend faults "$tables tables, planned 8"
+if {[llength $tables] != 8} {
+  lappend faults "[llength $tables] tables, planned 8"
+}
+
+# COLUMN ORDER AND PIN CHANNELS
+set tables [lsort -integer -decreasing -index 2 $tables]
+set order [lmap table $tables {lindex $table 0}]
+set planned_order [concat {*}[lmap phase $phase_top_to_bottom {list coef$phase resid$phase}]]
+if {$order ne $planned_order} {
+  lappend faults "tables from the top: $order, planned $planned_order"
+}
+if {[llength $tables] && [lindex $tables 0 3] > [$core yMax] - $wave_band_rows * $row_height} {
+  lappend faults "[plain_name [lindex $tables 0 1]] reaches into the wave band"
+}
+set channel_height [expr {round($pin_channel * $dbu)}]
+for {set index 0} {$index < [llength $tables]} {incr index} {
+  lassign [lindex $tables $index] name inst y0
+  if {$index + 1 < [llength $tables]} {
+    set floor [lindex $tables [expr {$index + 1}] 3]
+    set needed $channel_height
+  } else {
+    set floor [$core yMin]
+    set needed [expr {$channel_height + round($south_strip * $dbu)}]
+  }
+  if {$y0 - $floor < $needed} {
+    lappend faults [format "%s has %.2f um below it, planned %.2f um" [plain_name $inst] \
+      [expr {($y0 - $floor) / double($dbu)}] [expr {$needed / double($dbu)}]]
+  }
+  set channel_x1 [expr {[[$inst getBBox] xMax] + $halo_x}]
+  set channel_y0 [expr {max($floor, $y0 - $channel_height)}]
+  set others 0
+  foreach cell [$block getInsts] {
+    lassign [$cell getLocation] x y
+    if {$x < $channel_x1 && $y >= $channel_y0 && $y < $y0 && ![[$cell getMaster] isBlock]} {
+      set group [$cell getGroup]
+      if {$group eq "NULL" || [$group getName] ne $name} {
+        incr others
+      }
+    }
+  }
+  if {$others} {
+    lappend faults "$others cells of other logic in the pin channel of [plain_name $inst]"
+  }
 }
 
 # PORTS

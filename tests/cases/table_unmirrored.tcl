@@ -7,12 +7,12 @@ foreach lef $macro_lefs {
 }
 read_def $::env(CASE_IN)
 
-# The first coefficient table turns pins down, in place.
+# The first coefficient table turns pins up, in place.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $coef_master} {
     set location [$inst getLocation]
     $inst setPlacementStatus PLACED
-    $inst setOrient R0
+    $inst setOrient MX
     $inst setLocation {*}$location
     $inst setPlacementStatus FIRM
     break
