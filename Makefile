@@ -58,8 +58,8 @@ doc/images/placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl flow/settings.tcl
 
 # CLOCK TREE, ROUTING AND FINISHING
 CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/cts.tcl
-ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/route.tcl
-FINISH_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) flow/settings.tcl flow/finish.tcl
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/route.tcl
+FINISH_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/finish.tcl
 
 .PHONY: cts route finish gds layout picture-routed clock-figures clock-figures-case
 
@@ -91,8 +91,8 @@ $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def &: $(PNR_DIR)/4_route.sha
 	rm -f $(PNR_DIR)/4_route.odb $(PNR_DIR)/4_route.def $(PNR_DIR)/4_route_global.odb
 	$(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/4_route.log
 
-$(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v &: $(PNR_DIR)/5_final.sha
-	rm -f $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v
+$(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_final.spef &: $(PNR_DIR)/5_final.sha
+	rm -f $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_final.spef
 	$(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/5_final.log
 
 # GDS

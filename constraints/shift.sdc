@@ -17,6 +17,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts, since test mode routes each pin straight to its domain's
+# reset and a pulse would clear the chains.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]                  ;# 20 fF, the Liberty unit is pF

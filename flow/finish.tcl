@@ -23,7 +23,7 @@ tee -variable sdc_log [list read_sdc $sdc_file]
 if {[regexp -nocase -line {^.*not found.*$} $sdc_log missing]} {
   error "SDC names an object that does not exist: $missing"
 }
-source $rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use
 
 # FILLERS
@@ -51,7 +51,11 @@ write_def $results/5_final.def
 write_verilog -remove_cells $filler_masters $results/5_final.v
 
 # SIGN-OFF TIMING
+# Timing reads the extraction back from its SPEF file, which is kept with the
+# other results.
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $results/5_final.spef
+read_spef $results/5_final.spef
 set report [open $reports/5_final_summary.rpt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

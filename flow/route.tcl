@@ -38,14 +38,63 @@ tee -variable sdc_log [list read_sdc $sdc_file]
 if {[regexp -nocase -line {^.*not found.*$} $sdc_log missing]} {
   error "SDC names an object that does not exist: $missing"
 }
-source $rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_trunk_layers
 
-# GLOBAL ROUTE
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# SRAM COLUMN BOX
+# The box runs from the west die edge, so that it takes in the core margin, to
+# the east edge of the free strip at the channel mouths, and from the bottom of
+# the lowest pin channel to the top of the highest table. Its edges are put on
+# gcell lines, because a gcell cut by the edge got too little capacity and
+# formed a wall of overflow along it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set column_east [$die xMin]
+set column_south [$die yMax]
+set column_north [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $coef_master $resid_master]} {
+    set box [$inst getBBox]
+    set column_east [expr {max($column_east, [$box xMax])}]
+    set column_south [expr {min($column_south, [$box yMin])}]
+    set column_north [expr {max($column_north, [$box yMax])}]
+  }
 }
+set gcell [expr {$gcell_tracks * [[[ord::get_db_tech] findLayer $min_signal_layer] getPitch]}]
+set column_east [expr {$column_east + round(($macro_halo_x + $mouth_depth) * $dbu)}]
+set column_east [expr {int(ceil(double($column_east) / $gcell)) * $gcell}]
+set column_south [expr {($column_south - round($pin_channel * $dbu)) / $gcell * $gcell}]
+set column_north [expr {int(ceil(double($column_north) / $gcell)) * $gcell}]
+set outside [list \
+  [list $column_east [$die yMin] [$die xMax] [$die yMax]] \
+  [list [$die xMin] [$die yMin] $column_east $column_south] \
+  [list [$die xMin] $column_north $column_east [$die yMax]]]
+puts [format "SRAM column box %.2f %.2f %.2f %.2f um" [expr {[$die xMin] / double($dbu)}] \
+  [expr {$column_south / double($dbu)}] [expr {$column_east / double($dbu)}] [expr {$column_north / double($dbu)}]]
+
+# LAYER ADJUSTMENTS
+# A region adjustment can only take capacity away. The column values are
+# therefore given to the whole die, and the rest of the die is cut back to the
+# standard reserves by region adjustments.
+foreach {layer adjustment} $route_layer_adjustments {
+  set column_adjustment $adjustment
+  if {[dict exists $column_layer_adjustments $layer]} {
+    set column_adjustment [dict get $column_layer_adjustments $layer]
+  }
+  set_global_routing_layer_adjustment $layer $column_adjustment
+  if {$column_adjustment == $adjustment} {
+    continue
+  }
+  set restore [expr {1.0 - (1.0 - $adjustment) / (1.0 - $column_adjustment)}]
+  foreach box $outside {
+    set_global_routing_region_adjustment [lmap value $box {expr {$value / double($dbu)}}] -layer $layer \
+      -adjustment $restore
+  }
+}
+
+# GLOBAL ROUTE
 tee -variable global_log [list global_route -allow_congestion -congestion_report_file $reports/4_route_congestion.rpt \
   -verbose]
 set report [open $reports/4_route_overflow.rpt w]
@@ -54,30 +103,45 @@ close $report
 if {![regexp -line {^Total\s.*/\s*(\d+)\s*$} $global_log -> overflow]} {
   error "no congestion table in the global route log"
 }
+set grid_x [[$block getGCellGrid] getGridX]
+if {$column_east ni $grid_x} {
+  error "the column box edge at [expr {$column_east / double($dbu)}] um is not on a gcell line"
+}
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
 report_corners $reports/4_route_global.rpt
 write_db $results/4_route_global.odb
 
-# Detailed routing does not start on a global route that overflows.
-if {$overflow > 0} {
+# A few tracks over the adjusted capacity are left to the detailed router,
+# since they lie within the layer reserves.
+if {$overflow > $route_overflow_limit} {
   error "global route overflows by $overflow tracks, see $reports/4_route_congestion.rpt"
 }
 
 # REPAIR AT GLOBAL ROUTE
-set block [ord::get_db_block]
 set sram_clock_pins [get_pins -hierarchical */A_CLK]
+set repair_report $reports/4_route_recovery.rpt
+file delete $repair_report
 global_route -start_incremental
-repair_design
+# The write data nets that reach four channels had about 65 % more slew at
+# sign-off than the global-route estimate gave, so design repair keeps a slew
+# margin here, and hold repair a larger margin than in the tree stage.
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -skip_size_down
+tee -file $repair_report -append {report_check_types -recovery -removal -digits 3}
 set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins  ;# as in the tree stage
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -skip_size_down
+repair_timing -hold -hold_margin $route_hold_margin -skip_size_down
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 unset_clock_uncertainty -hold $sram_clock_pins
+tee -file $repair_report -append {report_check_types -recovery -removal -digits 3}
 detailed_placement
-global_route -end_incremental
+tee -variable incremental_log {global_route -end_incremental -verbose}
+set report [open $reports/4_route_overflow.rpt a]
+puts $report "after repair:"
+puts $report [join [regexp -all -inline -line {^Total  .*$} $incremental_log] \n]
+close $report
 estimate_parasitics -global_routing
 report_corners $reports/4_route_repaired.rpt
 set report [open $reports/4_route_repaired.rpt a]

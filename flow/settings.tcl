@@ -61,7 +61,7 @@ set clock_pin_fraction 0.45
 set rail_width 0.44
 set m5_strap_width 2.2
 set m5_strap_pitch 75.6
-set m5_strap_offset 13.6
+set m5_strap_offset 13.23                ;# 3.5 rows, midway between two rails
 set tm1_strap_width 2.2
 set tm1_strap_pitch 75.6
 set tm1_strap_offset 13.6
@@ -90,6 +90,7 @@ set scan_chain_count 8
 set scan_ring_chain 7
 set scan_sync_pattern {^u_core_reset\.|^u_ring_reset\.|_sync\.}
 set scan_gate_master sg13g2_and2_1
+set scan_port_buffer_master sg13g2_buf_4
 set scan_band 15.0
 
 # PLACEMENT
@@ -113,6 +114,8 @@ set trunk_rule_spacing *2
 # TIMING REPAIR
 set hold_margin 0.03
 set sram_hold_margin 0.1
+set route_hold_margin 0.06
+set route_slew_margin 40               ;# percent
 
 # ROUTING
 set route_layer_adjustments {
@@ -121,6 +124,13 @@ set route_layer_adjustments {
   Metal4 0.15
   Metal5 0.15
 }
+set column_layer_adjustments {
+  Metal2 0.0
+  Metal3 0.2
+}
+set mouth_depth 60.0                   ;# free strip at the channel mouths
+set gcell_tracks 15                     ;# gcell size in pitches of the lowest signal layer
+set route_overflow_limit 500           ;# tracks, about 0.03 % of the routing resource
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

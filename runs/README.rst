@@ -117,6 +117,28 @@ fix stands beside each numbered run.
      - 0.0963
      - not run
      - 1,261,674
+   * - 11
+     - Metal2 and Metal3 reserves lowered in the SRAM column box (0.0 and
+       0.2), standard reserves restored outside it (slacks from global
+       routes after repair)
+     - detailed route, 194 tracks over at global route
+     - +0.484
+     - 0.000
+     - +0.078
+     - 0.0963
+     - 749
+     - 1,266,279
+   * - 12
+     - Metal5 straps half a row off the rails, the kit's via resistance,
+       slew and hold margins in the repair at global route (slacks from
+       extracted parasitics)
+     - GDS, 465 tracks over at global route
+     - +0.692
+     - 0.000
+     - +0.020
+     - 0.0963
+     - 0
+     - 1,267,685
 
 Trial synthesis
 ---------------

@@ -35,7 +35,11 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The timer sees the extraction only once it is read back as SPEF.
   extract_parasitics -ext_model_file $rcx_rules
+  set spef [file rootname $figures].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -global_routing
