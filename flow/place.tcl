@@ -136,6 +136,27 @@ check_power_grid -net VSS -floorplanning
 # Timing at this stage is judged after buffering, since the reset and the
 # grant nets reach thousands of pins and are not buffered by synthesis.
 buffer_ports -inputs -outputs
+
+# Port buffering skips scan_out, which case analysis holds at 0, so each
+# scan_out gets its buffer here, after the placement that it must not move.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $scan_port_buffer_master]
+foreach port [$block getBTerms] {
+  if {![string match {scan_out*} [$port getName]]} {
+    continue
+  }
+  set port_net [$port getNet]
+  set chain [regsub -all {[^0-9]} [$port getName] {}]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  set buffered_net [odb::dbNet_create $block scan_out_buffered_$chain]
+  $port disconnect
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered_net
+  $port connect $buffered_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [[$buffer getBBox] dy]}]
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 repair_design -pre_placement
 repair_timing -setup -skip_size_down

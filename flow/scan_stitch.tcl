@@ -151,23 +151,14 @@ dict for {chain entry} $chains {
   set old_net [$out_port getNet]
   $out_port disconnect
   set gate [odb::dbInst_create $block $scan_master scan_out_gate_$chain]
-  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  set out_net [odb::dbNet_create $block scan_out_net_$chain]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable_net
-  [$gate findITerm X] connect $gated_net
+  [$gate findITerm X] connect $out_net
+  $out_port connect $out_net
   set pin_box [[lindex [$out_port getBPins] 0] getBBox]
   $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * [[$gate getBBox] dy]}]
   $gate setPlacementStatus PLACED
-
-  # Port buffering skips an output that case analysis holds constant, so the
-  # buffer at the port is put in here.
-  set buffer [odb::dbInst_create $block $scan_port_buffer_master scan_out_buffer_$chain]
-  set out_net [odb::dbNet_create $block scan_out_net_$chain]
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm X] connect $out_net
-  $out_port connect $out_net
-  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [[$buffer getBBox] dy]}]
-  $buffer setPlacementStatus PLACED
 
   # Drop the tie-off that drove the port before.
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {

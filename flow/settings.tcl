@@ -118,9 +118,12 @@ set route_hold_margin 0.06
 set route_slew_margin 40               ;# percent
 
 # ROUTING
+# The detailed router takes seconds here, so the reserves that speed it up on
+# crowded Metal2 and Metal3 are kept small. At 0.65 and 0.50 the edge of the
+# SRAM column kept up to 750 tracks of overflow.
 set route_layer_adjustments {
-  Metal2 0.65
-  Metal3 0.50
+  Metal2 0.30
+  Metal3 0.30
   Metal4 0.15
   Metal5 0.15
 }
