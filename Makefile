@@ -173,9 +173,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-eqcheck
 
-ci:
+# $(call run_steps,STEPS) runs each step, counts passes and failures, and fails if any step failed.
+define run_steps
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -183,9 +184,47 @@ ci:
 	test -z "$$failures" || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS))
 
 ci-signoff:
 	signoff run signoff/gavdos_lin.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci-eqcheck: $(PNR_DIR)/2_place.v
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(PNR_DIR)/2_place.v
+
+# SIGN-OFF
+# make signoff builds every stage through GDS from a clean checkout, runs the
+# whole sign-off and the project's own checks on the final layout. Revision B
+# is not built yet.
+SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan
+
+.PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff
+
+signoff: layout
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-run: $(PNR_DIR)/5_final.gds
+	signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
+
+signoff-scan-shift: $(PNR_DIR)/5_final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_DIR)/5_final.v
+
+signoff-floorplan: $(PNR_DIR)/5_final.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PNR_DIR)/5_final.def
+
+# HAND-OFF VIEWS
+# One session per corner, so that each Liberty view carries its own corner's delays.
+HANDOFF_DIR := build/handoff
+
+handoff: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(PNR) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(PNR_DIR)/5_final.gds $(HANDOFF_DIR)/gavdos_lin.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)

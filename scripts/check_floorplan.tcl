@@ -89,6 +89,13 @@ if {[llength $tables] && [lindex $tables 0 3] > [$core yMax] - $wave_band_rows *
   lappend faults "[plain_name [lindex $tables 0 1]] reaches into the wave band"
 }
 set channel_height [expr {round($pin_channel * $dbu)}]
+
+# The placement regions are dropped at the clock tree, so what stands in a
+# channel can only be told apart on a placed layout that still has them.
+set fenced [expr {[llength [$block getGroups]] > 0}]
+if {!$fenced} {
+  puts "note: no placement regions in this layout, so channel contents are not checked"
+}
 for {set index 0} {$index < [llength $tables]} {incr index} {
   lassign [lindex $tables $index] name inst y0
   if {$index + 1 < [llength $tables]} {
@@ -107,6 +114,10 @@ for {set index 0} {$index < [llength $tables]} {incr index} {
   set others 0
   foreach cell [$block getInsts] {
     lassign [$cell getLocation] x y
+    set master_name [[$cell getMaster] getName]
+    if {[regexp {^sg13g2_(fill|decap)_|^sg13g2_antennanp$} $master_name]} {
+      continue
+    }
     if {$x < $channel_x1 && $y >= $channel_y0 && $y < $y0 && ![[$cell getMaster] isBlock]} {
       set group [$cell getGroup]
       if {$group eq "NULL" || [$group getName] ne $name} {
@@ -114,7 +125,7 @@ for {set index 0} {$index < [llength $tables]} {incr index} {
       }
     }
   }
-  if {$others} {
+  if {$others && $fenced} {
     lappend faults "$others cells of other logic in the pin channel of [plain_name $inst]"
   }
 }
@@ -193,7 +204,8 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Pins that a net reaches, also through buffers and inverters that placement may have put in.
+# Pins that a net reaches, also through buffers, inverters and hold delay cells that placement and repair may
+# have put in.
 proc reached_pins {net} {
   set pins {}
   set nets [list $net]
@@ -206,7 +218,7 @@ proc reached_pins {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+      if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_1)$} [$master getName]]} {
         lappend nets [[$inst getFirstOutput] getNet]
       } else {
         lappend pins $iterm
@@ -259,7 +271,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
     }
   }
+  # The port buffer stands between the gate and scan_out.
   set gate [[[[$block findBTerm scan_out\[$chain\]] getNet] getFirstOutput] getInst]
+  while {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$gate getMaster] getName]]} {
+    set gate [[[[$gate findITerm A] getNet] getFirstOutput] getInst]
+  }
   set gated 0
   foreach iterm [reached_pins [[$last findITerm Q] getNet]] {
     if {[$iterm getInst] eq $gate} {
