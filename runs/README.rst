@@ -139,6 +139,16 @@ fix stands beside each numbered run.
      - 0.0963
      - 0
      - 1,267,685
+   * - 13
+     - buffers on the scan_out ports after placement, reserves of 0.30 on
+       Metal2 and Metal3 outside the column (slacks extracted)
+     - GDS, 518 tracks over at global route after repair
+     - +0.802
+     - 0.000
+     - +0.030
+     - 0.0963
+     - 0
+     - 1,270,496
 
 Trial synthesis
 ---------------
