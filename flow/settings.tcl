@@ -107,6 +107,7 @@ set clock_trunk_layers Metal4-Metal5
 set clock_cluster_size 8               ;# Liberty fanout limit
 set clock_insertion_target 2.7
 set clock_skew_target 0.6
+set clock_sink_slew 0.16                ;# ns at the slow corner, keeps every clock pin under 150 ps at typical
 set sram_clock_buffer sg13g2_buf_4
 set trunk_rule_width *2
 set trunk_rule_spacing *2
@@ -122,8 +123,8 @@ set route_slew_margin 40               ;# percent
 # crowded Metal2 and Metal3 are kept small. At 0.65 and 0.50 the edge of the
 # SRAM column kept up to 750 tracks of overflow.
 set route_layer_adjustments {
-  Metal2 0.30
-  Metal3 0.30
+  Metal2 0.20
+  Metal3 0.20
   Metal4 0.15
   Metal5 0.15
 }
