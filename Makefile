@@ -169,7 +169,7 @@ signoff-early: $(PNR_DIR)/2_place.def
 # Each step runs even when an earlier one failed, and the summary line counts them.
 CI_STEPS := ci-signoff ci-flow ci-eqcheck signoff-early check-floorplan check-floorplan-cases scan-shift \
   scan-shift-case four-state four-state-case
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-eqcheck
 

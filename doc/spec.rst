@@ -13,7 +13,9 @@ The block is one flat level, ``gavdos_lin``, in the IHP SG13G2 kit. Flat timing
 across a hierarchy is not needed, since there is no hardened partition.
 
 This document gives the bit-exact behaviour that the reference model and the
-testbench follow. The ports and registers are tabulated in *Gavdos-LIN
+testbench follow. The RTL is frozen at commit 566561b, after the first routed
+sign-off run asked for no RTL change. A later RTL change needs a reason from
+a report, a review or a failing test. The ports and registers are tabulated in *Gavdos-LIN
 interface*, which also gives the outcome wherever two requests meet on one
 resource.
 
@@ -518,12 +520,18 @@ area.
    * - die
      - 2,119.20 x 1,334.34 µm
    * - utilization after placement, and with the growth
-     - 45.2 % and 49.6 %
+     - 45.0 % and 49.3 %
+   * - standard cells after routing, fill excluded
+     - 695,817 µm²
+   * - utilization after routing
+     - 46.1 %
    * - signal layers
      - Metal2 to Metal5
 
 The core is (675,844 x 1.18 + 574,679) / 0.5 = 2,744,350 µm² at 1.6:1, rounded
-up to whole rows and sites. The core margin is 10.08 µm at the east and west
+up to whole rows and sites. The tree and repairs added less than the 18 %
+allowed for, so the routed block fills 46.1 % of the core. From the routed
+area, 50 % at 1.6:1 would give a core of 2,016 x 1,260 µm. The core margin is 10.08 µm at the east and west
 edges (21 sites) and 11.34 µm at the north and south edges (3 rows).
 
 SRAM column. The eight tables stand in one column flush with the west core
