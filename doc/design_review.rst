@@ -86,8 +86,9 @@ Findings on the plan
      - medium
      - A_BM is tied to all ones, each SRAM is clocked early within the skew
        target, and hold delay cells are budgeted in the pin channels.
-     - First routed run: hold on every SRAM input pin at both corners, and the
-       clock figures with the SRAM clock pins included (not yet run)
+     - Run 14: hold met on all 1,112 SRAM input pins, worst +0.168 ns at the
+       fast corner and +0.396 ns at the slow one, with the SRAMs clocked about
+       0.3 ns early
    * - R9
      - Revision B's 3.9 ns output delay is not enforced by sign-off, because
        the locked corr_* budget of 3.2 ns binds first
@@ -102,7 +103,8 @@ Findings on the plan
      - Clock entry near the sinks' centroid, trunk on Metal4 and Metal5 with
        strong buffers, insertion and skew measured by the project's own
        script over every register and SRAM clock pin.
-     - First clock tree run (not yet run)
+     - Run 14: 1.498 ns insertion and 0.484 ns skew over every register and
+       SRAM clock pin, from the project's own script
    * - R11
      - The cell ceiling of 62,000 lets a netlist of up to 93,000 cells pass
      - medium

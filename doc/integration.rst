@@ -73,4 +73,9 @@ Hand-off views
 
 ``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast), the
 netlist, SPEF and the SDC of each mode into build/handoff/, from the routed
-database of each revision.
+database. Each Liberty view is written in a session of its own corner, from
+the constraints without their driving cells, since the chip top brings its
+own. The kit's extraction rules are nominal only, so the three SPEF files
+carry the same parasitics. The timing views leave out path exceptions with
+-through or -to, so they can be slightly tighter than the block. Revision B's
+views will follow once it is built.

@@ -149,6 +149,16 @@ fix stands beside each numbered run.
      - 0.0963
      - 0
      - 1,270,496
+   * - 14
+     - sink slew bound in the clock tree, reserves of 0.20 outside the
+       column; whole sign-off (slacks from sign-off's extraction)
+     - sign-off, SIGNOFF PASS
+     - +0.820
+     - 0.000
+     - +0.066
+     - 0.0963
+     - 0
+     - 1,268,028
 
 Trial synthesis
 ---------------
@@ -176,3 +186,14 @@ The speed build that the flow uses since run 05 is listed for comparison.
    * - speed, standard-cell area without buffers, ties and SRAMs (µm²)
      - 614,520
      - 558,672
+
+Outline
+-------
+
+From the routed layout of run 14: standard cells without fill and decap
+693,349 µm², SRAMs 574,679 µm², together 1,268,028 µm². At 50 % utilization
+and 1.6:1 this gives a core of 2,536,056 µm², 2,014.5 x 1,259.0 µm, or
+2,016 x 1,260 µm rounded to whole sites and rows. The block as built has a
+core of 2,099.04 x 1,311.66 µm (46.1 %) and a die of 2,119.20 x 1,334.34 µm,
+derived before the tree and repairs, which added less than allowed for.
+

@@ -9,51 +9,65 @@ that an LMS unit learns from a slow reference converter. The block also
 carries the chirp generator's 72-bit waveform bus through two pipeline
 stages. Eight SRAMs hold the tables.
 
-<img src="doc/images/placed.png" width="480" alt="Placed layout: SRAM column on the west, interpolator and LMS strips, four lane regions">
+<img src="doc/images/routed.png" width="480" alt="Routed layout: SRAM column with one pin channel per table on the west, the lane row to the east">
 
-The block is **not signed off**. It is placed and checked through global
-placement. The clock tree, routing, GDS and the full sign-off run have not
-been done yet.
+The block is routed and streamed, and the whole sign-off run on it ends in
+**SIGNOFF PASS** (29 checks passed, in both modes at the slow, typical and
+fast corners). Revision B, the ECO that moves the waveform exit, is not built
+yet, so only the base revision is signed off.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row says otherwise. The run
-numbers refer to [runs/](runs/README.rst).
+Figures come from the whole sign-off run on commit `0317e8b`
+(runs/14), unless a row names another run. Run numbers refer to
+[runs/](runs/README.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| throughput | 4 samples per cycle | 4.000 | bench workload run, sign-off bench check |
+| throughput | 4 samples per cycle | 4.0 | bench workload run |
 | latency, ADC word to corrected word | at most 10 cycles | 7 | bench workload run |
 | waveform bus latency | exactly 2 cycles | 2 | bench workload run |
-| core clock at the slow corner, 5 % OCV, 210 ps uncertainty | 140 MHz (7.142 ns) | setup WNS +0.291 ns, TNS 0, at global placement with ideal clocks | run 07 |
-| hold, fast corner | met | not run | |
-| cells | 31,000 planned, 62,000 ceiling | 38,731 without synthesis buffers and ties (KERNEL_TERMS 3) | synthesis |
-| outline | 1.6:1, 50 % utilization | core 2,099.04 x 1,311.66 µm (1.600), 45.2 % placed, 49.6 % with the growth still to come | run 07, floorplan check |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 in the flow settings, not yet routed | floorplan check |
-| clock insertion delay and skew | 2.7 ns and 0.6 ns | not run (no clock tree yet) | |
-| static IR drop | 3 % per rail | not run | |
-| equivalence of the placed netlist with scan to the RTL | proved | equivalent | CI |
-| early sign-off (constraints and taps) on the placed layout | pass | SIGNOFF PARTIAL, no failure | CI |
+| setup at 140 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.820 ns worst setup slack (slow corner), +2.351 ns typical | sign-off slack |
+| hold, fast corner | met | +0.066 ns worst hold slack (fast corner); SRAM inputs +0.168 ns fast, +0.396 ns slow | sign-off slack |
+| scan shift at 25 MHz | met | +5.090 ns setup, hold as above | sign-off slack, mode shift |
+| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.498 ns | own clock figures script |
+| clock skew, same pins | at most 0.6 ns | 0.484 ns | own clock figures script |
+| cells | 31,000 planned, 62,000 ceiling | 41,229 synthesized, 38,723 without buffers and ties, 47,252 placed without fill | sign-off size, placement |
+| outline | 1.6:1, 50 % utilization | core 2,099.04 x 1,311.66 µm (1.600), die 2,119.20 x 1,334.34 µm, 46.1 % | sign-off placement |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no wire above | sign-off routing |
+| static IR drop | 3 % per rail | 0.13 % (1.5 mV), worst rail | sign-off ir, feeds at the assumed TopMetal2 crossings |
+| DRC and LVS | clean | 0 DRC violations, LVS matched, 0 router and antenna violations | sign-off drc, lvs |
+| power, workload run | not specified | 49.6 mW at the typical corner | sign-off power |
+
+The design is one flat level, so there is no flat timing across a hierarchy.
+The RTL is frozen at commit `566561b` (see the specification).
 
 ## Using the repository
 
 The project needs the machine's EDA installation: the sign-off command
 `signoff`, the tools listed in [tools/README.rst](tools/README.rst), OpenROAD,
-Verilator and the IHP SG13G2 kit under `$PDK_ROOT`. Which tool runs each step,
-with versions, is in tools/.
+KLayout, Verilator and the IHP SG13G2 kit under `$PDK_ROOT`. Which tool runs
+each step, with versions, is in tools/.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/gavdos_lin.toml --only lock,design,bench,mutants`, the
-flow from synthesis through global placement (`make ci-flow`), the
-equivalence proof of the placed netlist (`make eqcheck`), early sign-off on
-the placed layout (`make signoff-early`), the floorplan and scan check with
-its two bad cases (`make check-floorplan check-floorplan-cases`), a scan
-shift through all eight chains of the placed netlist (`make scan-shift`) and a
-four-state reset simulation of the RTL (`make four-state`), each with a bad
-case. It ends with a line `N passed, N failed`.
+It runs `signoff run signoff/gavdos_lin.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through global
+placement (`make ci-flow`), the equivalence proof of the placed netlist
+(`make eqcheck`), early sign-off on the placed layout (`make
+signoff-early`), the floorplan and scan check with its three bad cases
+(`make check-floorplan check-floorplan-cases`), a scan shift through all
+eight chains of the placed netlist (`make scan-shift`) and a four-state reset
+simulation of the RTL (`make four-state`), each with a bad case. It ends with
+a line `N passed, N failed`.
+
+`make signoff` rebuilds every stage through the GDS, runs the whole sign-off
+and the project's own checks on the final layout (scan shift on the routed
+netlist, four-state reset, clock figures, floorplan check). It takes about
+25 minutes, most of it in DRC. `make handoff` writes the GDS, LEF, Liberty at
+three corners, netlist, SPEF and SDC to `build/handoff/`.
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes.
@@ -70,8 +84,14 @@ inputs changes.
 
 ## Open items
 
-- The clock tree, routing, antenna repair, fill, GDS, power and IR drop, and
-  the full sign-off in both modes are not built yet.
-- Two mutants survive: a clock gate's test pin, whose effect the specification leaves open, and a counter's saturation at 65,535 (see doc/verification.rst).
-- Coverage is added to CI at RTL freeze.
-- Revision B is not built.
+- Revision B (the ECO on the routed base, its sign-off configuration and its
+  own ECO check of the 3.9 ns output delay) is not built.
+- Two mutants survive: a clock gate's test pin, whose effect the
+  specification leaves open, and a counter's saturation at 65,535 (see
+  doc/verification.rst).
+- The placed utilization is 46.1 %, against the 50 % that set the outline.
+  From the routed area, 50 % at 1.6:1 would give a core of 2,016 x 1,260 µm
+  (runs/README.rst).
+- The kit's extraction rules are nominal only, so the hand-off SPEF files of
+  the three corners carry the same parasitics (sign-off scales them by 1.12
+  and 0.88 itself).
