@@ -584,5 +584,14 @@ to east with lengths equal within one flop, and chain 7 the ring_clk flops.
 No chain ends on a synchronizer's first stage, and each chain's last flop
 drives scan_out through an AND with scan_en.
 
+Clock tree. The tree is built from the clk pin with a sink slew bound of
+0.16 ns at the slow corner, its trunk on Metal4 and Metal5 at double width and
+spacing. Each SRAM clock pin hangs behind a buffer of its own, which clocks the
+SRAMs about 0.3 to 0.4 ns ahead of the latest registers, inside the skew
+target. Their input hold is then met with delay cells in the pin channels
+(1,107 in the routed block). Insertion delay and skew are measured over every
+register and SRAM clock pin by the project's clock figures script, since
+sign-off's own figures count registers alone.
+
 Timing across levels. The block is one flat level, so no flat timing across a
 hierarchy is needed.
