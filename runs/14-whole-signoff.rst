@@ -80,3 +80,17 @@ density rules were not checked by the deck; 671 of 16,185 compare points of
 the RTL check rest on random simulation rather than proof (lane multiplier
 outputs), while the equivalence check against the synthesized netlist is a
 full proof.
+
+A third run, ``make signoff`` from a clean checkout of commit a32dd82, rebuilt
+every stage from synthesis to GDS and ended the same way, now with the stored
+figures compared as well:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gavdos_lin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   5 passed, 0 failed
+
+The five steps are the sign-off run, the scan shift through the routed
+netlist, the four-state reset check, the clock figures and the floorplan
+check on the final layout.

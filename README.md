@@ -66,7 +66,8 @@ a line `N passed, N failed`.
 `make signoff` rebuilds every stage through the GDS, runs the whole sign-off
 and the project's own checks on the final layout (scan shift on the routed
 netlist, four-state reset, clock figures, floorplan check). It takes about
-25 minutes, most of it in DRC. `make handoff` writes the GDS, LEF, Liberty at
+25 minutes, most of it in DRC, and from a clean checkout of commit a32dd82 it
+ended in SIGNOFF PASS with all five steps passed (runs/14). `make handoff` writes the GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC to `build/handoff/`.
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
