@@ -157,7 +157,8 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(abspath $(CHECK_DEF)) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
 # Each bad case must make the check fail, and for its own reason (after the colon).
-CASES := pin_on_wrong_edge:wrong_edge table_unmirrored:orientation cell_in_channel:other_logic
+CASES := pin_on_wrong_edge:wrong_edge table_unmirrored:orientation cell_in_channel:other_logic \
+  spare_group_missing:spare_groups spare_group_moved:from_the_nearest_group
 
 check-floorplan-cases: $(PNR_DIR)/2_place.def
 	@mkdir -p $(PNR_DIR)/cases

@@ -99,6 +99,9 @@ proc adopt_new_cells {} {
   puts "Cells given to the group of their neighbours: $adopted"
 }
 
+# SPARE CELLS
+source $flow_dir/spares.tcl
+
 # FIRST PLACEMENT
 set netlist_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

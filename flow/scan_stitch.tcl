@@ -38,7 +38,7 @@ proc plain_name {inst} {
 # FLOPS BY CLOCK DOMAIN
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set port [clock_port [$inst findITerm CLK]]

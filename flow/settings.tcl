@@ -94,6 +94,15 @@ set scan_gate_master sg13g2_and2_1
 set scan_port_buffer_master sg13g2_buf_4
 set scan_band 15.0
 
+# SPARE CELLS
+set spare_prefix spare
+set spare_pitch 150.0                   ;# um, upper bound of the grid pitch in x and y
+set spare_reach 150.0                   ;# um, Manhattan, from any register east of the column to a group
+set spare_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2
+  sg13g2_mux2_1 sg13g2_a21oi_1}
+set spare_high_pins {RESET_B}           ;# tied high where a group holds a flop
+set spare_tie_fanout 8                  ;# Liberty fanout limit
+
 # PLACEMENT
 set place_density 0.75
 set place_effort high

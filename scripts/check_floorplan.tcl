@@ -253,7 +253,7 @@ proc reached_pins {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match ${spare_prefix}_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -320,6 +320,113 @@ if {$clk_chains != $scan_chain_count - 1 || $ring_chains != 1} {
   lappend faults "scan chains by clock: $clk_chains clk and $ring_chains ring_clk, planned 7 and 1"
 }
 puts "Scan chains: $scan_chain_count, $stitched flops ($clk_chains clk, $ring_chains ring_clk)"
+
+# SPARE CELLS
+# Groups are told apart by name. Each must be the planned group, fixed, tied
+# by its own tie cells, with its outputs open.
+set groups [dict create]
+set spare_names {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}_(\\d+)_(\\d+)_" [$inst getName] -> column row]} {
+    dict lappend groups ${column}_${row} $inst
+  }
+}
+set spare_cells 0
+set centres {}
+dict for {group insts} $groups {
+  set logic {}
+  set x0 [$core xMax]
+  set y0 [$core yMax]
+  set x1 [$core xMin]
+  set y1 [$core yMin]
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    incr spare_cells
+    if {![$inst isFixed]} {
+      lappend faults "spare cell [$inst getName] is not fixed"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    lappend logic $master
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "spare cell output [$inst getName]/[[$iterm getMTerm] getName] drives a load"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} ||
+          ![string match ${spare_prefix}_${group}_* [[$driver getInst] getName]]} {
+        lappend faults "spare cell input [$inst getName]/[[$iterm getMTerm] getName] is not tied in its group"
+      }
+    }
+  }
+  if {[lsort $logic] ne [lsort $spare_masters]} {
+    lappend faults "spare group $group holds [lsort $logic], planned [lsort $spare_masters]"
+  }
+  lappend centres [list $group [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Every register east of the SRAM column, the lanes, LMS, interpolator and
+# the cells at the channel mouths, must have a group within the reach.
+set column_east [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+  }
+}
+set farthest 0
+set farthest_name ""
+set served 0
+set channel_farthest 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest inf
+  foreach centre $centres {
+    set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  if {$x < $column_east} {
+    set channel_farthest [expr {max($channel_farthest, $nearest)}]
+    continue
+  }
+  incr served
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [plain_name $inst]
+  }
+}
+puts [format "Spare cells: %d in %d groups; %d registers east of the column, the farthest %.1f um from a group (%s)" \
+  $spare_cells [dict size $groups] $served [expr {$farthest / double($dbu)}] $farthest_name]
+puts [format "Registers west of the column edge (table wrappers, ring node): farthest %.1f um from a group, not bounded" \
+  [expr {$channel_farthest / double($dbu)}]]
+set served_width [expr {[$core xMax] - $column_east - round($macro_halo_x * $dbu)}]
+set planned_groups [expr {int(ceil($served_width / ($spare_pitch * $dbu))) * int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
+if {[dict size $groups] != $planned_groups} {
+  lappend faults "spare groups: [dict size $groups], planned $planned_groups"
+}
+if {![dict size $groups]} {
+  lappend faults "no spare cells"
+} elseif {$farthest > round($spare_reach * $dbu)} {
+  lappend faults [format "spare cells: register %s is %.1f um from the nearest group, reach %.1f um" \
+    $farthest_name [expr {$farthest / double($dbu)}] $spare_reach]
+}
 
 # ROUTING LAYERS
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
