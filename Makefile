@@ -254,17 +254,25 @@ signoff-floorplan: $(PNR_DIR)/5_final.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PNR_DIR)/5_final.def
 
 # HAND-OFF VIEWS
-# One session per corner, so that each Liberty view carries its own corner's delays.
+# The SDC of each mode is written out from the final layout with every port budget's clock and reference pin by
+# name, so that the chip top reads it without the sign-off helper. The views are timed from it in one session per
+# corner, so that each Liberty view carries its own corner's delays.
 HANDOFF_DIR := build/handoff/base
+HANDOFF_MODES := func shift
 
 handoff: handoff-base handoff-revb
 
-handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl
+handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/*.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  FLOW_SDC=$(abspath constraints/$$mode.sdc) HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$$mode.sdc $(PNR) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/handoff_sdc_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
 	for corner in slow typ fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(PNR) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) FLOW_SDC=$(abspath $(HANDOFF_DIR))/func.sdc \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(PNR_DIR)/5_final.gds $(HANDOFF_DIR)/gavdos_lin.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)

@@ -97,13 +97,14 @@ check-revb-pins-cases: $(REVB_BASE)/5_final.def $(REVB_DIR)/5_final.def
 	done
 
 # HAND-OFF VIEWS
-# The constraints of revision B source the base's, so each mode's SDC is handed off with the sourced file written
-# out in its place. The views are timed from that copy too.
-handoff-revb: $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.gds flow/handoff.tcl $(REVB_SDC)
+# As for the base. The constraints of revision B source the base's, which the written SDC carries in their place.
+handoff-revb: $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(REVB_SDC)
 	@mkdir -p $(REVB_HANDOFF_DIR)
-	for mode in func shift; do \
-	  awk '/^source constraints\//{while ((getline line < $$2) > 0) print line; close($$2); next} {print}' \
-	    constraints/revb/$$mode.sdc > $(REVB_HANDOFF_DIR)/$$mode.sdc; \
+	rm -f $(REVB_HANDOFF_DIR)/*.sdc
+	for mode in $(HANDOFF_MODES); do \
+	  FLOW_RESULTS=$(abspath $(REVB_DIR)) FLOW_SDC=$(abspath constraints/revb/$$mode.sdc) \
+	    HANDOFF_SDC=$(abspath $(REVB_HANDOFF_DIR))/$$mode.sdc $(PNR) flow/handoff_sdc.tcl \
+	    > $(REVB_HANDOFF_DIR)/handoff_sdc_$$mode.log 2>&1 || { tail -n 20 $(REVB_HANDOFF_DIR)/handoff_sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in slow typ fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(REVB_HANDOFF_DIR)) FLOW_RESULTS=$(abspath $(REVB_DIR)) \

@@ -38,10 +38,10 @@ read_db $results/5_final.odb
 set ::clock_tree_built 1
 
 # The SDC's driving cells name the slow library, so the views are timed from a
-# copy without them, as the chip top brings its own drivers.
+# copy without them, as the chip top brings its own drivers. The copy is kept
+# out of the hand-off folder.
 set source [open $sdc_file]
-set view_sdc $handoff/view_$corner.sdc
-set copy [open $view_sdc w]
+set copy [file tempfile view_sdc .sdc]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $copy $line
@@ -50,6 +50,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 read_sdc $view_sdc
+file delete $view_sdc
 
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_rules
