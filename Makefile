@@ -239,7 +239,7 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 # and of revision B.
 SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan $(REVB_SIGNOFF_STEPS)
 
-.PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base
+.PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base check-handoff-sdc-cases
 
 signoff: layout revb
 	$(call run_steps,$(SIGNOFF_STEPS))
@@ -261,6 +261,7 @@ HANDOFF_DIR := build/handoff/base
 HANDOFF_MODES := func shift
 
 handoff: handoff-base handoff-revb
+	$(MAKE) --no-print-directory check-handoff-sdc-cases
 
 handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -275,4 +276,44 @@ handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flo
 	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(PNR_DIR)/5_final.gds $(HANDOFF_DIR)/gavdos_lin.gds
+	$(call check_handoff_sdc,$(HANDOFF_DIR))
 	ls $(HANDOFF_DIR)
+
+# HAND-OFF SDC CHECK
+# Each hand-off SDC is read in a new session of the open timer with its revision's netlist and the slow Liberty files,
+# as the chip top would read it. Any warning or error fails it, and so does a line that sources a file.
+HANDOFF_CHECK_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_LIBS)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+
+# $(call handoff_sdc_read,SDC,NETLIST,LOG) passes only on the check's own pass line.
+define handoff_sdc_read
+rm -f $(3); \
+CHECK_SDC=$(1) CHECK_NETLIST=$(2) CHECK_LIBS="$(HANDOFF_CHECK_LIBS)" timeout 600 sta -no_init -no_splash -exit \
+  scripts/check_handoff_sdc.tcl > $(3) 2>&1 && grep -q '^HANDOFF SDC PASS' $(3)
+endef
+
+# $(call check_handoff_sdc,DIR) reads every SDC in DIR with the netlist in DIR.
+define check_handoff_sdc
+@sdc_files="$$(ls $(1)/*.sdc 2>/dev/null)"; test -n "$$sdc_files" || { echo "no SDC in $(1)"; exit 1; }; \
+for sdc in $$sdc_files; do \
+  log=$(1)/check_$$(basename $$sdc .sdc).log; \
+  if $(call handoff_sdc_read,$$sdc,$(1)/gavdos_lin.v,$$log); then echo "$$sdc: read clean"; \
+  else tail -n 20 $$log; echo "$$sdc: rejected"; exit 1; fi; \
+done
+endef
+
+# Each bad SDC must be rejected, and for its own reason (after the colon).
+HANDOFF_SDC_CASES := handoff_unknown_pin:not_found handoff_helper:sources_a_file \
+  handoff_no_helper:invalid_command_name
+
+check-handoff-sdc-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@test -s $(HANDOFF_DIR)/gavdos_lin.v || { echo "no hand-off netlist in $(HANDOFF_DIR)"; exit 1; }
+	@for pair in $(HANDOFF_SDC_CASES); do \
+	  case=$${pair%%:*}; reason=$${pair#*:}; reason=$${reason//_/ }; log=$(CHECKS_DIR)/cases/$$case.log; \
+	  if $(call handoff_sdc_read,tests/cases/$$case.sdc,$(HANDOFF_DIR)/gavdos_lin.v,$$log); then \
+	    echo "$$case: the check passed a bad input"; exit 1; fi; \
+	  grep -q -- "^tests/cases/$$case.sdc: .*$$reason" $$log \
+	    || { cat $$log; echo "$$case: failed, but not for '$$reason'"; exit 1; }; \
+	  echo "$$case: rejected ($$(grep -m 1 -- "^tests/cases/$$case.sdc: .*$$reason" $$log))"; \
+	done

@@ -112,6 +112,7 @@ handoff-revb: $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.gds flow/handoff.tcl f
 	    > $(REVB_HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -n 20 $(REVB_HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(REVB_DIR)/5_final.gds $(REVB_HANDOFF_DIR)/gavdos_lin.gds
+	$(call check_handoff_sdc,$(REVB_HANDOFF_DIR))
 	ls $(REVB_HANDOFF_DIR)
 
 .DEFAULT_GOAL := $(eco_saved_goal)
