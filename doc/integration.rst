@@ -146,10 +146,30 @@ Hand-off views
 ``make handoff`` writes the views of both revisions from their routed
 databases: GDS, LEF, Liberty (slow, typical and fast), the netlist, SPEF and
 the SDC of each mode, into build/handoff/base and build/handoff/revb. Each
-Liberty view is written in a session of its own corner, from the constraints
-without their driving cells, since the chip top brings its own. Revision B's
-constraints source the base's, so its SDC files are handed off with the
-sourced file written out in place. The kit's extraction rules are nominal
-only, so the three SPEF files of a revision carry the same parasitics. The
-timing views leave out path exceptions with -through or -to, so they can be
-slightly tighter than the block.
+Liberty view is written in a session of its own corner, from the functional
+SDC without its driving cells, since the chip top brings its own. The kit's
+extraction rules are nominal only, so the three SPEF files of a revision
+carry the same parasitics. The timing views leave out path exceptions with
+-through or -to, so they can be slightly tighter than the block.
+
+The SDC files ``func.sdc`` and ``shift.sdc`` stand alone. They are generated
+from the revision's final database by ``flow/handoff_sdc.tcl``, which says so
+in their first lines. They keep the order and the comments of the block's
+constraints, and each port budget names its clock and reference pin instead
+of calling the sign-off helper. Revision B's files carry the base's
+constraints written out in place. The reference pin is the register clock
+pin nearest the mean clock arrival at the slow, typical and fast corners
+together, on the router's extraction of that layout. Another layout can move
+it to another register, so the SDC files must come from the same run as the
+netlist. ``gavdos_lin_func.sdc`` is the router's copy of ``func.sdc``,
+written out port by port.
+
+Before ``make handoff`` ends, every SDC file of a revision is read in a new
+OpenSTA session with that revision's netlist and the slow Liberty files of the
+cells and both SRAMs, as the chip top would read it. Any warning or error
+fails the target, such as an object that matches nothing or an unknown
+command, and so does a line that sources a file or names the sign-off
+installation. The same check must then reject three bad files kept in
+``tests/cases``: one with a port and a reference pin that the block does not
+have, one that still sources the sign-off helper, and one that calls the
+helper without it.
