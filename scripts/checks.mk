@@ -73,3 +73,24 @@ four-state-case:
 	@grep -m 3 'unknown' $(CHECKS_DIR)/cases/no_core_reset.log \
 	  || { echo "no_core_reset: failed, but not on an unknown output"; exit 1; }
 	@echo "no_core_reset: rejected"
+
+# DECAP CAPACITANCE
+DECAP_DIR := build/notes/decap
+DECAP_CELLS := sg13g2_decap_4 sg13g2_decap_8 sg13g2_fill_8
+
+.PHONY: decap-capacitance decap-capacitance-case
+
+decap-capacitance:
+	@mkdir -p $(DECAP_DIR)
+	python3 scripts/decap_capacitance.py $(DECAP_DIR) $(DECAP_CELLS) > $(DECAP_DIR)/table.txt
+	@mv $(DECAP_DIR)/table.txt build/notes/decap_capacitance.txt && cat build/notes/decap_capacitance.txt
+
+# The bad cell list names a decap size that the kit does not have.
+decap-capacitance-case:
+	@mkdir -p $(DECAP_DIR)/cases
+	@if python3 scripts/decap_capacitance.py $(DECAP_DIR)/cases $$(cat tests/cases/decap_unknown_cell.txt) \
+	    > $(DECAP_DIR)/cases/decap_unknown_cell.log 2>&1; \
+	then echo "decap_unknown_cell: the script passed a bad cell list"; exit 1; fi
+	@grep -q 'sg13g2_decap_16 is not in the kit netlist' $(DECAP_DIR)/cases/decap_unknown_cell.log \
+	  || { echo "decap_unknown_cell: failed, but not on the missing cell"; exit 1; }
+	@echo "decap_unknown_cell: rejected ($$(cat $(DECAP_DIR)/cases/decap_unknown_cell.log))"
