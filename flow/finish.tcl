@@ -27,10 +27,15 @@ source $flow_dir/rc.tcl
 set_dont_use $dont_use
 
 # FILLERS
-# Plain fill cells only. Decap cells break Metal1 spacing (M1.b) in the kit's deck.
+# The decap trial fills with decap cells ahead of plain fill on the routed
+# database. The flow itself places its decaps before detailed routing.
+set fill_masters $filler_masters
+if {[info exists ::env(FLOW_FILL_DECAPS)] && $::env(FLOW_FILL_DECAPS)} {
+  set fill_masters [concat $decap_masters $filler_masters]
+}
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-filler_placement $filler_masters
+filler_placement $fill_masters
 set fillers [expr {[llength [$block getInsts]] - $cells_before}]
 global_connect
 check_placement
@@ -48,7 +53,7 @@ set wiring [check_wiring]
 # router's patches.
 write_db $results/5_final.odb
 write_def $results/5_final.def
-write_verilog -remove_cells $filler_masters $results/5_final.v
+write_verilog -remove_cells [concat $filler_masters $decap_masters] $results/5_final.v
 
 # SIGN-OFF TIMING
 # Timing reads the extraction back from its SPEF file, which is kept with the
