@@ -61,7 +61,7 @@ doc/images/placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl flow/settings.tcl
 CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/cts.tcl
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/route.tcl
 HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/hold_eco.tcl
-FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/finish.tcl
+FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/fill.tcl flow/finish.tcl
 
 .PHONY: cts route hold-eco finish gds layout picture-routed clock-figures clock-figures-case
 
@@ -318,24 +318,3 @@ check-handoff-sdc-cases:
 	    || { cat $$log; echo "$$case: failed, but not for '$$reason'"; exit 1; }; \
 	  echo "$$case: rejected ($$(grep -m 1 -- "^tests/cases/$$case.sdc: .*$$reason" $$log))"; \
 	done
-
-# DECAP FILL TRIAL
-# The finishing stage on a copy of the hold ECO database, filled with decap
-# cells ahead of plain fill, streamed and given to the DRC deck alone.
-TRIAL_DIR := build/trial/decap_fill
-
-.PHONY: decap-fill-trial
-
-decap-fill-trial: $(PNR_DIR)/4_hold.odb
-	rm -rf $(TRIAL_DIR)
-	mkdir -p $(TRIAL_DIR)
-	cp $(PNR_DIR)/4_hold.odb $(TRIAL_DIR)/
-	FLOW_RESULTS=$(abspath $(TRIAL_DIR)) FLOW_FILL_DECAPS=1 $(PNR) flow/finish.tcl > $(TRIAL_DIR)/5_final.log 2>&1 \
-	  || { tail -n 20 $(TRIAL_DIR)/5_final.log; exit 1; }
-	timeout 1800 klayout -zz -r flow/gds.py -rd def_file=$(abspath $(TRIAL_DIR))/5_final.def \
-	  -rd gds_file=$(abspath $(TRIAL_DIR))/5_final.gds -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
-	  -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' \
-	  > $(TRIAL_DIR)/5_final_gds.log 2>&1
-	sed -e 's|build/pnr/5_final\.|$(TRIAL_DIR)/5_final.|' -e '1i name = "gavdos_lin-decap-fill"' \
-	  signoff/gavdos_lin.toml > $(TRIAL_DIR)/decap_fill.toml
-	signoff run $(TRIAL_DIR)/decap_fill.toml --only drc --out $(TRIAL_DIR)/signoff

@@ -10,7 +10,7 @@ REVB_SIGNOFF_DIR ?= build/signoff/gavdos_lin_revb
 REVB_HANDOFF_DIR ?= build/handoff/revb
 REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
-  flow/settings.tcl flow/rc.tcl eco/revb.tcl
+  flow/settings.tcl flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
 .PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-equivalence check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb

@@ -39,12 +39,12 @@ proc misses {} {
     [sta::max_fanout_violation_count]}
 }
 
-# Master, location and orientation of every cell but fill, by name.
+# Master, location and orientation of every cell but fill and decaps, by name.
 proc cell_places {} {
   set places {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_fill_* $master]} {
+    if {![regexp {^sg13g2_(fill|decap)_} $master]} {
       dict set places [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
     }
   }
@@ -214,9 +214,10 @@ if {$repair_misses} {
 }
 
 # FILLERS
-set cells_before [llength [$block getInsts]]
-filler_placement $filler_masters
-set fillers [expr {[llength [$block getInsts]] - $cells_before}]
+# Decaps and fill are placed as in the base, so that a revision without new
+# cells gets the base's decaps back in the same places.
+source $flow_dir/fill.tcl
+lassign [fill_rows] decaps fillers
 global_connect
 check_placement
 
@@ -232,7 +233,7 @@ set antennas [check_antennas -report_file $reports/revb_antenna.rpt]
 # router's patches.
 write_db $results/5_final.odb
 write_def $results/5_final.def
-write_verilog -remove_cells $filler_masters $results/5_final.v
+write_verilog -remove_cells [concat $filler_masters $decap_masters] $results/5_final.v
 extract
 report_corners $reports/revb_final.rpt
 
@@ -248,6 +249,7 @@ puts $report "antenna diodes $diodes"
 puts $report "router violations $markers"
 puts $report "antenna violations $antennas"
 puts $report "filler cells $fillers"
+puts $report "decap cells $decaps"
 puts $report "misses [misses]"
 foreach {kind names} [list added $added resized $resized moved $moved] {
   foreach name $names {

@@ -27,16 +27,10 @@ source $flow_dir/rc.tcl
 set_dont_use $dont_use
 
 # FILLERS
-# The decap trial fills with decap cells ahead of plain fill on the routed
-# database. The flow itself places its decaps before detailed routing.
-set fill_masters $filler_masters
-if {[info exists ::env(FLOW_FILL_DECAPS)] && $::env(FLOW_FILL_DECAPS)} {
-  set fill_masters [concat $decap_masters $filler_masters]
-}
-set block [ord::get_db_block]
-set cells_before [llength [$block getInsts]]
-filler_placement $fill_masters
-set fillers [expr {[llength [$block getInsts]] - $cells_before}]
+# Decaps go in after routing and hold repair, so that they take no room from
+# either. The decap fill trial of run 24 found them clean in the DRC deck there.
+source $flow_dir/fill.tcl
+lassign [fill_rows] decaps fillers
 global_connect
 check_placement
 
@@ -74,6 +68,8 @@ puts $report "router violations $markers"
 puts $report "antenna violations $antennas"
 puts $report "wiring faults $wiring"
 puts $report "filler cells $fillers"
+puts $report "decap cells $decaps"
+puts $report [format "decap capacitance %.1f pF at typical" [decap_capacitance]]
 close $report
 tee -file $reports/5_final_summary.rpt -append {report_check_types -recovery -removal -digits 3}
 tee -file $reports/5_final_summary.rpt -append {report_design_area}

@@ -62,7 +62,7 @@ write_timing_model -library_name gavdos_lin_$corner $handoff/gavdos_lin_$corner.
 # LAYOUT VIEWS
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/gavdos_lin.lef
-  write_verilog -remove_cells $filler_masters $handoff/gavdos_lin.v
+  write_verilog -remove_cells [concat $filler_masters $decap_masters] $handoff/gavdos_lin.v
   read_sdc $sdc_file
   write_sdc $handoff/gavdos_lin_func.sdc
 }

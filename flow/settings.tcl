@@ -153,3 +153,4 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # FINISHING
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}   ;# VDD to VSS at typical, make decap-capacitance
