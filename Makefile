@@ -17,7 +17,7 @@ export FLOW_THREADS := 8
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/pdn.tcl flow/regions.tcl flow/pins.tcl
 PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/macros.tcl flow/place.tcl \
-  flow/scan_stitch.tcl
+  flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: ci-flow floorplan place picture check-floorplan check-floorplan-cases signoff-early FORCE
 
@@ -173,6 +173,34 @@ check-floorplan-cases: $(PNR_DIR)/2_place.def
 	  echo "$$case: rejected ($$reason)"; \
 	done
 
+# SPARE CELL LIST
+# doc/spare_cells.rst is generated from the base's final DEF. The check
+# regenerates it and fails when the committed list differs from the layout.
+SPARE_LIST := build/notes/spare_cells.rst
+
+.PHONY: spare-cells spare-cells-check spare-cells-case
+
+spare-cells: $(PNR_DIR)/5_final.def
+	@mkdir -p $(dir $(SPARE_LIST))
+	SPARE_DEF=$(abspath $<) SPARE_RST=$(abspath $(SPARE_LIST)) $(PNR) scripts/spare_cells.tcl \
+	  > $(SPARE_LIST).log 2>&1 || { tail -n 20 $(SPARE_LIST).log; exit 1; }
+	cp $(SPARE_LIST) doc/spare_cells.rst
+
+spare-cells-check: $(PNR_DIR)/5_final.def
+	@mkdir -p $(dir $(SPARE_LIST))
+	@SPARE_DEF=$(abspath $<) SPARE_RST=$(abspath $(SPARE_LIST)) $(PNR) scripts/spare_cells.tcl \
+	  > $(SPARE_LIST).log 2>&1 || { tail -n 20 $(SPARE_LIST).log; exit 1; }
+	@diff -q $(SPARE_LIST) doc/spare_cells.rst > /dev/null \
+	  || { echo "doc/spare_cells.rst differs from the layout: run make spare-cells"; exit 1; }
+	@echo "doc/spare_cells.rst matches the layout ($$(grep -c ', sg13g2_' $(SPARE_LIST)) cells)"
+
+# A list with one cell moved by a site must be refused.
+spare-cells-case: $(PNR_DIR)/5_final.def
+	@test -s $(SPARE_LIST) || $(MAKE) --no-print-directory spare-cells-check
+	@if diff -q $(SPARE_LIST) tests/cases/spare_cells_moved.rst > /dev/null; then \
+	  echo "spare_cells_moved: the check passed a bad list"; exit 1; fi
+	@echo "spare_cells_moved: rejected (differs from the layout)"
+
 # EARLY SIGN-OFF
 signoff-early: $(PNR_DIR)/2_place.def
 	@test -f signoff/gavdos_lin.toml || { echo "signoff/gavdos_lin.toml is missing"; exit 1; }
@@ -238,7 +266,8 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 # make signoff builds every stage through GDS from a clean checkout, runs the
 # whole sign-off and the project's own checks on the final layouts of the base
 # and of revision B.
-SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan $(REVB_SIGNOFF_STEPS)
+SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check \
+  spare-cells-case $(REVB_SIGNOFF_STEPS) handoff
 
 .PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base check-handoff-sdc-cases
 

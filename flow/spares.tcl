@@ -114,14 +114,14 @@ for {set column 0} {$column < $columns} {incr column} {
 
     set ties {}
     for {set index 0} {$index < $low_ties} {incr index} {
-      set tie [odb::dbInst_create $block $tie_low ${prefix}_tielo$index]
-      set net [odb::dbNet_create $block ${prefix}_low$index]
+      set tie [odb::dbInst_create $block $tie_low ${prefix}_tielo_$index]
+      set net [odb::dbNet_create $block ${prefix}_low_$index]
       [$tie findITerm [output_mterm $tie_low]] connect $net
       lappend ties $tie
     }
     if {$high_ties} {
-      set high [odb::dbInst_create $block $tie_high ${prefix}_tiehi]
-      set high_net [odb::dbNet_create $block ${prefix}_high]
+      set high [odb::dbInst_create $block $tie_high ${prefix}_tiehi_0]
+      set high_net [odb::dbNet_create $block ${prefix}_high_0]
       [$high findITerm [output_mterm $tie_high]] connect $high_net
       lappend ties $high
     }
@@ -133,7 +133,7 @@ for {set column 0} {$column < $columns} {incr column} {
       set kind [regsub {^sg13g2_([a-z0-9]+?)(_[0-9]+)?$} [$master getName] {\1}]
       set number [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
       dict set counts $kind [expr {$number + 1}]
-      set cell [odb::dbInst_create $block $master ${prefix}_${kind}$number]
+      set cell [odb::dbInst_create $block $master ${prefix}_${kind}_$number]
       foreach iterm [$cell getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
@@ -142,7 +142,7 @@ for {set column 0} {$column < $columns} {incr column} {
         if {[$mterm getName] in $spare_high_pins} {
           $iterm connect $high_net
         } else {
-          $iterm connect [$block findNet ${prefix}_low[expr {$load / $spare_tie_fanout}]]
+          $iterm connect [$block findNet ${prefix}_low_[expr {$load / $spare_tie_fanout}]]
           incr load
         }
       }
