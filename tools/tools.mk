@@ -55,7 +55,7 @@ equivalence: $(SYNTH_NETLIST) $(NETLIST)
 # TOOL CHECK
 # The open tools and helpers that the makefiles and sign-off call are checked here too.
 TOOL_COMMANDS = $(sort $(firstword $(GATESYN)) $(firstword $(PNR)) $(firstword $(STA)) $(firstword $(SIM)) \
-  $(firstword $(EQCHECK)) signoff openroad sta klayout verilator tclsh python3 sha256sum timeout)
+  $(firstword $(EQCHECK)) signoff openroad sta klayout ngspice verilator tclsh python3 sha256sum timeout)
 
 tools-check:
 	@missing=""; \
