@@ -235,7 +235,8 @@ cell-counts-case: $(SYNTH_NETLIST)
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
 CI_STEPS := ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases scan-shift \
-  scan-shift-case four-state four-state-case check-revb-sdc check-revb-sdc-case
+  scan-shift-case four-state four-state-case check-revb-sdc check-revb-sdc-case decap-capacitance \
+  decap-capacitance-case
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-equivalence
