@@ -246,8 +246,10 @@ define run_steps
 	@passed=0; failed=0; failures=""; \
 	for step in $(1); do \
 	  echo "=== $$step"; \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  echo "--- $$step: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	test -z "$$failures" || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
