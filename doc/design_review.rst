@@ -529,7 +529,9 @@ found while its scripts were written on a development copy of the base.
        in its place, and the views are timed from that copy without its
        driving cells.
      - ``make handoff-revb`` on the development base, reading the written
-       files
+       files. Since release 1.1 the hand-off SDC files of both revisions are
+       generated with every budget's reference pin by name and read alone in
+       a new timer session (``make handoff``, three bad cases)
    * - B4
      - The 3 % goal held the instance count of the development copy of the
        base (47,260). On the re-floorplanned base the bound is off by the
@@ -539,3 +541,75 @@ found while its scripts were written on a development copy of the base.
        (47,429 instances without fill, run 20) and written into the goal with
        its source.
      - Sign-off's goals check on revision B
+
+Release 1.1
+-----------
+
+Release 1.1 adds what a tapeout hand-off carries to the base: spare cells,
+decoupling and stand-alone hand-off constraints. The RTL, the locked limits,
+the outline and the pins are those of release 1.0. The rows below are the
+cases that changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - A metal-only fix after tapeout has no gate to use, since the layout
+       holds none beyond the netlist's
+     - high
+     - 81 fixed groups of eight gates with their own ties, on a grid of at
+       most 150 µm over the logic east of the SRAM column, placed before the
+       first global placement (specification, Floorplan and clocking).
+     - Floorplan check (group count, ties, open outputs, 133.8 µm to the
+       farthest register), seen to fail on a missing and on a moved group
+   * - S2
+     - A spare scan flop with its clock pin tied low leaves 81 register clock
+       pins with no clock, which sign-off's constrained check fails in both
+       modes and no entry accepts
+     - medium
+     - The groups hold no flop. A fix that needs a register takes an
+       existing one. The report lines are in run 24.
+     - Early sign-off on the placed trial layout (run 24)
+   * - S3
+     - The scan stitcher takes every scan flop and stops on one whose clock
+       reaches no port, and the placement stage did not restart when the
+       spare script changed
+     - low
+     - The stitcher and the floorplan check skip spare cells by name, and
+       the spare script is an input of the placement stage.
+     - Placement and floorplan check of run 25
+   * - S4
+     - The finishing stage filled with plain cells only, on the strength of
+       a Metal1 spacing fault that no run had recorded. The block then has
+       no decoupling but the logic's own
+     - medium
+     - The decap fill trial passed the kit's deck (run 24). Every row gap that
+       holds a decap gets one, and plain fill the rest. The placer's own
+       filling refuses a gap that no decap fits, so the gaps are found by the
+       flow's fill script.
+     - Sign-off drc on the final layouts (run 25)
+   * - S5
+     - Revision B removes all fill, decaps included, and put back plain fill
+       only, so it would have lost the base's decaps. Its instance count for
+       the 3 % goal would have counted 88,321 decaps as cells
+     - medium
+     - The ECO refills with the base's fill script, and its count leaves
+       fill and decaps out (47,859 with the spare cells, run 25). The decap
+       places of the two revisions were compared in their DEF files and are
+       equal.
+     - Sign-off's goals and frozen checks on revision B (run 25)
+   * - S6
+     - The spare list for the chip's metal-only changes could drift from the
+       layout
+     - low
+     - *Gavdos-LIN spare cells* is generated from the final DEF, and ``make
+       signoff`` regenerates it and fails on any difference.
+     - ``make spare-cells-check``, and a list with one cell a site off
+       (``make spare-cells-case``)
+

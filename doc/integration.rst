@@ -129,6 +129,37 @@ from the TopMetal2 crossings down to the cells. The chip's own drop, from its
 supply pads down to the TopMetal2 straps over the block, adds to it and must
 be budgeted at the top level.
 
+Each row gap of the base that holds a decap cell carries one: 82,326
+sg13g2_decap_8 and 5,995 sg13g2_decap_4 (run 25). Between VDD and VSS they
+give 3.03 nF at the typical corner, 2.88 nF at the slow and 3.15 nF at the
+fast corner. The figure counts gate oxide only.
+Dynamic drop is not checked by the block's sign-off or by us, and the chip's
+own decoupling must cover the block's switching current together with its
+supply network. Revision B keeps the base's decaps in their places.
+
+Spare cells
+-----------
+
+The base carries 81 groups of spare gates for metal-only fixes after
+tapeout, on a 9 x 9 grid over the logic east of the SRAM column (133.8 µm by
+139.9 µm between group centres). Each group holds two sg13g2_inv_2, two
+sg13g2_nand2_2, two sg13g2_nor2_2, one sg13g2_mux2_1 and one sg13g2_a21oi_1,
+with every input tied low by one of the group's two sg13g2_tielo cells and
+every output open. No register of the lanes, the LMS unit, the interpolator,
+the wave stages or the cells at the channel mouths is more than 133.8 µm of
+Manhattan distance from a group centre. The table wrapper registers inside
+the pin channels are up to about 900 µm from a group. There is no spare
+flip-flop, because sign-off refuses a register with its clock pin tied
+(specification, Floorplan and clocking).
+
+Cells are named ``spare_COLUMN_ROW_KIND_N`` (column 0 at the west, row 0 at
+the south), ties ``spare_COLUMN_ROW_tielo_N`` and their nets
+``spare_COLUMN_ROW_low_N``. *Gavdos-LIN spare cells* lists every cell with
+its master, place and orientation, generated from the final DEF, and
+``make signoff`` fails if the list no longer matches the layout. A fix
+disconnects the inputs it needs from the tie net, in metal, and wires the
+output to its load. Revision B keeps every spare cell in its base place.
+
 Left to the chip
 ----------------
 

@@ -803,6 +803,60 @@ west edge beside the south strip, clk and rst_n on the south edge at 0.45 of
 the die width, and the test ports on the south edge between 40 and 200 µm.
 Pins are on Metal2 (north and south) and Metal3 (east and west).
 
+Spare cells. After tapeout a logic fix can only be made in metal, so the
+base carries spare gates for it. A fix must reach a spare gate with short
+wires, and we take 150 µm of Manhattan distance from the register it touches
+as the reach, about the width of one lane region. The groups therefore stand
+on a regular grid over everything east of the SRAM column and its keep-out
+(1,204.4 x 1,258.7 µm: the free strip at the channel mouths, the interpolator,
+the LMS unit, the lanes and the wave stages), with at most 150 µm between
+grid lines in either direction. That gives 9 x 9 groups at 133.8 µm by
+139.9 µm, so no point of the area is further than 136.9 µm from a group
+centre. Each group holds the cells that typical fixes need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_inv_2
+     - 2
+     - inversion, buffering
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+     - gating, any two-input function with the inverters
+   * - sg13g2_mux2_1
+     - 1
+     - select, hold a value
+   * - sg13g2_a21oi_1
+     - 1
+     - AND-OR into a next-state term
+   * - sg13g2_tielo
+     - 2
+     - ties, at most 8 inputs each (Liberty fanout limit)
+
+Every input is tied low through the group's own tie cells, and every output
+is open. The 81 groups hold 810 cells, 1.7 % of the base's 47,859 instances
+without fill and decaps. They are placed by ``flow/spares.tcl`` before the
+first global placement, as fixed, don't-touch cells centred on their grid
+points, so placement, repair and the tree work around them and the scan
+chains and the clock tree leave them out. The names are
+``spare_COLUMN_ROW_KIND_N``, column 0 at the west and row 0 at the south.
+The table wrapper registers inside the pin channels are served only from the
+channel mouths, so a fix there needs a longer wire (up to about 900 µm).
+
+The group holds no spare flip-flop. A scan flop with its clock pin tied low
+fails sign-off's constrained check (81 register clock pins with no clock, in
+both modes), and that check has no entry for an unclocked register. The
+structure check also reports those clock pins as undriven. Run 24 records the
+report lines. A fix that needs a register must take an existing one.
+
+The floorplan check counts the groups against the grid, checks that each is
+the planned group, fixed and tied within itself with open outputs, and
+reports the largest distance from a register east of the column to the
+nearest group centre (133.8 µm on the final layout of run 25, at most 150 µm).
+
 Power grid. Metal1 rails follow the rows. TopMetal1 straps run north-south
 (2.2 µm, 75.6 µm pitch between straps of either net) and are the block's
 supply pins, and the rails join them through via stacks wherever they cross.
@@ -810,6 +864,37 @@ Metal5 straps run east-west (2.2 µm, 75.6 µm pitch) half a row off the rails
 and join the TopMetal1 straps. Each table has Metal5
 straps of its own (2 µm, 14 µm pitch) across its Metal4 supply pins, with
 VDD! and VDDARRAY! on VDD and VSS! on VSS.
+
+Decoupling. After routing and the hold ECO, the finishing stage puts a decap
+cell into every row gap that holds one (sg13g2_decap_8, then sg13g2_decap_4)
+and plain fill into the rest, outside the placement blockages. Run 25 placed
+82,326 sg13g2_decap_8 and 5,995 sg13g2_decap_4, which give 3.03 nF between
+VDD and VSS at the typical corner (2.88 nF slow, 3.15 nF fast). The capacitance per cell is measured by an AC analysis of the kit's
+cell netlists with its MOS models (``make decap-capacitance``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - typical (1.2 V, 25 °C)
+     - slow (1.08 V, 125 °C)
+     - fast (1.32 V, -40 °C)
+   * - sg13g2_decap_8
+     - 35.47 fF
+     - 33.77 fF
+     - 36.87 fF
+   * - sg13g2_decap_4
+     - 17.92 fF
+     - 17.07 fF
+     - 18.62 fF
+
+The figure counts gate oxide only. The wells, the junctions and the
+non-switching capacitance of the logic come on top and are not estimated.
+For scale, one cycle of the block's 49 mW at 1.2 V draws about 0.29 nC,
+which would lower the supply by about 0.1 V if the decaps alone delivered a
+whole cycle's charge. Dynamic drop is not checked, by sign-off or by us. Static drop is.
+The kit's deck passed with decaps in the fill in run 24, so no decap is kept
+away from any neighbour.
 
 Clocks and scan. clk enters on the south edge at 0.45 of the die width,
 under the east-west centroid of its sinks, and ring_clk on the west edge. Scan is stitched
@@ -879,7 +964,10 @@ What stays frozen
    * - power grid
      - TopMetal1 straps and TopVia1 unchanged
    * - cells added, resized or moved
-     - together at most 3 % of the base's instances, fill excluded
+     - together at most 3 % of the base's instances, fill and decaps
+       excluded, spare cells included (47,859 in run 25, so at most 1,435)
+   * - spare cells and decaps
+     - the base's, in the same places
 
 How the ECO is applied
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -887,7 +975,7 @@ How the ECO is applied
 The ECO runs on a copy of the base's final database and writes a database,
 DEF, netlist, SPEF and GDS of its own:
 
-#. Fill is removed and the incremental global route is opened.
+#. Fill and decaps are removed and the incremental global route is opened.
 #. The 72 wave_out pins are placed on the north edge, and the wires of their
    nets are removed.
 #. The global route is closed over those nets, and they are routed in detail.
@@ -898,8 +986,9 @@ DEF, netlist, SPEF and GDS of its own:
    hold, slew, capacitance or fanout miss are cells repaired: every other cell
    is locked while the new and resized ones are legalized, and only their
    nets are routed again.
-#. Fill is placed again, the router's checker and the antenna check run, and
-   the results are written and extracted.
+#. Decaps and fill are placed again as in the base, which puts every decap
+   back in its base place where no cell was added. The router's checker and
+   the antenna check run, and the results are written and extracted.
 
 Clock nets, clock buffers, clock gates and every register are marked
 don't-touch for the whole ECO, so no repair can change the tree or move a
