@@ -9,7 +9,7 @@ KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 
-.PHONY: scan-shift scan-shift-case four-state four-state-case
+.PHONY: scan-shift scan-shift-case four-state four-state-case bench-saturation
 
 # SCAN SHIFT
 # NETLIST already names the synthesized netlist for the equivalence check, so the scan targets set a
@@ -73,3 +73,21 @@ four-state-case:
 	@grep -m 3 'unknown' $(CHECKS_DIR)/cases/no_core_reset.log \
 	  || { echo "no_core_reset: failed, but not on an unknown output"; exit 1; }
 	@echo "no_core_reset: rejected"
+
+# COUNTER SATURATION
+# The bench's saturation run takes about 5.4 million cycles. Sign-off repeats every bench run for gates and
+# mutants and allows twelve, so this run is kept out of design.json and runs here instead.
+SATURATION_FILES = tb/gavdos_lin_model.sv tb/gavdos_lin_tb.sv $(RTL_FILES) $(KIT_MODELS)
+
+bench-saturation:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/saturation.log
+	@test -n "$(RTL_FILES)" || { echo "no RTL files read from design.json"; exit 1; }
+	@if timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_TOP) gavdos_lin_tb $(SATURATION_FILES) \
+	    +test=saturation > $(CHECKS_DIR)/saturation.log 2>&1 \
+	  && [ "$$(tail -n 1 $(CHECKS_DIR)/saturation.log)" = "BENCH PASS" ] \
+	  && ! grep -q -E '^(ERROR|BENCH FAIL)' $(CHECKS_DIR)/saturation.log; then \
+	  grep '^checked' $(CHECKS_DIR)/saturation.log; echo "bench-saturation: passed"; \
+	else \
+	  tail -n 30 $(CHECKS_DIR)/saturation.log 2>/dev/null; echo "bench-saturation failed"; exit 1; \
+	fi
