@@ -386,10 +386,26 @@ coefficient registers of every lane load at each clk edge:
 At the ports, the word that enters R3 at the first clk edge with test_mode
 high (the word captured three edges before it) is corrected with the shadow
 set. Every later word is corrected with the bus word as c1, c3 and c4 (and c2
-with four terms) in all four lanes. No swap is counted, and COMPLETE,
-ACTIVE_CODE and SWAP_COUNT keep their values. The captured coefficients stay
-active when test_mode falls. A core reset must therefore follow test mode
-before the corrected samples are used again.
+with four terms) in all four lanes. No swap is counted, and ACTIVE_CODE and
+SWAP_COUNT keep their values. COMPLETE changes only through a clear or an
+update, as in func. The captured coefficients stay active when test_mode
+falls. A core reset must therefore follow test mode before the corrected
+samples are used again.
+
+Before the first update after power-up the bus word is undefined, but it does
+not change until an update starts. Every word after the first is then
+corrected with one undefined value, the same in every coefficient of every
+lane. corr_frame and the other outputs are not affected.
+
+An update that runs in test mode proceeds as in func. sens_ready is 0 while it
+runs, and COMPLETE is set at its end. The bus word then changes from cycle to
+cycle, and each word is corrected with one bus word as every coefficient of
+every lane. That value is one of the sixteen coefficients of the update or the
+cross coefficient of one phase from the previous update, in an order that is
+not specified. Every word that enters R3 from the fourth clk edge after
+COMPLETE is set is corrected with the cross coefficient of phase 3 of the new
+set. COMPLETE then marks a set that the shadow registers do not hold, and the
+core reset that must follow test mode clears it.
 
 Where requests meet
 -------------------

@@ -469,7 +469,9 @@ phase 3. Before the first update it is undefined, since the interpolator's
 coefficient registers have no reset. The word that enters R3 at the first edge
 with test_mode high is thus corrected with the shadow set, and every later word
 with the bus word in every coefficient register of every lane. No swap takes
-place, so the complete flag, SWAP_COUNT and ACTIVE_CODE keep their values. The
+place, so SWAP_COUNT and ACTIVE_CODE keep their values. An update in test mode
+runs as in func and sets the complete flag, while its words pass through every
+coefficient register (see *Gavdos-LIN interface*, Test mode). The
 lanes keep the captured coefficients when test_mode falls. A core reset must
 therefore follow test mode to load the identity set, and the next update
 rebuilds the shadow set.
