@@ -56,10 +56,18 @@ and they also pass in the simulator named in tools/.
    * - test_mode
      - test_mode with scan_en low while a complete set waits: the shadow set
        and then the bus word reach the outputs, the flag and counters stay,
-       and a core reset and an update restore the function
+       and a core reset and an update restore the function. Before that,
+       test_mode before the first update, where every word after the first
+       runs on one undefined value in all lanes. After it, an update that
+       runs in test mode, where each word runs on one of the update's bus
+       words and lane 3's c4 shadow gate shows its test pin
    * - counters
      - DROP_COUNT and SKIP_COUNT driven past 65535 and held there, and cleared
        while they count
+   * - saturation
+     - the same for SWAP_COUNT, PAIR_COUNT and MISS_COUNT, with pairs and
+       misses in turn and then back-to-back swaps (about 5.4 million cycles).
+       Not a sign-off run: ``make bench-saturation`` runs it in the simulator
 
 Besides the corrected words, the bench checks ref_phase in every cycle out of
 reset, where it must show the phase of the pick in progress or, between picks,
@@ -67,18 +75,51 @@ of the next one. Every residual read-back compares all four fields, the square
 field included (T10), once the bench has seen from the outputs how many kernel
 terms the block uses.
 
-When the runs were added, the twelve runs took 1.1 s of wall time in
-Verilator together with seed 1 (45 s for the whole bench check, which builds
-the bench first). On the frozen RTL, the whole sign-off run of run 20 found
-97.5 % of the RTL's lines and 96.0 % of its branches covered, with no
-exclusion, and 30 of 30 mutants over all modules and 20 of 20 in control logic
-caught. Seeds 2 to 5 from random start states and seed
-7 from all-zero and all-ones start states were also run in Verilator, and seed
-1 of every run in the simulator, and all pass.
+The figures below come from ``signoff run signoff/gavdos_lin.toml --only
+design,bench,coverage,mutants`` on the bench of commit 23f2fe4 and the frozen
+RTL. The twelve runs took 1.2 s of wall time in Verilator together with seed
+1, and the whole bench check, which builds the bench first, 61 s. The
+run found 97.5 % of the RTL's lines and 96.0 % of its branches covered, with
+no exclusion, and caught 30 of 30 mutants over all modules and 20 of 20 in
+control logic. On that bench, seed 1 of every run also passed in the
+simulator, and the test_mode and counters runs passed in Verilator with seeds
+2 to 5 from random start states. The other seeds and start states of the
+earlier runs were not repeated.
 
-Each check added for that run was seen to fail once, on a copy of the RTL
-changed for it (for example a clock gate's test pin held at 0, a drop counter
-that wraps, or a pick that ends when LMS_EN falls).
+The saturation run took 18.2 s in Verilator (the sign-off build, seed 1) and
+about 65 s in the simulator through ``make bench-saturation``, build included.
+It would keep the runs under the 40 s that sign-off allows, but sign-off takes
+at most twelve runs, all of which are in use, and it repeats every run for
+each mutant and on each netlist from four start states. The run is therefore
+kept out of ``design.json`` and is meant for ``make signoff``, not for CI.
+
+Each check of the bench was seen to fail once, on a copy of the RTL changed
+for it (for example a clock gate's test pin held at 0, a drop counter that
+wraps, or a pick that ends when LMS_EN falls). The checks added with the
+saturation run and the two new parts of the test_mode run failed on these
+copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - check that failed
+   * - SWAP_COUNT, PAIR_COUNT or MISS_COUNT wraps at 65535 (three copies)
+     - saturation, the read of 65535 after the counter passes it
+   * - a write does not clear SWAP_COUNT, PAIR_COUNT or MISS_COUNT (three
+       copies)
+     - saturation, the clear while counting
+   * - test pin of lane 1's active gate held at 0
+     - test_mode before the first update, in Verilator (the simulator shows
+       unknown words there)
+   * - test pin of lane 3's c4 shadow gate held at 0
+     - test_mode, the update in test mode
+   * - the update holds its table request one step longer, so the bus settles
+       one edge later
+     - test_mode, the words after the update in test mode
+
+All copies ran in the simulator with seed 1 except the lane 1 copy, which ran
+in the sign-off bench check.
 
 Checks that accept more than one outcome
 ----------------------------------------
@@ -108,13 +149,16 @@ rest from the data:
 Not covered
 -----------
 
-- Saturation of SWAP_COUNT, PAIR_COUNT and MISS_COUNT, which would need tens
-  of thousands of updates or picks. Only DROP_COUNT and SKIP_COUNT are driven
-  past 65535.
-- The test pin of lane 3's shadow gate for c4. That register already holds
-  the bus word that test mode loads, so only an update in test mode could
-  show its pin, and the bench runs none. Test mode before the first update,
-  when the bus word is undefined, is not run either. Scan shift is checked on
-  the netlist by its own simulation (``make scan-shift``).
+- Test mode before the first update is judged only where registers start
+  with a value, as in Verilator. The simulator named in tools/ starts them
+  unknown, so the corrected samples there are unknown, and the bench checks
+  only the other outputs.
+- test_mode raised or dropped part way through an update. The word that
+  enters R3 at the first edge would run on a partly rewritten shadow set,
+  which the bench does not model. Markers are also held back in test mode,
+  so no swap in test mode is run. Scan shift is checked on the netlist by its
+  own simulation (``make scan-shift``).
+- The saturation run is outside the sign-off bench and CI, so neither the
+  gate-level runs nor the coverage and mutant counts include it.
 - KERNEL_TERMS = 4, since the bench cannot override parameters and the RTL
   is built with 3.

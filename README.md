@@ -141,7 +141,8 @@ extraction); `flow/` holds one script for each.
 - Revision B's ECO repairs antennas only when the check of the detailed wires
   finds a fault, because the repair judges every net by its global route and
   would bridge base nets. It did not run on this base (design review, B1).
-- Weaknesses of the bench are listed in the verification note: the test pin
-  of lane 3's c4 shadow gate, the saturation of SWAP_COUNT, PAIR_COUNT and
-  MISS_COUNT, test mode before the first update or during one, and
-  KERNEL_TERMS = 4 are not checked.
+- Weaknesses of the bench are listed in the verification note. Test mode
+  before the first update is judged only in Verilator, test_mode raised part
+  way through an update is not run, and KERNEL_TERMS = 4 is not checked. The
+  saturation of SWAP_COUNT, PAIR_COUNT and MISS_COUNT is checked outside
+  sign-off and CI, by `make bench-saturation`.
