@@ -270,7 +270,7 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 # whole sign-off and the project's own checks on the final layouts of the base
 # and of revision B.
 SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check \
-  spare-cells-case $(REVB_SIGNOFF_STEPS) handoff
+  spare-cells-case bench-saturation $(REVB_SIGNOFF_STEPS) handoff
 
 .PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base check-handoff-sdc-cases
 
