@@ -162,3 +162,39 @@ Not covered
   gate-level runs nor the coverage and mutant counts include it.
 - KERNEL_TERMS = 4, since the bench cannot override parameters and the RTL
   is built with 3.
+
+Equivalence
+-----------
+
+The netlists are compared three ways. Two are complete proofs, and one rests
+partly on random simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - run by
+     - result
+   * - final netlist against the synthesized one (revision B: against the
+       base's final netlist)
+     - sign-off, equiv
+     - complete proof, with scan_en held at 0 and the scan outputs not
+       compared. An undecided point would fail the check.
+   * - netlist against the RTL
+     - own proof, ``make equivalence`` (the placed netlist in CI, revision
+       B's routed netlist in ``make signoff``)
+     - complete proof, with scan_en held at 0, the scan outputs taken off,
+       and the eight SRAMs compared at their pins
+   * - final netlist against the RTL
+     - sign-off, rtl
+     - 15,514 of 16,185 compare points proved. The other 671, registers of
+       the lanes' kernel multipliers (``p1_r4`` and like), rest on 64 random
+       runs of 20,000 cycles each (run 25, both revisions)
+
+The own proof does not pair registers one to one. It compares the outputs
+of the two designs over every input sequence with scan_en at 0, from start
+states that the checker matches, and does not look for glitches on clocks or
+resets. The
+words "proved equal to the RTL" in the README refer to it. The scan modes
+(scan_en at 1) are covered by the scan shift simulation of every chain, not
+by any of the three.

@@ -247,6 +247,25 @@ fix stands beside each numbered run.
      - 0.0954
      - 0
      - 1,269,026
+   * - 24
+     - spare groups with a scan flop (rejected by constrained), then without;
+       decap fill trial on the release 1.0 base
+     - placement and early sign-off; drc on the trial GDS
+     - -0.373
+     - -1.962
+     - not run
+     - 0.0965
+     - 0 (trial)
+     - 1,243,652
+   * - 25
+     - base with 81 spare groups and 88,321 decaps, revision B on it
+     - sign-off, SIGNOFF PASS for both
+     - +0.882
+     - 0.000
+     - +0.106
+     - 0.0965
+     - 0
+     - 1,274,720
 
 Trial synthesis
 ---------------

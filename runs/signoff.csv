@@ -2,19 +2,19 @@ name,figure,value
 gavdos_lin,bench_latency_cycles,7
 gavdos_lin,bench_samples_per_cycle,4
 gavdos_lin,bench_wave_latency_cycles,2
-gavdos_lin,cell_area_um2,694347
+gavdos_lin,cell_area_um2,700041
 gavdos_lin,core_area_um2,2.5352e+06
 gavdos_lin,die_area_um2,2.60672e+06
 gavdos_lin,excepted_endpoints,358
 gavdos_lin,exceptions,15
-gavdos_lin,hold_slack_ns,0.104413
+gavdos_lin,hold_slack_ns,0.106329
 gavdos_lin,max_delays_ns,7.142
 gavdos_lin,period_ns,7.142
-gavdos_lin,power_mw,49.1843
-gavdos_lin,setup_slack_ns,0.810594
+gavdos_lin,power_mw,48.6189
+gavdos_lin,setup_slack_ns,0.882195
 gavdos_lin,synth_cells,40967
 gavdos_lin,timed_endpoints,20968
-gavdos_lin,wire_length_um,3.18897e+06
+gavdos_lin,wire_length_um,3.13307e+06
 gavdos_lin-revb,bench_latency_cycles,7
 gavdos_lin-revb,bench_samples_per_cycle,4
 gavdos_lin-revb,bench_wave_latency_cycles,2
