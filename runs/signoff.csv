@@ -18,17 +18,17 @@ gavdos_lin,wire_length_um,3.13307e+06
 gavdos_lin-revb,bench_latency_cycles,7
 gavdos_lin-revb,bench_samples_per_cycle,4
 gavdos_lin-revb,bench_wave_latency_cycles,2
-gavdos_lin-revb,cell_area_um2,694347
+gavdos_lin-revb,cell_area_um2,700041
 gavdos_lin-revb,core_area_um2,2.5352e+06
 gavdos_lin-revb,die_area_um2,2.60672e+06
 gavdos_lin-revb,eco_cells_touched,0
 gavdos_lin-revb,excepted_endpoints,358
 gavdos_lin-revb,exceptions,15
-gavdos_lin-revb,hold_slack_ns,0.104413
+gavdos_lin-revb,hold_slack_ns,0.106329
 gavdos_lin-revb,max_delays_ns,7.142
 gavdos_lin-revb,period_ns,7.142
-gavdos_lin-revb,power_mw,49.2089
-gavdos_lin-revb,setup_slack_ns,0.810594
-gavdos_lin-revb,synth_cells,47362
+gavdos_lin-revb,power_mw,48.6561
+gavdos_lin-revb,setup_slack_ns,0.882195
+gavdos_lin-revb,synth_cells,47776
 gavdos_lin-revb,timed_endpoints,20968
-gavdos_lin-revb,wire_length_um,3.19192e+06
+gavdos_lin-revb,wire_length_um,3.13713e+06
