@@ -613,3 +613,14 @@ cases that changed the plan.
      - ``make spare-cells-check``, and a list with one cell a site off
        (``make spare-cells-case``)
 
+   * - S7
+     - The rails east of the SRAM column get VDD from one end only: the
+       TopMetal1 VDD strap at x 817.48 µm lies west of the rows' start at
+       x 819.84 µm and has no via to them, so each rail's first 73 µm is fed
+       from the strap crossing at x 893.08 µm. With the new clock tree the
+       first-level clock inverter (sg13g2_inv_16) sits on that stretch in row 181.
+     - low
+     - None in release 1.1: the worst static drop on VDD is 0.30 %, a tenth
+       of the limit, and a strap offset would change the grid of both
+       revisions. Listed as an open item for a later release.
+     - sign-off ir (runs 25 and 26); no check of its own

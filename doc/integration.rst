@@ -133,7 +133,7 @@ Each row gap of the base that holds a decap cell carries one: 82,326
 sg13g2_decap_8 and 5,995 sg13g2_decap_4 (run 25). Between VDD and VSS they
 give 3.03 nF at the typical corner, 2.88 nF at the slow and 3.15 nF at the
 fast corner. The figure counts gate oxide only.
-Dynamic drop is not checked by the block's sign-off or by us, and the chip's
+Dynamic drop is not checked by the block's sign-off or by its own checks, and the chip's
 own decoupling must cover the block's switching current together with its
 supply network. Revision B keeps the base's decaps in their places.
 

@@ -894,7 +894,8 @@ The figure counts gate oxide only. The wells, the junctions and the
 non-switching capacitance of the logic come on top and are not estimated.
 For scale, one cycle of the block's 49 mW at 1.2 V draws about 0.29 nC,
 which would lower the supply by about 0.1 V if the decaps alone delivered a
-whole cycle's charge. Dynamic drop is not checked, by sign-off or by us. Static drop is.
+whole cycle's charge. Dynamic drop is not checked, by sign-off or by the project's own checks.
+Static drop is.
 The kit's deck passed with decaps in the fill in run 24, so no decap is kept
 away from any neighbour.
 

@@ -266,6 +266,25 @@ fix stands beside each numbered run.
      - 0.0965
      - 0
      - 1,274,720
+   * - 26
+     - make signoff from a clean checkout of 6db51fa, both revisions
+       (release 1.1), 64.5 minutes
+     - sign-off, SIGNOFF PASS for both, all own checks passed
+     - +0.882
+     - 0.000
+     - +0.106
+     - 0.0965
+     - 0
+     - 1,274,720
+   * - 27
+     - signoff run --release on both configurations (release 1.1)
+     - release, SIGNOFF PASS for both
+     - +0.882
+     - 0.000
+     - +0.106
+     - 0.0965
+     - 0
+     - 1,274,720
 
 Trial synthesis
 ---------------
