@@ -32,8 +32,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha: synth-inputs
 	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files read from design.json" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS) && echo "KERNEL_TERMS $(KERNEL_TERMS)" && $(GATESYN) --version; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(SYNTH_INPUTS) && echo "KERNEL_TERMS $(KERNEL_TERMS)" && $(GATESYN) --version; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 synth-inputs: ;
 
@@ -51,6 +50,32 @@ EQCHECK_DIR ?= build/equivalence
 equivalence: $(SYNTH_NETLIST) $(NETLIST)
 	GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck.sh $(NETLIST) $(SYNTH_DIR)/stages $(EQCHECK_DIR) \
 	  $(KERNEL_TERMS) $(THREADS) $(RTL_FILES)
+
+# CALLS FOR OTHER MAKEFILES
+# $(call synth_run,DIR,RTL_FILES) synthesizes other RTL, such as a patched copy, into DIR.
+define synth_run
+mkdir -p $(1) && rm -f $(1)/gavdos_lin.v && \
+$(GATESYN) tools/synth.tcl $(1) $(KERNEL_TERMS) $(THREADS) $(2) > $(1)/synth.log 2>&1 \
+  || { tail -n 20 $(1)/synth.log; exit 1; }
+endef
+
+# $(call equivalence_run,NETLIST,STAGES,WORK,RTL_FILES) proves a netlist equal to other RTL, with the hints of a
+# synthesis of that RTL.
+define equivalence_run
+GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" tools/eqcheck.sh $(1) $(2) $(3) $(KERNEL_TERMS) $(THREADS) $(4)
+endef
+
+# $(call netlists_run,GOLDEN,CANDIDATE,WORK) compares two synthesized netlists without scan, register by
+# register. Only exit 0 passes.
+EQCHECK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+define netlists_run
+mkdir -p $(3)/inputs && cp $(1) $(3)/inputs/golden.v && cp $(2) $(3)/inputs/candidate.v && \
+cd -P $(3) && $(EQCHECK) inputs/golden.v inputs/candidate.v --top gavdos_lin $(addprefix --lib ,$(EQCHECK_LIBS)) \
+  --paired --clock clk --clock ring_clk --const scan_en=0 --threads $(THREADS) --wall 3600 --report report.json \
+  --log eqcheck.log
+endef
 
 # TOOL CHECK
 # The open tools and helpers that the makefiles and sign-off call are checked here too.
