@@ -1,6 +1,7 @@
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/m1.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -31,8 +32,7 @@ place: $(PNR_DIR)/2_place.odb
 # A stage reruns when the checksum list of its inputs changes, whatever their dates.
 $(PNR_DIR)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(STAGE_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(PNR_DIR)/1_floorplan.sha: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(PNR_DIR)/1_floorplan.sha: $(FLOORPLAN_INPUTS)
@@ -174,28 +174,30 @@ check-floorplan-cases: $(PNR_DIR)/2_place.def
 	done
 
 # SPARE CELL LIST
-# doc/spare_cells.rst is generated from the base's final DEF. The check
-# regenerates it and fails when the committed list differs from the layout.
+# doc/spare_cells.rst is generated from the final DEF and cone table of metal revision M1, whose spares are the
+# base's. The check regenerates it and fails when the committed list differs from the layout.
 SPARE_LIST := build/notes/spare_cells.rst
+SPARE_INPUTS := $(M1_DIR)/5_final.def $(M1_DIR)/cones.txt
+SPARE_RUN = SPARE_DEF=$(abspath $(M1_DIR))/5_final.def SPARE_USE=$(abspath $(M1_DIR))/cones.txt \
+  SPARE_RST=$(abspath $(SPARE_LIST)) $(PNR) scripts/spare_cells.tcl > $(SPARE_LIST).log 2>&1 \
+  || { tail -n 20 $(SPARE_LIST).log; exit 1; }
 
 .PHONY: spare-cells spare-cells-check spare-cells-case
 
-spare-cells: $(PNR_DIR)/5_final.def
+spare-cells: $(SPARE_INPUTS)
 	@mkdir -p $(dir $(SPARE_LIST))
-	SPARE_DEF=$(abspath $<) SPARE_RST=$(abspath $(SPARE_LIST)) $(PNR) scripts/spare_cells.tcl \
-	  > $(SPARE_LIST).log 2>&1 || { tail -n 20 $(SPARE_LIST).log; exit 1; }
+	$(SPARE_RUN)
 	cp $(SPARE_LIST) doc/spare_cells.rst
 
-spare-cells-check: $(PNR_DIR)/5_final.def
+spare-cells-check: $(SPARE_INPUTS)
 	@mkdir -p $(dir $(SPARE_LIST))
-	@SPARE_DEF=$(abspath $<) SPARE_RST=$(abspath $(SPARE_LIST)) $(PNR) scripts/spare_cells.tcl \
-	  > $(SPARE_LIST).log 2>&1 || { tail -n 20 $(SPARE_LIST).log; exit 1; }
+	@$(SPARE_RUN)
 	@diff -q $(SPARE_LIST) doc/spare_cells.rst > /dev/null \
 	  || { echo "doc/spare_cells.rst differs from the layout: run make spare-cells"; exit 1; }
-	@echo "doc/spare_cells.rst matches the layout ($$(grep -c ', sg13g2_' $(SPARE_LIST)) cells)"
+	@echo "doc/spare_cells.rst matches the layout ($$(grep -c ', sg13g2_' $(SPARE_LIST)) cells, $$(grep -c '(m1_' $(SPARE_LIST)) used by M1)"
 
 # A list with one cell moved by a site must be refused.
-spare-cells-case: $(PNR_DIR)/5_final.def
+spare-cells-case: $(SPARE_INPUTS)
 	@test -s $(SPARE_LIST) || $(MAKE) --no-print-directory spare-cells-check
 	@if diff -q $(SPARE_LIST) tests/cases/spare_cells_moved.rst > /dev/null; then \
 	  echo "spare_cells_moved: the check passed a bad list"; exit 1; fi
@@ -234,12 +236,12 @@ cell-counts-case: $(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
-CI_STEPS := ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases scan-shift \
+CI_STEPS := ci-signoff ci-m1-bench ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases scan-shift \
   scan-shift-case four-state four-state-case check-revb-sdc check-revb-sdc-case decap-capacitance \
   decap-capacitance-case
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-equivalence
+.PHONY: ci ci-signoff ci-m1-bench ci-equivalence
 
 # $(call run_steps,STEPS) runs each step, counts passes and failures, and fails if any step failed.
 define run_steps
@@ -262,20 +264,43 @@ ci:
 ci-signoff:
 	signoff run signoff/gavdos_lin.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
+# The patch of metal revision M1 must apply exactly, and the patched copy's bench must pass.
+ci-m1-bench: m1-patch-check
+	signoff run signoff/gavdos_lin_m1.toml --only design,bench --out build/signoff_ci_m1
+
 ci-equivalence: $(PNR_DIR)/2_place.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/2_place.v
 
 # SIGN-OFF
-# make signoff builds every stage through GDS from a clean checkout, runs the
-# whole sign-off and the project's own checks on the final layouts of the base
-# and of revision B.
+# make signoff builds every layout through GDS from a clean checkout: the base, revision B, metal revision M1 and
+# revision B on M1. It then runs the whole sign-off and the own checks of each in five groups side by side, the
+# steps of a group one after another. Each group prints its steps and its count when it ends.
 SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check \
-  spare-cells-case bench-saturation $(REVB_SIGNOFF_STEPS) handoff
+  spare-cells-case bench-saturation handoff-base check-handoff-sdc-cases
+SIGNOFF_GROUPS := signoff-base signoff-revb signoff-m1 signoff-m1-proofs signoff-revb-m1
 
-.PHONY: signoff signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base check-handoff-sdc-cases
+.PHONY: signoff $(SIGNOFF_GROUPS) signoff-run signoff-scan-shift signoff-floorplan handoff handoff-base \
+  check-handoff-sdc-cases
 
-signoff: layout revb
+signoff: layout revb m1 revb-m1 m1-reference m1-synth
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_GROUPS)) --output-sync=recurse $(SIGNOFF_GROUPS); \
+	status=$$?; echo "sign-off groups: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+signoff-base:
 	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-revb:
+	$(call run_steps,$(REVB_SIGNOFF_STEPS) handoff-revb)
+
+signoff-m1:
+	$(call run_steps,$(M1_SIGNOFF_STEPS))
+
+signoff-m1-proofs:
+	$(call run_steps,$(M1_PROOF_STEPS))
+
+signoff-revb-m1:
+	$(call run_steps,$(REVB_M1_SIGNOFF_STEPS))
 
 signoff-run: $(PNR_DIR)/5_final.gds
 	signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
@@ -293,7 +318,7 @@ signoff-floorplan: $(PNR_DIR)/5_final.def
 HANDOFF_DIR := build/handoff/base
 HANDOFF_MODES := func shift
 
-handoff: handoff-base handoff-revb
+handoff: handoff-base handoff-revb handoff-m1 handoff-revb-m1
 	$(MAKE) --no-print-directory check-handoff-sdc-cases
 
 handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl

@@ -8,6 +8,7 @@ REVB_BASE ?= build/pnr
 REVB_DIR ?= build/revb
 REVB_SIGNOFF_DIR ?= build/signoff/gavdos_lin_revb
 REVB_HANDOFF_DIR ?= build/handoff/revb
+REVB_FIXED_CELLS ?= 0
 REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
   flow/settings.tcl flow/rc.tcl flow/fill.tcl eco/revb.tcl
@@ -21,8 +22,7 @@ revb: $(REVB_DIR)/5_final.gds
 # A content stamp, as for the base's stages.
 $(REVB_DIR)/5_final.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(REVB_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(REVB_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(REVB_DIR)/5_final.sha: $(REVB_INPUTS)
 
@@ -31,7 +31,7 @@ $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.def $(REVB_DIR)/5_final.v $(REVB_DIR
 $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.def $(REVB_DIR)/5_final.v $(REVB_DIR)/5_final.spef &: $(REVB_DIR)/5_final.sha
 	rm -f $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.def $(REVB_DIR)/5_final.v $(REVB_DIR)/5_final.spef
 	FLOW_RESULTS=$(abspath $(REVB_DIR)) FLOW_SDC=$(abspath constraints/revb/func.sdc) FLOW_THREADS=4 \
-	  REVB_BASE=$(abspath $(REVB_BASE)) $(PNR) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/5_final.log
+	  REVB_BASE=$(abspath $(REVB_BASE)) REVB_FIXED_CELLS=$(REVB_FIXED_CELLS) $(PNR) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/5_final.log
 	@cat $(REVB_DIR)/reports/revb_summary.rpt
 
 $(REVB_DIR)/5_final.gds: $(REVB_DIR)/5_final.def flow/gds.py

@@ -2,6 +2,8 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
 set_thread_count $threads
 set base $::env(REVB_BASE)
+# On a metal-only start every cell is held, so a repair that would add or resize cells stops the run instead.
+set fixed_cells [expr {[info exists ::env(REVB_FIXED_CELLS)] && $::env(REVB_FIXED_CELLS)}]
 set reports $results/reports
 file mkdir $reports
 file delete $reports/revb_global.rpt
@@ -88,6 +90,9 @@ proc route_nets {nets} {
   detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1
   set cells_before [llength [$block getInsts]]
   if {[check_antennas]} {
+    if {$::fixed_cells} {
+      error "the rerouted nets break antenna rules, and diodes may not be added on this start"
+    }
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_route -output_drc $reports/revb_route_drc.rpt -verbose 1
   }
@@ -181,6 +186,9 @@ report_corners $reports/revb_routed.rpt
 # Only where the moved pins or the 3.9 ns corr budget left a miss. Cells that
 # were there before are locked while the new and resized ones are legalized.
 set repair_misses [misses]
+if {$repair_misses && $fixed_cells} {
+  error "$repair_misses misses after the pin move ask for a repair, which may not add or resize cells on this start"
+}
 if {$repair_misses} {
   set before [cell_places]
   global_route -start_incremental

@@ -331,7 +331,22 @@ foreach inst [$block getInsts] {
     dict lappend groups ${column}_${row} $inst
   }
 }
+# Spares that a metal revision uses are named in its cone table, with their function.
+set used_spares {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+  set table [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [string trim [read $table]] \n] {
+    if {[lindex $line 0] ne "sink"} {
+      dict set used_spares [lindex $line 2] [lindex $line 4]
+    }
+  }
+  close $table
+  if {![dict size $used_spares]} {
+    lappend faults "no used spare cells in $::env(CHECK_SPARES_USED)"
+  }
+}
 set spare_cells 0
+set spares_used 0
 set centres {}
 dict for {group insts} $groups {
   set logic {}
@@ -354,6 +369,15 @@ dict for {group insts} $groups {
       continue
     }
     lappend logic $master
+    if {[dict exists $used_spares [$inst getName]]} {
+      incr spares_used
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "used spare cell [$inst getName] drives no load"
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -414,6 +438,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "Spare cells: %d in %d groups; %d registers east of the column, the farthest %.1f um from a group (%s)" \
   $spare_cells [dict size $groups] $served [expr {$farthest / double($dbu)}] $farthest_name]
+if {[dict size $used_spares]} {
+  puts [format "Spare cells used: %d of the %d in the cone table; %d logic spares free" $spares_used \
+    [dict size $used_spares] [expr {$spare_cells - $spares_used - [llength [lsearch -all -regexp \
+    [lmap inst [concat {*}[dict values $groups]] {[$inst getMaster] getName}] {^sg13g2_tie}]]}]]
+  if {$spares_used != [dict size $used_spares]} {
+    lappend faults "spare cells used: $spares_used found of the [dict size $used_spares] in the cone table"
+  }
+}
 puts [format "Registers west of the column edge (table wrappers, ring node): farthest %.1f um from a group, not bounded" \
   [expr {$channel_farthest / double($dbu)}]]
 set served_width [expr {[$core xMax] - $column_east - round($macro_halo_x * $dbu)}]
