@@ -620,7 +620,85 @@ cases that changed the plan.
        from the strap crossing at x 893.08 µm. With the new clock tree the
        first-level clock inverter (sg13g2_inv_16) sits on that stretch in row 181.
      - low
-     - None in release 1.1: the worst static drop on VDD is 0.30 %, a tenth
-       of the limit, and a strap offset would change the grid of both
-       revisions. Listed as an open item for a later release.
-     - sign-off ir (runs 25 and 26); no check of its own
+     - None in release 1.1. Metal revision M1 adds a TopMetal1 VDD strap over
+       the rows' west end with via stacks to every rail. The 2.55 mV step in
+       row 181 was traced in the drop analysis's own network: where two
+       cells' VDD fingers overlap by 5 nm on the rail, the analysis slices
+       Metal1 into a strip 5 nm wide and models it as 27.3 Ω across its
+       length, and that strip was the only link of the stretch's 32 cells to
+       the grid. The drawn rail is continuous, so the step belongs to the
+       model, not to the layout. The east end of the rows (x 1,951 to
+       2,024 µm) is fed from one side as well and keeps such strips.
+     - sign-off ir of the base and of M1 (runs 29 and 30)
+
+Findings on metal revision M1
+-----------------------------
+
+The M1 plan was reviewed by reading, by a reviewer with no part in it who
+had the requirements, the plan and the release 1.1 project. Each fault was
+checked against the layout and documents, and the plan carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1-1
+     - The spare budget counted gates, not cell types. Bit 0 of R6 becomes a
+       function of 16 inputs (15 two-input merges), a group merges with six
+       cells, and lanes 2 and 3 draw on the same groups in the north row.
+       Cutting y_r6[0]/D from its driver was outside the rule "only spare
+       cells and tie nets are rewired".
+     - high
+     - Groups are handed to each cone whole, by cell type, before routing
+       (three per lane, five for the ID read), and each tree is timed with
+       its real wires. The rule names the changed register D pins.
+     - Spare assignment table and setup slack of every changed path (runs 28
+       and 30)
+   * - M1-2
+     - Sign-off's equiv check against a fresh synthesis of the patched RTL
+       could meet multiplier cones that it cannot decide, and an undecided
+       point fails.
+     - medium
+     - The reference is the base's synthesized netlist with the layout's
+       cones (``make m1-reference``), proved against the patched RTL by the
+       own proof. The fresh synthesis is compared with it register by
+       register.
+     - Sign-off equiv of both M1 variants, ``make m1-reference-equivalence``,
+       ``make m1-synth-comparison``, ``make m1-equivalence`` and ``make
+       revb-m1-equivalence`` (runs 30 to 32)
+   * - M1-3
+     - Revision B on M1 fails a keep list that holds pins and pin order, since
+       it moves wave_out, and its repair steps (timing repair, antenna
+       diodes) would add cells and break base_layers and the XOR.
+     - medium
+     - Revision B on M1 excepts wave_out, and ``eco/revb.tcl`` runs with
+       ``REVB_FIXED_CELLS=1``, which stops the run if a repair or a diode is
+       asked for.
+     - Sign-off frozen of ``gavdos_lin-revb-m1`` and ``make revb-m1-xor``
+       (runs 31 and 32)
+   * - M1-4
+     - The plan reused the base's figures for the own checks, although the
+       four-state simulation runs on RTL that M1 changes, the clock figures
+       cover SRAM clock pins near the rerouted strip, and the revision B
+       checks compared against the base.
+     - medium
+     - Every own check runs on both M1 variants, and ``make signoff`` runs
+       independent groups side by side.
+     - ``make signoff`` from a clean checkout (run 32)
+   * - M1-5
+     - The patch left the specification and interface contradicting M1: the
+       identity set returns y = x, which no longer holds at code 0x800, and
+       the ID was given as 0x4C494E01.
+     - medium
+     - The patched specification and interface give M1's clip, with the
+       identity exception, and M1's ID, and the committed interface lists
+       both per revision.
+     - Bench ``+test=clip``, run inside ``+test=tables``: in every lane a
+       negative clip, a rounded -32768, -32767 and +32767 unchanged, the
+       identity at code 0x800, an LMS pair on a clipped sample and the ID
+       read (run 30)

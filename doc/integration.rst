@@ -4,7 +4,42 @@ Gavdos-LIN integration notes
 Gavdos-LIN is delivered as one flat hard block, ``gavdos_lin``, with eight SRAM
 macros inside, in two revisions. The base revision has the waveform exit on
 the east edge. Revision B has it on the north edge and a tighter output delay
-on the corrected samples, and is otherwise the same layout. These notes list
+on the corrected samples, and is otherwise the same layout. Release 1.2 adds
+metal revision M1 to both, so four layouts are delivered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sign-off configuration
+     - waveform exit
+     - start
+     - ID register
+   * - base
+     - ``gavdos_lin``
+     - east edge
+     - RTL, through the whole flow
+     - 0x4C494E01
+   * - revision B
+     - ``gavdos_lin-revb``
+     - north edge, east end
+     - the routed base
+     - 0x4C494E01
+   * - M1
+     - ``gavdos_lin-m1``
+     - east edge
+     - the routed base, metal only
+     - 0x4C494E02
+   * - revision B on M1
+     - ``gavdos_lin-revb-m1``
+     - north edge, east end
+     - M1, metal only
+     - 0x4C494E02
+
+M1 clips every corrected sample to -32767 to 32767, reads a new ID and adds
+a VDD feed east of the SRAM column (*Gavdos-LIN specification*, Metal
+revision M1). Both M1 layouts have the base's cells, fill and decaps in the
+same places, so their masks below Metal1 are the base's. These notes list
 what the chip top must provide and what it can assume. Ports, registers and
 the ring protocol are in *Gavdos-LIN interface*.
 

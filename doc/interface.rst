@@ -6,6 +6,42 @@ This note gives everything that is seen at the ports and registers of
 behind it (kernel, interpolation, swap and LMS arithmetic) is in *Gavdos-LIN
 specification*.
 
+Revisions
+---------
+
+Four layouts of the block are delivered. They share every port and register
+but for what the table gives. This note shows the base's values, and the
+patched copy of it that ``make m1-src`` writes shows M1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - wave_out exit
+     - corr output delay
+     - corrected sample range
+     - ID register
+   * - base
+     - east edge
+     - 3.2 ns
+     - -32768 to 32767
+     - 0x4C494E01
+   * - revision B
+     - north edge, east end
+     - 3.9 ns
+     - -32768 to 32767
+     - 0x4C494E01
+   * - M1
+     - east edge
+     - 3.2 ns
+     - -32767 to 32767
+     - 0x4C494E02
+   * - revision B on M1
+     - north edge, east end
+     - 3.9 ns
+     - -32767 to 32767
+     - 0x4C494E02
+
 Ports
 -----
 

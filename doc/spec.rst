@@ -76,7 +76,8 @@ fields: c1 (linear) in bits [15:0], c2 (square) in [31:16], c3 (cube) in
    y = sat16((s + 8192) >>> 14)
 
 so the sum is rounded half up to Q1.15 and then saturated. The identity set
-(c1 = 16384, the others 0) returns y = x exactly.
+(c1 = 16384, the others 0) returns y = x exactly. Metal revision M1 clips y
+symmetrically instead (see *Metal revision M1*).
 
 The RTL parameter ``KERNEL_TERMS`` is 3 or 4. With 3 the square product is left
 out (``c2*t2`` is taken as 0), because a differential front end suppresses even
@@ -996,3 +997,129 @@ DEF, netlist, SPEF and GDS of its own:
 Clock nets, clock buffers, clock gates and every register are marked
 don't-touch for the whole ECO, so no repair can change the tree or move a
 register off its leaf.
+
+Metal revision M1
+-----------------
+
+M1 is a late change in metal only, made on the routed base of release 1.1
+with its spare cells. Both floorplan variants get it: M1 on the base, and
+revision B on M1. Every cell, fill and decap cell of the base keeps its place
+and master, so the masks below Metal1 are the base's.
+
+What changes
+~~~~~~~~~~~~
+
+- Symmetric clip. Every lane's corrected sample lies in -32767 to +32767,
+  so ``sym16`` takes the place of ``sat16`` for y in *Kernel*. Where the base
+  gives 0x8000, after a negative clip or for a rounded sum of exactly -32768,
+  M1 gives 0x8001, so a stage downstream can negate any sample. The LMS unit
+  takes its sample from R6 and so forms its error from the clipped value.
+  With the identity set, ADC code 0x800 (x = -32768) returns -32767.
+- ID. The ID register reads 0x4C494E02, against 0x4C494E01 in the base.
+- VDD feed. The VDD rails east of the SRAM column start at x 819.84 µm, east
+  of the TopMetal1 VDD strap at x 817.48 µm, which therefore has no via stack
+  to them. In the base the first 73 µm of each rail are fed from the strap at
+  x 893.08 µm alone. M1 adds a TopMetal1 VDD strap over the rows' west end
+  (x 820.22 to 822.42 µm, 1.64 µm from the old strap, the TopMetal1 spacing)
+  with a copy of the strap at x 893.08 µm's via stacks on every VDD rail
+  (167) and on every Metal5 VDD strap (16). It is not a pin of the block. It
+  is fed through the Metal5 straps from its two neighbours, so the feed points
+  of the drop analysis are the base's.
+
+The RTL, model, testbench and specification changes are ``eco/m1.patch``.
+``make m1-src`` applies it to a copy in ``build/m1/src``, so that the base
+still builds from its own files.
+
+Cones on spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The clip needs only bit 0 of R6, whose input becomes D0 | (D == 0x8000),
+with D the 16-bit input of R6. That is an AND of 15 literals (D15 high, D14
+to D1 low) followed by an OR with D0. We build the AND as a tree of two-input
+gates, each level pairing its literals by distance:
+
+- two literals that must be 0 meet in a NOR (nor2_2, or a21oi_1 with A1 and
+  A2 on one net),
+- two that must be 1 meet in a NAND (nand2_2),
+- a leftover pair of each kind meets in a mux2_1 with A1 on its tie net,
+  which gives ~S & A0.
+
+Each lane takes 7, 4, 2 and 1 gates on four levels, then NAND(~D0, tree)
+drives the D pin of y_r6[0]: 9 NORs, 6 NANDs and an inverter, three whole
+groups. The ID read is decoded as state == CORE_ACCESS, no write and address
+0. The three state bits meet in one group beside the state registers, which
+lie 500 µm north of the others, so that a single net goes south and the
+state registers keep a short load. The other 17 literals and that net meet in
+four groups beside the ring core, and two muxes change the response word:
+bit 0 takes ~sel & D0 and bit 1 takes sel | D1. The ID uses 21 gates in five
+groups, and M1 uses 85 of the 648 spare gates.
+
+Groups are handed to each cone whole, the nearest to its registers first,
+until they hold the gates of each kind that it needs. This happens before any
+wire is routed, so that lanes 2 and 3 cannot take each other's cells. The
+script finds free spares by query: every input on a tie net of the group and
+the output open.
+
+How the change is applied
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/m1.tcl`` runs on a copy of the base's final database:
+
+#. The incremental global route is opened. Spare inputs are moved from their
+   tie nets to the cone nets, and the D pins of the four y_r6[0] registers
+   and of xrsp_data[1:0] move to the cone outputs. No other pin changes.
+#. A tie net left with no load would leave its tie cell driving nothing,
+   which sign-off's netlist comparison reads as a removed cell. Such a net
+   takes over a free input of its group from the group's other tie net.
+#. The feed strap and its vias are added. Every signal or clock wire within
+   a spacing of them on Metal1 to Metal5 is removed.
+#. The wires of every changed net are removed, the global route is closed
+   over them, and they are routed in detail. The router's checker and the
+   antenna check must find nothing, because no diode may be added.
+#. The result is written, extracted and timed, and it stops if any cell was
+   added, removed, resized or moved, or any timing check misses.
+
+The script also writes the cone table (``build/m1/cones.txt``: each gate's
+spare cell, master, function and input sources by register pin). From it,
+``make m1-reference`` adds the same gates to the base's synthesized netlist,
+which is the reference of sign-off's equivalence check. A fresh synthesis of
+the patched RTL could restructure the kernel multipliers, whose points rest
+on random runs in sign-off's rtl check, and an undecided point fails equiv.
+
+Revision B on M1 runs ``eco/revb.tcl`` unchanged on a copy of M1, with
+``REVB_FIXED_CELLS=1``. Its pin move needs no repair, and the run stops if a
+timing repair or an antenna diode is asked for.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - cells, fill and decaps
+     - the base's, each in the same place with the same master (sign-off
+       frozen base_layers), no cell added, removed, resized or moved
+       (sign-off goal)
+   * - masks below Metal1
+     - the base's GDS, by an XOR of every layer below Metal1
+   * - clock tree
+     - the base's, cell for cell; wires of a clock net may be routed again
+   * - ports, pin shapes and pin order, outline
+     - the base's; revision B on M1 moves wave_out as revision B does
+   * - TopMetal1 in revision B on M1
+     - M1's, feed included
+
+Spare plan of the next base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M1 showed what the next base's spare plan should change:
+
+- A decode that synthesis does not leave on one net costs a whole tree. The
+  ID read took five groups for one compare of 20 bits. Spare groups with a
+  nand4 or nor4 would halve such trees.
+- A group has two tie cells for its 16 inputs, so a cone that takes most of
+  a group can leave a tie cell with nothing to drive.
+- The groups have no flip-flop, so a fix that needs state cannot be made in
+  metal.
