@@ -198,3 +198,80 @@ resets. The
 words "proved equal to the RTL" in the README refer to it. The scan modes
 (scan_en at 1) are covered by the scan shift simulation of every chain, not
 by any of the three.
+
+Metal revision M1
+-----------------
+
+M1's RTL, model, bench and documents are the patched copy of
+``eco/m1.patch`` (``make m1-src``). Sign-off's function checks of
+``gavdos_lin-m1`` and ``gavdos_lin-revb-m1`` run on that copy, and ``make
+ci`` runs its bench. The bench's clip test was written from the
+specification by a different author than the RTL change. Sign-off takes at
+most twelve bench runs and the base uses all twelve, so the clip test runs
+inside ``+test=tables``, after that run's own checks and a core reset, and
+also alone as ``+test=clip``.
+
+The clip test checks each lane seven cycles after capture against values
+worked out by hand, besides the model. Every set has c2 = c4 = 0, so a lane
+depends on its own code only, and each list of four codes is rotated one
+lane a word for eight words, so that every lane sees every code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - codes and rounded sums
+     - expected y
+   * - identity
+     - 0x800 (-32768); 0x801, 0x7FF, 0x000 unchanged
+     - -32767; x
+   * - c1 = 32767
+     - 0xC00 (-32767), 0x400 (32767), 0xBFF (-32799), 0x401 (32799)
+     - -32767, 32767, -32767, 32767
+   * - c1 = 32767, c3 = 3
+     - 0xC00 (-32768), 0x400 (32768), 0xBFF (-32800), 0xC01 (-32736)
+     - -32767, 32767, -32767, -32736
+   * - c1 = 32767, c3 = 7
+     - 0xC00 (-32769), 0x400 (32769), 0xC01, 0x3FF
+     - -32767, 32767, unchanged
+
+An LMS pair on a clipped sample follows: with the c3 = 3 set active and
+every lane on 0xC00 (y = -32767), the reference held at 3 and LMS_CFG 0, one
+pair per phase is applied at the swap, and the residual of each phase is read
+back. It must be {c1 -8192, c2 0, c3 -2048, c4 4096}. An error formed from
+-32768 gives c1 = -8193. The ID read must return 0x4C494E02. On the base RTL
+the test fails with 644 wrong lanes, all four residual words wrong and the
+ID 0x4C494E01, in the simulator and in Verilator.
+
+On the patched copy sign-off's bench, coverage and mutant checks passed
+(lines 97.5 %, branches 96.0 %, no mutant survived), and so did the
+saturation run (``make m1-bench-saturation``). None of the mutants that
+sign-off drew falls on the changed comparison or the ID constant. Three hand
+mutants of the clip (comparison at -32768, clip value 0x8000, comparison at
+32768) were each caught by the clip test. Moving a comparison inward by one
+(-32766, 32766) changes no output and cannot be caught. The model's LMS takes
+y from the observed output, as in the base bench, so only the hand-worked
+residual check catches an LMS that takes the unclipped sample.
+
+Equivalence of M1 is shown five ways, each a complete proof with scan_en at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - run by
+   * - reference netlist (the base's synthesized netlist with the layout's
+       cones) against the patched RTL
+     - ``make m1-reference-equivalence``
+   * - fresh synthesis of the patched RTL against the reference, register by
+       register; the base's synthesized netlist must fail it
+     - ``make m1-synth-comparison m1-synth-comparison-case``
+   * - M1's final netlist against the reference
+     - sign-off equiv of ``gavdos_lin-m1``
+   * - M1's and revision B on M1's final netlists against the patched RTL
+     - ``make m1-equivalence revb-m1-equivalence``
+   * - revision B on M1's final netlist against M1's
+     - sign-off equiv of ``gavdos_lin-revb-m1``
+
+Sign-off's rtl check of both M1 variants compares the final netlist with
+the patched RTL as in the base, with the multiplier points on random runs.

@@ -285,6 +285,26 @@ fix stands beside each numbered run.
      - 0.0965
      - 0
      - 1,274,720
+   * - 28
+     - metal revision M1: clip and ID cones on 85 spare cells, VDD feed;
+       state bits merged beside their registers in the second layout
+     - sign-off without record; all checks but record passed
+     - +0.686 (first layout +0.118)
+     - 0.000
+     - +0.107
+     - 0.0965
+     - 0
+     - 1,274,720
+   * - 29
+     - VDD strap over the rows' west end east of the SRAM column; cause of
+       the row-181 drop step
+     - sign-off ir on the base and on M1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,274,720
 
 Trial synthesis
 ---------------
