@@ -255,6 +255,19 @@ m1-xor-case: $(M1_BASE)/5_final.gds
 	  || { tail -n 5 $(M1_CHECKS_DIR)/cases/xor_cell_moved.log; echo "xor_cell_moved: failed, but not on the front-end layers"; exit 1; }
 	@echo "xor_cell_moved: rejected ($$(tail -n 1 $(M1_CHECKS_DIR)/cases/xor_cell_moved.txt))"
 
+# PICTURE
+# The used spare groups and the VDD feed are marked.
+.PHONY: picture-m1
+
+picture-m1: doc/images/m1.png
+
+doc/images/m1.png: $(M1_DIR)/5_final.def $(M1_DIR)/cones.txt flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(abspath $<) PICTURE_CONES=$(abspath $(M1_DIR))/cones.txt PICTURE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 \
+	  | tee $(M1_DIR)/picture.log
+	@test -s $@
+
 # SIGN-OFF STEPS
 M1_SIGNOFF_STEPS := m1-patch-check m1-signoff-run m1-scan-shift m1-four-state m1-clock-figures m1-floorplan \
   m1-floorplan-case m1-xor m1-xor-case m1-bench-saturation m1-equivalence handoff-m1
