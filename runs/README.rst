@@ -305,6 +305,24 @@ fix stands beside each numbered run.
      - not run
      - not run
      - 1,274,720
+   * - 30
+     - metal revision M1, whole sign-off with --record
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +0.686
+     - 0.000
+     - +0.107
+     - 0.0965
+     - 0
+     - 1,274,720
+   * - 31
+     - revision B on M1, whole sign-off with --record
+     - sign-off, SIGNOFF PASS (30 checks)
+     - +0.686
+     - 0.000
+     - +0.107
+     - 0.0965
+     - 0
+     - 1,274,720
 
 Trial synthesis
 ---------------

@@ -15,6 +15,23 @@ gavdos_lin,setup_slack_ns,0.882195
 gavdos_lin,synth_cells,40967
 gavdos_lin,timed_endpoints,20968
 gavdos_lin,wire_length_um,3.13307e+06
+gavdos_lin-m1,bench_latency_cycles,7
+gavdos_lin-m1,bench_samples_per_cycle,4
+gavdos_lin-m1,bench_wave_latency_cycles,2
+gavdos_lin-m1,cell_area_um2,700041
+gavdos_lin-m1,core_area_um2,2.5352e+06
+gavdos_lin-m1,die_area_um2,2.60672e+06
+gavdos_lin-m1,eco_cells_changed,0
+gavdos_lin-m1,excepted_endpoints,358
+gavdos_lin-m1,exceptions,15
+gavdos_lin-m1,hold_slack_ns,0.106818
+gavdos_lin-m1,max_delays_ns,7.142
+gavdos_lin-m1,period_ns,7.142
+gavdos_lin-m1,power_mw,48.6818
+gavdos_lin-m1,setup_slack_ns,0.685572
+gavdos_lin-m1,synth_cells,41054
+gavdos_lin-m1,timed_endpoints,20968
+gavdos_lin-m1,wire_length_um,3.12905e+06
 gavdos_lin-revb,bench_latency_cycles,7
 gavdos_lin-revb,bench_samples_per_cycle,4
 gavdos_lin-revb,bench_wave_latency_cycles,2
@@ -32,3 +49,20 @@ gavdos_lin-revb,setup_slack_ns,0.882195
 gavdos_lin-revb,synth_cells,47776
 gavdos_lin-revb,timed_endpoints,20968
 gavdos_lin-revb,wire_length_um,3.13713e+06
+gavdos_lin-revb-m1,bench_latency_cycles,7
+gavdos_lin-revb-m1,bench_samples_per_cycle,4
+gavdos_lin-revb-m1,bench_wave_latency_cycles,2
+gavdos_lin-revb-m1,cell_area_um2,700041
+gavdos_lin-revb-m1,core_area_um2,2.5352e+06
+gavdos_lin-revb-m1,die_area_um2,2.60672e+06
+gavdos_lin-revb-m1,eco_cells_changed,0
+gavdos_lin-revb-m1,excepted_endpoints,358
+gavdos_lin-revb-m1,exceptions,15
+gavdos_lin-revb-m1,hold_slack_ns,0.106818
+gavdos_lin-revb-m1,max_delays_ns,7.142
+gavdos_lin-revb-m1,period_ns,7.142
+gavdos_lin-revb-m1,power_mw,48.7187
+gavdos_lin-revb-m1,setup_slack_ns,0.685572
+gavdos_lin-revb-m1,synth_cells,47776
+gavdos_lin-revb-m1,timed_endpoints,20968
+gavdos_lin-revb-m1,wire_length_um,3.1331e+06
