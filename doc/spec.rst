@@ -1054,6 +1054,14 @@ four groups beside the ring core, and two muxes change the response word:
 bit 0 takes ~sel & D0 and bit 1 takes sel | D1. The ID uses 21 gates in five
 groups, and M1 uses 85 of the 648 spare gates.
 
+.. figure:: images/m1.png
+   :width: 100 %
+
+   M1's routed layout (``make picture-m1``). The squares mark the 16 spare
+   groups that M1 uses: three for each lane in the two north rows, one
+   beside the ring core's state registers and four in the south strip. The
+   vertical bar at the east edge of the SRAM column is the new VDD strap.
+
 Groups are handed to each cone whole, the nearest to its registers first,
 until they hold the gates of each kind that it needs. This happens before any
 wire is routed, so that lanes 2 and 3 cannot take each other's cells. The

@@ -84,6 +84,26 @@ tree, outline and pins against the base and bounds the touched cells at 3 %.
 Because the locked corr_* budget of 3.2 ns binds first in the sign-off
 command, `make check-revb-sdc` confirms the 3.9 ns in the revision's SDC.
 
+## Metal revision M1
+
+`make m1` runs `eco/m1.tcl` on a copy of the base's routed database, and
+`make revb-m1` runs the revision B ECO on a copy of M1. M1 clips every
+corrected sample to -32767 to 32767, reads ID 0x4C494E02, and adds a VDD
+strap with via stacks over the west end of the rows east of the SRAM column
+(specification, Metal revision M1). Its logic uses 85 of the 648 spare gates
+in 16 groups. No cell of the base is added, removed, resized or moved in
+either variant, and the layers below Metal1 are the base's by an XOR of the
+GDS (`make m1-xor revb-m1-xor`). The RTL, model, bench and document changes
+are `eco/m1.patch`, which `make m1-src` applies to a copy in `build/m1/src`,
+so the base still builds from its own RTL (frozen at `d3834aa`).
+
+The masks that M1 changes, from the XOR against the base: Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, drawing
+layers only. Revision B on M1 changes the same layers and, as revision B
+does, the Metal2 and Metal3 pin and text layers of wave_out. Metal1 and
+everything below are unchanged. `make handoff` writes the table of each
+variant as `mask_layers.txt` beside its views.
+
 ## Using the repository
 
 The project needs the machine's EDA installation: the sign-off command
