@@ -80,7 +80,7 @@ endef
 # TOOL CHECK
 # The open tools and helpers that the makefiles and sign-off call are checked here too.
 TOOL_COMMANDS = $(sort $(firstword $(GATESYN)) $(firstword $(PNR)) $(firstword $(STA)) $(firstword $(SIM)) \
-  $(firstword $(EQCHECK)) signoff openroad sta klayout ngspice verilator tclsh python3 sha256sum timeout)
+  $(firstword $(EQCHECK)) signoff openroad sta klayout ngspice verilator tclsh python3 sha256sum timeout patch)
 
 tools-check:
 	@missing=""; \
