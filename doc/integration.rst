@@ -170,7 +170,13 @@ give 3.03 nF at the typical corner, 2.88 nF at the slow and 3.15 nF at the
 fast corner. The figure counts gate oxide only.
 Dynamic drop is not checked by the block's sign-off or by its own checks, and the chip's
 own decoupling must cover the block's switching current together with its
-supply network. Revision B keeps the base's decaps in their places.
+supply network. Revision B and both M1 layouts keep the base's decaps in
+their places.
+
+The M1 layouts add a TopMetal1 VDD strap at x 820.22 to 822.42 µm, the full
+height of the die, which is not a pin, so the chip top needs no via onto
+it. It is fed through the Metal5 straps from the two VDD pins
+beside it.
 
 Spare cells
 -----------
@@ -195,6 +201,12 @@ its master, place and orientation, generated from the final DEF, and
 disconnects the inputs it needs from the tie net, in metal, and wires the
 output to its load. Revision B keeps every spare cell in its base place.
 
+Metal revision M1 uses 85 of the 648 spare gates, in 16 groups: three groups
+over each lane in the two north rows of the grid, one beside the ring core's
+state registers (group 0_4) and four in the south strip. 563 gates are left,
+and the list marks each gate as used, with its M1 function, or free. In the
+M1 layouts every tie cell still drives at least one input of its group.
+
 Left to the chip
 ----------------
 
@@ -209,9 +221,14 @@ Left to the chip
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions from their routed
+``make handoff`` writes the views of all four layouts from their routed
 databases: GDS, LEF, Liberty (slow, typical and fast), the netlist, SPEF and
-the SDC of each mode, into build/handoff/base and build/handoff/revb. Each
+the SDC of each mode, into build/handoff/base, revb, m1 and revb_m1. For the
+two M1 layouts it adds ``mask_layers.txt``, the layer XOR against the base's
+GDS, whose last lines name the layers that differ for the mask order. M1
+changes Via1 to Via4, Metal2 to Metal5, TopVia1 and TopMetal1 (drawing
+only). Revision B on M1 also changes the Metal2 and Metal3 pin and text
+layers, as revision B does. Metal1 and every layer below it are the base's. Each
 Liberty view is written in a session of its own corner, from the functional
 SDC without its driving cells, since the chip top brings its own. The kit's
 extraction rules are nominal only, so the three SPEF files of a revision

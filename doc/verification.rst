@@ -243,7 +243,7 @@ back. It must be {c1 -8192, c2 0, c3 -2048, c4 4096}. An error formed from
 the test fails with 644 wrong lanes, all four residual words wrong and the
 ID 0x4C494E01, in the simulator and in Verilator.
 
-On the patched copy sign-off's bench, coverage and mutant checks passed
+In run 30 sign-off's bench, coverage and mutant checks passed on the patched copy
 (lines 97.5 %, branches 96.0 %, no mutant survived), and so did the
 saturation run (``make m1-bench-saturation``). None of the mutants that
 sign-off drew falls on the changed comparison or the ID constant. Three hand

@@ -11,57 +11,65 @@ stages. Eight SRAMs hold the tables.
 
 <img src="doc/images/routed.png" width="480" alt="Routed layout: SRAM column of four facing pairs on the west, the lane row to the east">
 
-The block is routed and streamed in two revisions. The base revision has the
-waveform exit on the east edge. Revision B, an ECO on the routed base, moves
-it to the east end of the north edge and tightens the corrected-sample output
-delay to 3.9 ns. Since release 1.1 the base carries 810 spare cells for
-metal-only fixes and 3.03 nF of decap cells, and its hand-off constraints
-stand alone. Both revisions are signed off: the whole sign-off run of each
-ends in **SIGNOFF PASS** (the base with 29 checks passed and its record
-written, revision B with 31, its frozen check included), in both modes at the
-slow, typical and fast corners, and the project's own checks pass on both.
+The block is routed and streamed in four layouts. The base has the waveform
+exit on the east edge. Revision B, an ECO on the routed base, moves it to the
+east end of the north edge and tightens the corrected-sample output delay to
+3.9 ns. Release 1.2 adds metal revision M1 to both: a change in metal only,
+on the base's spare cells, that clips every corrected sample symmetrically,
+reads a new ID and adds a VDD feed. M1 is made on the routed base, and
+revision B on M1. Every layout is signed off: the whole sign-off run of each
+ends in **SIGNOFF PASS**, in both modes at the slow, typical and fast
+corners, and the project's own checks pass on all four.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both revisions on the layouts
-of commit `ca6fa0b` (runs/25), unless a row names another source. The flow
-has not changed since that commit. Run numbers refer to
+Figures of the base and revision B come from their whole sign-off runs on
+the layouts of commit `ca6fa0b` (runs/25), and those of M1 and revision B on
+M1 from their whole sign-off runs on the layouts of commit `bccb919` (runs/30
+and 31), unless a row names another source. Run numbers refer to
 [runs/](runs/README.rst).
 
-| target | specification | base | revision B | source |
-|---|---|---|---|---|
-| throughput | 4 samples per cycle | 4.0 | same RTL | bench workload run |
-| latency, ADC word to corrected word | at most 10 cycles | 7 | same RTL | bench workload run |
-| waveform bus latency | exactly 2 cycles | 2 | same RTL | bench workload run |
-| setup at 140 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.882 ns | +0.882 ns | sign-off slack |
-| hold, fast corner | met | +0.106 ns | +0.106 ns | sign-off slack |
-| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | met at 3.2 ns | met at 3.9 ns, confirmed in its SDC by `make check-revb-sdc` | sign-off slack, own check |
-| scan shift at 25 MHz | met | +5.178 ns setup | +5.178 ns setup | sign-off slack, mode shift |
-| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.357 ns | 1.357 ns (tree frozen) | own clock figures script |
-| clock skew, same pins | at most 0.6 ns | 0.476 ns | 0.476 ns | own clock figures script |
-| cells | 31,000 planned, 62,000 ceiling | 40,967 synthesized, 38,511 without buffers and ties (SRAMs aside); 47,851 placed with 810 spare cells, fill and decaps aside | no cell added, resized or moved | sign-off size and placement; revision B frozen check |
-| die area | at most 2,620,000 µm² (goal) | 2,606,716 µm² | same outline | sign-off goals |
-| outline | 1.6:1, 50 % utilization | core 2,014.08 x 1,258.74 µm (1.600), 50.3 % | same | sign-off placement, floorplan check |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no wire above | same | sign-off routing |
-| static IR drop | 3 % per rail | 0.30 % (3.56 mV) on VDD, 0.12 % on VSS | same | sign-off ir, feeds at the assumed TopMetal2 crossings |
-| DRC and LVS | clean | 0 DRC violations, LVS matched, decaps in | 0 DRC violations, LVS matched | sign-off drc, lvs |
-| metal density | kit's density rules | not checked, no fill in the block | not checked | left to the chip |
-| power, workload run | not specified | 48.6 mW at the typical corner | 48.7 mW | sign-off power |
-| decoupling on VDD | not specified | 3.03 nF typical (88,321 decap cells); dynamic drop not checked | same cells and places | flow's finishing report, own decap measurement |
-| spare cells | not specified | 81 groups of 8 gates, every register east of the SRAM column within 133.8 µm | kept in place | floorplan check |
-| ECO size | at most 3 % of the base's 47,859 instances (fill and decaps aside) | | 0 cells, 72 nets rerouted | revision B goal and frozen check |
-| equivalence | netlist equal to the RTL | complete proof of the placed netlist against the RTL (scan_en at 0); sign-off's rtl check proves 15,514 of 16,185 points and runs 64 random runs of 20,000 cycles on the other 671 | revision B's netlist: complete proof against the base's netlist (sign-off equiv) and against the RTL (own proof); rtl check as for the base | `make equivalence`, sign-off equiv and rtl |
+| target | specification | base | revision B | M1 | revision B on M1 | source |
+|---|---|---|---|---|---|---|
+| throughput | 4 samples per cycle | 4.0 | same RTL | 4.0 | same RTL as M1 | bench workload run |
+| latency, ADC word to corrected word | at most 10 cycles | 7 | same RTL | 7 | same RTL as M1 | bench workload run |
+| waveform bus latency | exactly 2 cycles | 2 | same RTL | 2 | same RTL as M1 | bench workload run |
+| corrected sample range | not specified (M1: -32767 to 32767) | -32768 to 32767 | same | -32767 to 32767 | same as M1 | bench clip test (M1) |
+| setup at 140 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.882 ns | +0.882 ns | +0.686 ns | +0.686 ns | sign-off slack |
+| hold, fast corner | met | +0.106 ns | +0.106 ns | +0.107 ns | +0.107 ns | sign-off slack |
+| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | met at 3.2 ns | met at 3.9 ns | met at 3.2 ns | met at 3.9 ns | sign-off slack, `make check-revb-sdc` |
+| scan shift at 25 MHz | met | +5.178 ns setup | +5.178 ns setup | +5.208 ns setup | +5.208 ns setup | sign-off slack, mode shift |
+| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.357 ns | 1.357 ns | 1.352 ns | 1.352 ns | own clock figures script |
+| clock skew, same pins | at most 0.6 ns | 0.476 ns | 0.476 ns | 0.479 ns | 0.479 ns | own clock figures script |
+| cells | 31,000 planned, 62,000 ceiling | 40,967 synthesized, 38,511 without buffers and ties (SRAMs aside); 47,851 placed with 810 spare cells, fill and decaps aside | no cell added, resized or moved | no cell added, removed, resized or moved | none against M1 | sign-off size, placement, frozen and goals |
+| die area | at most 2,620,000 µm² (goal) | 2,606,716 µm² | same outline | same outline | same outline | sign-off goals |
+| outline | 1.6:1, 50 % utilization | core 2,014.08 x 1,258.74 µm (1.600), 50.3 % | same | same | same | sign-off placement, floorplan check |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5, no wire above | same | same | same | sign-off routing |
+| static IR drop | 3 % per rail | 0.30 % (3.56 mV) on VDD, 0.12 % on VSS | same | 0.19 % (2.33 mV) on VDD, 0.12 % on VSS | 0.20 % (2.45 mV) on VDD, 0.12 % on VSS | sign-off ir, feeds at the assumed TopMetal2 crossings |
+| DRC and LVS | clean | 0 DRC violations, LVS matched | same | same | same | sign-off drc, lvs |
+| masks below Metal1 | M1: the base's | | | identical to the base | identical to the base | `make m1-xor revb-m1-xor` |
+| metal density | kit's density rules | not checked, no fill in the block | not checked | not checked | not checked | left to the chip |
+| power, workload run | not specified | 48.6 mW at the typical corner | 48.7 mW | 48.7 mW | 48.7 mW | sign-off power |
+| decoupling on VDD | not specified | 3.03 nF typical (88,321 decap cells); dynamic drop not checked | same cells and places | same | same | flow's finishing report, own decap measurement |
+| spare cells | not specified | 81 groups of 8 gates, every register east of the SRAM column within 133.8 µm | kept in place | 85 gates used, 563 free | as M1 | floorplan and spare checks |
+| ECO size | at most 3 % of the base's 47,859 instances (fill and decaps aside) | | 0 cells, 72 nets rerouted | 0 cells, 1,777 nets rerouted | 0 cells, 72 nets rerouted against M1 | goals and frozen checks |
+| equivalence | netlist equal to the RTL | complete proof of the placed netlist against the RTL (scan_en at 0); sign-off's rtl check proves 15,514 of 16,185 points and runs 64 random runs of 20,000 cycles on the other 671 | complete proof against the base's netlist (sign-off equiv) and against the RTL (own proof) | complete proofs against the reference netlist (sign-off equiv) and against the patched RTL (own proof); the reference proved against the patched RTL and equal to a fresh synthesis of it | complete proofs against M1's netlist (sign-off equiv) and the patched RTL (own proof) | `make equivalence`, `make m1-equivalence` and the others, sign-off equiv and rtl |
 
 The design is one flat level, so there is no flat timing across a hierarchy.
-The RTL is frozen at commit `d3834aa` (see the specification). How each
+The base RTL is frozen at commit `d3834aa` (see the specification). How each
 equivalence figure was reached is in the verification note.
 
 ## Releases
 
+Release 1.2 adds metal revision M1, on both floorplan variants, to the
+layouts of release 1.1, with the same limits, outline, pins and cells. Its
+figures are those above (runs/28 to 31). `make signoff` from a clean
+checkout and the release runs are recorded in runs/32 and runs/33.
+
 Release 1.1 adds spare cells, decaps and stand-alone hand-off SDC files to
-release 1.0, with the same RTL, limits, outline and pins. Its figures are
-those above (runs/25). `make signoff` from a clean checkout and the release
-runs are recorded in runs/26 and runs/27.
+release 1.0, with the same RTL, limits, outline and pins (commit `a40b2bb`,
+layouts of `ca6fa0b`, runs/25 to 27). Its base and revision B are the base
+and revision B above.
 
 Release 1.0 is the layouts of commit `76a03e9` (flow and RTL as at
 `5770eb8`). In a clean checkout of that commit, after `make signoff`,
@@ -83,6 +91,8 @@ base, so the decaps and the spare cells stay in their base places.
 tree, outline and pins against the base and bounds the touched cells at 3 %.
 Because the locked corr_* budget of 3.2 ns binds first in the sign-off
 command, `make check-revb-sdc` confirms the 3.9 ns in the revision's SDC.
+On M1 the same script runs with `REVB_FIXED_CELLS=1`, which stops it if a
+repair or an antenna diode would be needed.
 
 ## Metal revision M1
 
@@ -117,7 +127,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/gavdos_lin.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through global
+lock,design,bench,coverage,mutants`, the check that `eco/m1.patch` applies
+exactly and the bench of M1's patched copy (`make ci-m1-bench`), the flow
+from synthesis through global
 placement with the spare cells (`make ci-flow`), the equivalence proof of
 the placed netlist (`make equivalence`), early sign-off on the placed layout
 (`make signoff-early`), the floorplan, scan and spare cell check with its
@@ -131,25 +143,34 @@ commit `6db51fa` with an empty HOME, `.ci/run` passed its 14 steps in 2.5
 minutes (runs/27).
 
 `make signoff` rebuilds every stage of the base through the GDS, applies the
-revision B ECO to a copy, and runs the whole sign-off and the project's own
-checks on both: for the base the scan shift on the routed netlist, the
-four-state reset, the clock figures, the floorplan check, the spare cell
-list check and the bench's counter saturation run (`make
-bench-saturation`, 5.4 million cycles, kept out of CI), and for revision B
-the scan shift, clock figures, pin check, SDC check and the equivalence
-proof of its netlist, each own check with its bad cases. It ends with
-`make handoff`, which writes, for each revision, the GDS, LEF, Liberty at
-three corners, netlist, SPEF and the SDC of each mode to `build/handoff/base`
-and `build/handoff/revb`, and reads every hand-off SDC alone in a new timer
-session.
+revision B ECO to a copy, metal revision M1 to another and revision B to a
+copy of M1, builds M1's reference netlist and a fresh synthesis of the
+patched RTL, and then runs five groups side by side, each with its steps one
+after another:
 
-From a clean checkout of commit `6db51fa`, `make signoff` took 64.5
-minutes on the project's build machine (15 cores, the default THREADS of 4;
-runs/26). Synthesis and the layouts of both revisions took under two
-minutes. Three steps took 61 minutes: the equivalence proof of revision B's
-netlist (22 minutes) and the whole sign-off runs of revision B (20 minutes)
-and of the base (19 minutes), each of which runs the DRC deck. The other
-fourteen steps took about two minutes together.
+- base: the whole sign-off run, the scan shift on the routed netlist, the
+  four-state reset, the clock figures, the floorplan check, the spare cell
+  list check, the counter saturation run (`make bench-saturation`, 5.4
+  million cycles, kept out of CI) and the hand-off views with their SDC
+  check;
+- revision B: its sign-off run, scan shift, clock figures, pin check, SDC
+  check, the proof of its netlist against the RTL and its hand-off views;
+- M1: the patch check, its sign-off run, scan shift, four-state reset of the
+  patched RTL, clock figures, floorplan and spare check, layer XOR against
+  the base, saturation run, the proof of its netlist against the patched RTL
+  and its hand-off views;
+- M1's proofs: the reference netlist against the patched RTL, and the fresh
+  synthesis against the reference;
+- revision B on M1: its sign-off run, scan shift, clock figures, pin check,
+  layer XOR, the proof against the patched RTL and its hand-off views.
+
+Each own check has its bad cases, and each group ends with a line `N passed,
+N failed`. The hand-off views (GDS, LEF, Liberty at three corners, netlist,
+SPEF, the SDC of each mode and, for the M1 variants, the list of mask layers
+that differ from the base) go to `build/handoff/base`, `revb`, `m1` and
+`revb_m1`.
+
+RUN_TIME_PARAGRAPH
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes. The flow runs synthesis, floorplan, placement, clock tree,
@@ -182,20 +203,24 @@ extraction); `flow/` holds one script for each.
   Hand-off views).
 - Dynamic drop is not checked. The decaps give 3.03 nF on VDD at the typical
   corner, gate oxide only.
-- The static drop on VDD rose from 1.40 mV (release 1.0) to 3.56 mV, within
-  the 3 % limit by a factor of ten. The rails east of the SRAM column are fed
-  from their first VDD strap crossing at x 893.08 µm only: the TopMetal1 VDD
-  strap at x 817.48 µm lies west of the rows' start at x 819.84 µm and has no
-  via to them, so every rail there begins with 73 µm of Metal1 fed from one
-  end. The worst nodes lie on that stretch in rows 32 and 181. In row 181
-  the analysis puts 2.55 mV between two neighbouring cells at x 878 and
-  879.6 µm, which the rail's resistance does not explain, and that step is
-  not understood (runs/26). A strap offset that puts a VDD strap on the rows'
-  west end would remove the one-sided feed; it would change the grid, so it
-  is left to a later release.
+- The static drop analysis models a Metal1 rail as strips cut at every edge
+  of the cells' pin shapes, so where two cells' VDD fingers overlap by a few
+  nanometres it puts tens of ohms in series with a continuous rail. That
+  explained the 2.55 mV step of release 1.1 in row 181 (runs/29). M1's VDD
+  feed gives the west end of the rows its own via stacks. The east end of
+  the rows (x 1,951 to 2,024 µm) is still fed from one side, and its worst
+  node (2.33 mV in M1, 2.45 mV in revision B on M1) is now the block's worst.
+  Each figure is within the 3 % limit by a factor of ten or more.
+- M1's ID read and clip cost setup slack: +0.882 ns becomes +0.686 ns, on
+  the path from access_write through the new mux to xrsp_data[0] (runs/28).
+- The M1 clip test runs inside the bench's `tables` run, because sign-off
+  takes at most twelve bench runs, and none of sign-off's mutants falls on
+  the changed comparison or the ID constant (verification note).
 - The spare groups hold no flip-flop, because sign-off refuses a register
   with its clock pin tied. The table wrapper registers in the pin channels
-  are up to about 900 µm from a spare group.
+  are up to about 900 µm from a spare group. 563 spare gates are left after
+  M1, and the specification lists what the next base's spare plan should
+  change.
 - The flow's final timing report picks the port budgets' reference register
   before extraction, so
   its port-path slacks can differ from sign-off's by tens of picoseconds. The
