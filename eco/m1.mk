@@ -184,7 +184,7 @@ REVB_M1_SETTINGS = REVB_BASE=$(M1_DIR) REVB_DIR=$(REVB_M1_DIR) REVB_FIXED_CELLS=
   REVB_SIGNOFF_DIR=build/signoff/gavdos_lin_revb_m1 REVB_HANDOFF_DIR=build/handoff/revb_m1
 
 .PHONY: revb-m1 revb-m1-signoff-run revb-m1-scan-shift revb-m1-clock-figures revb-m1-pins revb-m1-pins-cases \
-  revb-m1-equivalence handoff-revb-m1
+  revb-m1-sdc revb-m1-equivalence handoff-revb-m1
 
 revb-m1: $(M1_DIR)/5_final.gds
 	$(MAKE) --no-print-directory revb $(REVB_M1_SETTINGS)
@@ -201,6 +201,10 @@ revb-m1-pins: revb-m1
 
 revb-m1-pins-cases: revb-m1
 	$(MAKE) --no-print-directory check-revb-pins-cases $(REVB_M1_SETTINGS)
+
+# Revision B on M1 takes revision B's constraints unchanged, so its SDC check is revision B's.
+revb-m1-sdc:
+	$(MAKE) --no-print-directory check-revb-sdc check-revb-sdc-case $(REVB_M1_SETTINGS)
 
 revb-m1-equivalence: revb-m1 $(M1_SYNTH_DIR)/gavdos_lin.v
 	$(call equivalence_run,$(REVB_M1_DIR)/5_final.v,$(M1_SYNTH_DIR)/stages,$(M1_EQUIVALENCE_DIR)/revb,$(M1_RTL_FILES))
@@ -273,6 +277,6 @@ M1_SIGNOFF_STEPS := m1-patch-check m1-signoff-run m1-scan-shift m1-four-state m1
   m1-floorplan-case m1-xor m1-xor-case m1-bench-saturation m1-equivalence handoff-m1
 M1_PROOF_STEPS := m1-reference-equivalence m1-synth-comparison m1-synth-comparison-case
 REVB_M1_SIGNOFF_STEPS := revb-m1-signoff-run revb-m1-scan-shift revb-m1-clock-figures revb-m1-pins \
-  revb-m1-pins-cases revb-m1-xor revb-m1-equivalence handoff-revb-m1
+  revb-m1-pins-cases revb-m1-sdc revb-m1-xor revb-m1-equivalence handoff-revb-m1
 
 .DEFAULT_GOAL := $(m1_saved_goal)
