@@ -274,7 +274,10 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 # SIGN-OFF
 # make signoff builds every layout through GDS from a clean checkout: the base, revision B, metal revision M1 and
 # revision B on M1. It then runs the whole sign-off and the own checks of each in five groups side by side, the
-# steps of a group one after another. Each group prints its steps and its count when it ends.
+# steps of a group one after another. Each group prints its steps and its count when it ends. Four whole sign-off
+# runs at once took 42 of the 47 GB of memory before their DRC had started, so they take turns on two slots
+# (flock): the base and M1 on the first, revision B and revision B on M1 on the second. The M1 groups start with
+# their proofs while they wait.
 SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check \
   spare-cells-case bench-saturation handoff-base check-handoff-sdc-cases
 SIGNOFF_GROUPS := signoff-base signoff-revb signoff-m1 signoff-m1-proofs signoff-revb-m1
@@ -303,7 +306,8 @@ signoff-revb-m1:
 	$(call run_steps,$(REVB_M1_SIGNOFF_STEPS))
 
 signoff-run: $(PNR_DIR)/5_final.gds
-	signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
+	@mkdir -p build
+	flock build/.signoff_slot_1 signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
 
 signoff-scan-shift: $(PNR_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_DIR)/5_final.v

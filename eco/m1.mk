@@ -124,7 +124,8 @@ M1_HANDOFF_DIR ?= build/handoff/m1
   m1-bench-saturation handoff-m1
 
 m1-signoff-run: $(M1_DIR)/5_final.gds $(M1_REFERENCE) $(M1_SRC)/design.json $(M1_BASE)/5_final.def
-	signoff run signoff/gavdos_lin_m1.toml -D base=$(M1_BASE) -D m1=$(M1_DIR) --out $(M1_SIGNOFF_DIR)
+	@mkdir -p build
+	flock build/.signoff_slot_1 signoff run signoff/gavdos_lin_m1.toml -D base=$(M1_BASE) -D m1=$(M1_DIR) --out $(M1_SIGNOFF_DIR)
 
 m1-scan-shift: $(M1_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(M1_DIR)/5_final.v CHAINS=$(M1_DIR)/scan_chains.txt \
@@ -190,7 +191,8 @@ revb-m1: $(M1_DIR)/5_final.gds
 	$(MAKE) --no-print-directory revb $(REVB_M1_SETTINGS)
 
 revb-m1-signoff-run: revb-m1 $(M1_REFERENCE) $(M1_SRC)/design.json
-	signoff run signoff/gavdos_lin_revb_m1.toml -D base=$(M1_DIR) -D revb=$(REVB_M1_DIR) \
+	@mkdir -p build
+	flock build/.signoff_slot_2 signoff run signoff/gavdos_lin_revb_m1.toml -D base=$(M1_DIR) -D revb=$(REVB_M1_DIR) \
 	  --out build/signoff/gavdos_lin_revb_m1
 
 revb-m1-scan-shift revb-m1-clock-figures: revb-m1
@@ -273,10 +275,10 @@ doc/images/m1.png: $(M1_DIR)/5_final.def $(M1_DIR)/cones.txt flow/picture.tcl fl
 	@test -s $@
 
 # SIGN-OFF STEPS
-M1_SIGNOFF_STEPS := m1-patch-check m1-signoff-run m1-scan-shift m1-four-state m1-clock-figures m1-floorplan \
-  m1-floorplan-case m1-xor m1-xor-case m1-bench-saturation m1-equivalence handoff-m1
+M1_SIGNOFF_STEPS := m1-patch-check m1-equivalence m1-signoff-run m1-scan-shift m1-four-state m1-clock-figures \
+  m1-floorplan m1-floorplan-case m1-xor m1-xor-case m1-bench-saturation handoff-m1
 M1_PROOF_STEPS := m1-reference-equivalence m1-synth-comparison m1-synth-comparison-case
-REVB_M1_SIGNOFF_STEPS := revb-m1-signoff-run revb-m1-scan-shift revb-m1-clock-figures revb-m1-pins \
-  revb-m1-pins-cases revb-m1-sdc revb-m1-xor revb-m1-equivalence handoff-revb-m1
+REVB_M1_SIGNOFF_STEPS := revb-m1-equivalence revb-m1-signoff-run revb-m1-scan-shift revb-m1-clock-figures \
+  revb-m1-pins revb-m1-pins-cases revb-m1-sdc revb-m1-xor handoff-revb-m1
 
 .DEFAULT_GOAL := $(m1_saved_goal)
