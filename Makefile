@@ -275,9 +275,9 @@ ci-equivalence: $(PNR_DIR)/2_place.v
 # make signoff builds every layout through GDS from a clean checkout: the base, revision B, metal revision M1 and
 # revision B on M1. It then runs the whole sign-off and the own checks of each in five groups side by side, the
 # steps of a group one after another. Each group prints its steps and its count when it ends. Four whole sign-off
-# runs at once took 42 of the 47 GB of memory before their DRC had started, so they take turns on two slots
-# (flock): the base and M1 on the first, revision B and revision B on M1 on the second. The M1 groups start with
-# their proofs while they wait.
+# runs at once took 42 of the 47 GB of memory before their DRC had started, and two in their DRC beside three
+# proofs were killed for memory, so the whole sign-off runs take turns (flock) while the proofs and other steps
+# go on beside them. The M1 groups start with their proofs while they wait.
 SIGNOFF_STEPS := signoff-run signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check \
   spare-cells-case bench-saturation handoff-base check-handoff-sdc-cases
 SIGNOFF_GROUPS := signoff-base signoff-revb signoff-m1 signoff-m1-proofs signoff-revb-m1
@@ -307,7 +307,7 @@ signoff-revb-m1:
 
 signoff-run: $(PNR_DIR)/5_final.gds
 	@mkdir -p build
-	flock build/.signoff_slot_1 signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
+	flock build/.signoff_lock signoff run signoff/gavdos_lin.toml --out build/signoff/gavdos_lin
 
 signoff-scan-shift: $(PNR_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_DIR)/5_final.v

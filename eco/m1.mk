@@ -125,7 +125,7 @@ M1_HANDOFF_DIR ?= build/handoff/m1
 
 m1-signoff-run: $(M1_DIR)/5_final.gds $(M1_REFERENCE) $(M1_SRC)/design.json $(M1_BASE)/5_final.def
 	@mkdir -p build
-	flock build/.signoff_slot_1 signoff run signoff/gavdos_lin_m1.toml -D base=$(M1_BASE) -D m1=$(M1_DIR) --out $(M1_SIGNOFF_DIR)
+	flock build/.signoff_lock signoff run signoff/gavdos_lin_m1.toml -D base=$(M1_BASE) -D m1=$(M1_DIR) --out $(M1_SIGNOFF_DIR)
 
 m1-scan-shift: $(M1_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(M1_DIR)/5_final.v CHAINS=$(M1_DIR)/scan_chains.txt \
@@ -192,7 +192,7 @@ revb-m1: $(M1_DIR)/5_final.gds
 
 revb-m1-signoff-run: revb-m1 $(M1_REFERENCE) $(M1_SRC)/design.json
 	@mkdir -p build
-	flock build/.signoff_slot_2 signoff run signoff/gavdos_lin_revb_m1.toml -D base=$(M1_DIR) -D revb=$(REVB_M1_DIR) \
+	flock build/.signoff_lock signoff run signoff/gavdos_lin_revb_m1.toml -D base=$(M1_DIR) -D revb=$(REVB_M1_DIR) \
 	  --out build/signoff/gavdos_lin_revb_m1
 
 revb-m1-scan-shift revb-m1-clock-figures: revb-m1
