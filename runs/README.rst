@@ -323,6 +323,26 @@ fix stands beside each numbered run.
      - 0.0965
      - 0
      - 1,274,720
+   * - 32
+     - make signoff from a clean checkout of f8ff303, four layouts (release
+       1.2), 77 minutes
+     - sign-off, SIGNOFF PASS for the base and both M1 variants; revision
+       B's run killed for memory, PASS when run again
+     - +0.686 (M1), +0.882 (base)
+     - 0.000
+     - +0.106
+     - 0.0965
+     - 0
+     - 1,274,720
+   * - 33
+     - signoff run --release on both M1 configurations (release 1.2)
+     - release, SIGNOFF PASS for both
+     - +0.686
+     - 0.000
+     - +0.107
+     - 0.0965
+     - 0
+     - 1,274,720
 
 Trial synthesis
 ---------------

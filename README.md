@@ -139,8 +139,8 @@ four-state reset simulation of the RTL (`make four-state`), revision B's
 3.9 ns SDC check (`make check-revb-sdc`) and the decap capacitance
 measurement (`make decap-capacitance`), each with a bad case. It prints each
 step's time and ends with a line `N passed, N failed`. On a clean clone of
-commit `6db51fa` with an empty HOME, `.ci/run` passed its 14 steps in 2.5
-minutes (runs/27).
+commit `f8ff303` with an empty environment, `.ci/run` passed its 15 steps in
+4 minutes 14 seconds, on a machine busy with other runs (runs/33).
 
 `make signoff` rebuilds every stage of the base through the GDS, applies the
 revision B ECO to a copy, metal revision M1 to another and revision B to a
@@ -170,7 +170,18 @@ SPEF, the SDC of each mode and, for the M1 variants, the list of mask layers
 that differ from the base) go to `build/handoff/base`, `revb`, `m1` and
 `revb_m1`.
 
-RUN_TIME_PARAGRAPH
+From a clean checkout of commit `f8ff303`, `make signoff` took 77 minutes
+on the project's build machine (15 cores, the default THREADS of 4;
+runs/32). Synthesis, the four layouts, the reference netlist and the fresh
+synthesis took under three minutes, and the five groups 74 minutes. Its
+longest steps were the base's whole sign-off run and the reference proof
+(42 minutes each), the three other proofs (38 to 39 minutes) and the M1
+variants' sign-off runs (33 and 29 minutes), all slowed by running side by
+side. In that run revision B's sign-off run was killed for memory while it
+and the base's ran their DRC beside three proofs, and it passed when run
+again alone (runs/32). Since then the whole sign-off runs take turns, one at
+a time, while the proofs go on beside them. That version has not been run
+from a clean checkout, and we estimate it at about 90 minutes.
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes. The flow runs synthesis, floorplan, placement, clock tree,
