@@ -59,12 +59,20 @@ revision B's runs were both in their DRC, whose rule decks ran as a dozen
 KLayout processes of 1.4 to 3.0 GB each, beside three proofs of about 2 GB
 each. Every other step of the five groups passed: 42 of 43.
 
-Revision B's sign-off run was then run again alone in the same clone
-(``make revb-signoff-run``), beside the two release runs of run 33:
+Revision B's sign-off run was then run again in the same clone (``make
+revb-signoff-run``). A first attempt beside the two release runs of run 33
+was stopped when free memory reached zero, and the second ran alone after
+them (24 min 20 s):
 
 ::
 
-   REVB_RERUN_LINES
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 227 s
+   PASS  drc          3 of 3 items passed, 1450 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gavdos_lin-revb: 31 passed; not applicable: rebuilt, levels, faults
+
+So all 43 steps of the five groups passed, one of them on its second run.
 
 Fix: ``make signoff`` now lets one whole sign-off run go at a time
 (commit 937a73e), while the proofs and the short steps go on beside it. That
