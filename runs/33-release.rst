@@ -41,3 +41,6 @@ CI
 ``eco/m1.patch`` to 7 files with no offset or fuzz and passed the design and
 bench checks of ``gavdos_lin-m1`` on the patched copy (73 s). The lock check
 was not applicable in that clone, which held no locked copy beside it.
+
+On a clean clone of commit 51da12c, the last of this release but for its
+records, ``.ci/run`` passed again in the same way, 15 of 15 in 4 min 9 s.

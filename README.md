@@ -139,8 +139,8 @@ four-state reset simulation of the RTL (`make four-state`), revision B's
 3.9 ns SDC check (`make check-revb-sdc`) and the decap capacitance
 measurement (`make decap-capacitance`), each with a bad case. It prints each
 step's time and ends with a line `N passed, N failed`. On a clean clone of
-commit `f8ff303` with an empty environment, `.ci/run` passed its 15 steps in
-4 minutes 14 seconds, on a machine busy with other runs (runs/33).
+commit `51da12c` with an empty environment, `.ci/run` passed its 15 steps in
+4 minutes 9 seconds (runs/33).
 
 `make signoff` rebuilds every stage of the base through the GDS, applies the
 revision B ECO to a copy, metal revision M1 to another and revision B to a
