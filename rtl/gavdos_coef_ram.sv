@@ -3,6 +3,7 @@
 module gavdos_coef_ram (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -27,8 +28,31 @@ module gavdos_coef_ram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    addr_q  <= addr;
+  // The macro reads its address only in an access and its data only in a
+  // write, so these registers are clocked only then. They may differ from
+  // the request bus between accesses.
+  logic address_clk;
+  logic data_clk;
+
+  gavdos_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (en),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  gavdos_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (en && we),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    addr_q <= addr;
+  end
+
+  always_ff @(posedge data_clk) begin
     wdata_q <= wdata;
   end
 
@@ -56,8 +80,28 @@ module gavdos_coef_ram (
   );
 
   // READ REGISTER
-  // A_DOUT settles late in the cycle, so it feeds these flops with no logic between.
+  // A_DOUT settles late in the cycle, so it feeds these flops with no logic
+  // between. It changes only after a read, so the flops are clocked at the
+  // edge after each read and hold the same word as A_DOUT otherwise.
+  logic read_q;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= en_q & ~we_q;
+    end
+  end
+
+  gavdos_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
 

@@ -3,6 +3,7 @@
 module gavdos_interp (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         interp_en,
   input  logic         sens_valid,
   input  logic [11:0]  sens_temp,
@@ -103,7 +104,19 @@ module gavdos_interp (
 
   // A code accepted at the start edge is the last one before the update, so
   // the set takes the next value of the code register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic code_load;
+  logic code_clk;
+
+  assign code_load = accept || start || swap || !rst_n;
+
+  gavdos_clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (code_load),
+    .test_enable (scan_en),
+    .gclk        (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       sens_code       <= '0;
       code_received   <= 1'b0;
@@ -203,7 +216,16 @@ module gavdos_interp (
   // multipliers. The high half is at most 64. The half in use is chosen a
   // cycle ahead to keep the step decode out of the multiplier path, and the
   // operands hold between updates so the multipliers stay quiet.
-  always_ff @(posedge clk) begin
+  logic operand_clk;
+
+  gavdos_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (granted),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (select_load) begin
       for (int p = 0; p < 4; p++) begin
         corner_value[p] <= coef_rdata[64*p + 16*select_field +: 16];
@@ -245,7 +267,16 @@ module gavdos_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic accumulator_clk;
+
+  gavdos_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (mac_active),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (mac_active) begin
       for (int p = 0; p < 4; p++) begin
         accumulator[p] <= mac_base[p] + (mac_high ? 29'(mac_product[p]) <<< 6 : 29'(mac_product[p]));
@@ -261,7 +292,16 @@ module gavdos_interp (
   assign saturate_index  = 3'(step - 6'(SATURATE_STEP));
   assign saturate_active = granted && step >= 6'(SATURATE_STEP) && step <= 6'(SATURATE_STEP + 24) && saturate_index == 3'd0;
 
-  always_ff @(posedge clk) begin
+  logic coefficient_clk;
+
+  gavdos_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (saturate_active),
+    .test_enable (scan_en),
+    .gclk        (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     if (saturate_active) begin
       for (int p = 0; p < 4; p++) begin
         if (accumulator[p][28] != accumulator[p][27]) begin

@@ -260,23 +260,25 @@ module gavdos_lin #(
   // TABLES
   for (genvar phase = 0; phase < 4; phase++) begin : g_table
     gavdos_coef_ram u_coef (
-      .clk   (clk),
-      .rst_n (table_rst_n),
-      .en    (coef_en[phase]),
-      .we    (coef_we[phase]),
-      .addr  (coef_addr[8*phase+7 -: 8]),
-      .wdata (coef_wdata[64*phase+63 -: 64]),
-      .rdata (coef_rdata[64*phase+63 -: 64])
+      .clk     (clk),
+      .rst_n   (table_rst_n),
+      .scan_en (scan_en),
+      .en      (coef_en[phase]),
+      .we      (coef_we[phase]),
+      .addr    (coef_addr[8*phase+7 -: 8]),
+      .wdata   (coef_wdata[64*phase+63 -: 64]),
+      .rdata   (coef_rdata[64*phase+63 -: 64])
     );
 
     gavdos_resid_ram u_resid (
-      .clk   (clk),
-      .rst_n (table_rst_n),
-      .en    (resid_en[phase]),
-      .we    (resid_we[phase]),
-      .addr  (resid_addr[6*phase+5 -: 6]),
-      .wdata (resid_wdata[64*phase+63 -: 64]),
-      .rdata (resid_rdata[64*phase+63 -: 64])
+      .clk     (clk),
+      .rst_n   (table_rst_n),
+      .scan_en (scan_en),
+      .en      (resid_en[phase]),
+      .we      (resid_we[phase]),
+      .addr    (resid_addr[6*phase+5 -: 6]),
+      .wdata   (resid_wdata[64*phase+63 -: 64]),
+      .rdata   (resid_rdata[64*phase+63 -: 64])
     );
   end
 
@@ -286,6 +288,7 @@ module gavdos_lin #(
   gavdos_interp u_interp (
     .clk               (clk),
     .rst_n             (interp_rst_n),
+    .scan_en           (scan_en),
     .interp_en         (interp_en),
     .sens_valid        (sens_valid),
     .sens_temp         (sens_temp),
@@ -353,6 +356,7 @@ module gavdos_lin #(
   ) u_lms (
     .clk             (clk),
     .rst_n           (lms_rst_n),
+    .scan_en         (scan_en),
     .lms_en          (lms_en),
     .step_shift      (step_shift),
     .avg_log2        (avg_log2),
@@ -412,6 +416,7 @@ module gavdos_lin #(
   gavdos_ring_core u_ring_core (
     .clk             (clk),
     .rst_n           (io_rst_n),
+    .scan_en         (scan_en),
     .xreq            (xreq),
     .xreq_write      (xreq_write),
     .xreq_addr       (xreq_addr),

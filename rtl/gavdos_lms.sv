@@ -5,6 +5,7 @@ module gavdos_lms #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         lms_en,
   input  logic [3:0]   step_shift,
   input  logic [2:0]   avg_log2,
@@ -171,7 +172,19 @@ module gavdos_lms #(
   end
 
   // PICKED WORD
-  always_ff @(posedge clk) begin
+  logic pick_load;
+  logic pick_clk;
+
+  assign pick_load = take_terms || open_now || multiply_left != '0;
+
+  gavdos_clock_gate u_pick_gate (
+    .clk         (clk),
+    .enable      (pick_load),
+    .test_enable (scan_en),
+    .gclk        (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     if (take_terms)
       pick_terms <= terms_r3[64 * ref_phase +: 64];
     else if (multiply_left != '0)
@@ -190,7 +203,20 @@ module gavdos_lms #(
   assign average_count = 8'd1 << avg_log2;
   assign accumulate    = paired && !active_identity && !pick_swapped && !swap && count[ref_phase] < average_count;
 
-  always_ff @(posedge clk) begin
+  // The error and product registers load only while a pair is multiplied.
+  logic multiply_load;
+  logic multiply_clk;
+
+  assign multiply_load = accumulate || multiply_left != '0;
+
+  gavdos_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_load),
+    .test_enable (scan_en),
+    .gclk        (multiply_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (accumulate)
       error <= $signed({ref_sample[15], ref_sample}) - $signed({pick_y[15], pick_y});
 
@@ -220,10 +246,25 @@ module gavdos_lms #(
 
   logic               clear_shift;
   logic signed [39:0] acc_sum;
+  logic               acc_load;
+  logic               acc_clk;
 
-  assign acc_sum = acc[4 * mac_phase] + 40'(product);
+  assign acc_sum  = acc[4 * mac_phase] + 40'(product);
+  assign acc_load = clear_shift || add_valid || !rst_n;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate serves all 16 accumulators. Each phase keeps its own hold
+  // condition, because an add loads one phase alone. The gate is open in
+  // reset, as for every gated register with a reset, so that the reset value
+  // is also loaded at a clock edge and the group does not depend on a reset
+  // edge alone.
+  gavdos_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (acc_load),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 16; i++)
         acc[i] <= '0;
@@ -243,13 +284,24 @@ module gavdos_lms #(
 
   // PAIR COUNTS
   logic [3:0] full_mask;
+  logic       count_load;
+  logic       count_clk;
 
   always_comb begin
     for (int p = 0; p < 4; p++)
       full_mask[p] = count[p] == average_count;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign count_load = swap || accumulate || !rst_n;
+
+  gavdos_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++)
         count[p] <= '0;
@@ -369,6 +421,19 @@ module gavdos_lms #(
       stage2_delta <= -17'sd65536;
     else
       stage2_delta <= rounded[16:0];
+  end
+
+  // WRITE WORD
+  logic write_clk;
+
+  gavdos_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (stage2_valid),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (stage2_valid)
       write_word <= {field_new, write_word[63:16]};
   end

@@ -3,6 +3,7 @@
 module gavdos_ring_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         xreq,
   input  logic         xreq_write,
   input  logic [15:0]  xreq_addr,
@@ -85,7 +86,16 @@ module gavdos_ring_core (
 
   assign accept = state == CORE_IDLE && armed && xreq_sync;
 
-  always_ff @(posedge clk) begin
+  logic access_clk;
+
+  gavdos_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (accept) begin
       access_write <= xreq_write;
       access_addr  <= xreq_addr;
@@ -115,7 +125,16 @@ module gavdos_ring_core (
   assign register_write    = state == CORE_ACCESS && access_write && register_address;
   assign counter_increment = {drop_pulse, miss_pulse, pair_pulse, skip, swap};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic setting_clk;
+
+  gavdos_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (register_write || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk or negedge rst_n) begin
     if (!rst_n) begin
       interp_en   <= 1'b0;
       lms_en      <= 1'b0;
@@ -145,7 +164,21 @@ module gavdos_ring_core (
   assign counter_address[COUNTER_MISS] = 4'hC;
   assign counter_address[COUNTER_DROP] = 4'hD;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // One gate serves the five counters, each of which keeps its own hold
+  // condition.
+  logic counter_load;
+  logic counter_clk;
+
+  assign counter_load = register_write || counter_increment != '0 || !rst_n;
+
+  gavdos_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_load),
+    .test_enable (scan_en),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 5; i++)
         counter[i] <= '0;
@@ -181,9 +214,20 @@ module gavdos_ring_core (
 
   // STAGING REGISTER
   logic [31:0] staging;
+  logic        staging_load;
+  logic        staging_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == CORE_ACCESS && access_write && table_address && !access_addr[0])
+  assign staging_load = state == CORE_ACCESS && access_write && table_address && !access_addr[0];
+
+  gavdos_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (staging_load),
+    .test_enable (scan_en),
+    .gclk        (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    if (staging_load)
       staging <= access_data;
   end
 
@@ -238,6 +282,18 @@ module gavdos_ring_core (
 
   always_ff @(posedge clk) begin
     read_half <= access_addr[0] ? read_word[63:32] : read_word[31:0];
+  end
+
+  logic response_clk;
+
+  gavdos_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (finish)
       xrsp_data <= finish_data;
   end
