@@ -23,7 +23,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/gavdos_lin.v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
 
-.PHONY: synth synth-inputs equivalence tools-check
+.PHONY: synth synth-inputs equivalence tools-check tools-check-case
 
 synth: $(SYNTH_NETLIST)
 
@@ -82,11 +82,41 @@ endef
 TOOL_COMMANDS = $(sort $(firstword $(GATESYN)) $(firstword $(PNR)) $(firstword $(STA)) $(firstword $(SIM)) \
   $(firstword $(EQCHECK)) signoff openroad sta klayout ngspice verilator tclsh python3 sha256sum timeout patch)
 
+# The build reads the kit's cells and SRAMs under PDK_ROOT, and the platform's LEF, RC settings, extraction rules and
+# layer map under FLOW_HOME. Each entry is VARIABLE:FILE below it.
+ENVIRONMENT_FILES := \
+  PDK_ROOT:ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  PDK_ROOT:ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  PDK_ROOT:ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+  PDK_ROOT:ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  FLOW_HOME:platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  FLOW_HOME:platforms/ihp-sg13g2/setRC.tcl \
+  FLOW_HOME:platforms/ihp-sg13g2/rcx_patterns.rules \
+  FLOW_HOME:platforms/ihp-sg13g2/sg13g2.lyt
+
 tools-check:
 	@missing=""; \
 	for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
 	if [ -n "$$missing" ]; then echo "tools-check: not found on PATH:$$missing" >&2; exit 1; fi; \
 	echo "tools-check: all $(words $(TOOL_COMMANDS)) commands found ($(TOOL_COMMANDS))"
+	@status=0; \
+	for entry in $(ENVIRONMENT_FILES); do \
+	  variable=$${entry%%:*}; file=$${entry#*:}; \
+	  case $$variable in PDK_ROOT) root="$(PDK_ROOT)";; FLOW_HOME) root="$(FLOW_HOME)";; esac; \
+	  if [ -z "$$root" ]; then echo "tools-check: $$variable is not set; it must name the folder that holds $$file" >&2; status=1; \
+	  elif [ ! -f "$$root/$$file" ]; then echo "tools-check: $$variable=$$root holds no $$file" >&2; status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "tools-check: PDK_ROOT=$(PDK_ROOT) and FLOW_HOME=$(FLOW_HOME) hold the kit and platform files"
+
+# An unset FLOW_HOME and a PDK_ROOT without the kit must each be refused, by name.
+tools-check-case:
+	@for pair in FLOW_HOME=:is_not_set PDK_ROOT=/nonexistent:=/nonexistent_holds_no; do \
+	  setting=$${pair%%:*}; reason=$${pair#*:}; reason=$${reason//_/ }; \
+	  if $(MAKE) --no-print-directory tools-check $$setting > build/tools_check_case.log 2>&1; then \
+	    echo "$$setting: tools-check passed a bad environment"; exit 1; fi; \
+	  grep -q -- "$$reason" build/tools_check_case.log || { cat build/tools_check_case.log; echo "$$setting: failed, but not for '$$reason'"; exit 1; }; \
+	  echo "$$setting: rejected ($$(grep -m 1 -- "$$reason" build/tools_check_case.log))"; \
+	done
 
 # SIMULATION OPTIONS
 # SIM_MODELS runs the kit's cell and SRAM models as zero-delay functional models.
