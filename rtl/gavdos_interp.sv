@@ -104,10 +104,24 @@ module gavdos_interp (
 
   // A code accepted at the start edge is the last one before the update, so
   // the set takes the next value of the code register.
+  // The received code follows sens_valid, an input, so it stays on the
+  // open clock. A gate enable from a port would have to be set up at the
+  // gate's early clock pin within the port budget. The set and active codes
+  // load from register decodes and are gated.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sens_code     <= '0;
+      code_received <= 1'b0;
+    end else begin
+      sens_code     <= sens_code_next;
+      code_received <= code_received | accept;
+    end
+  end
+
   logic code_load;
   logic code_clk;
 
-  assign code_load = accept || start || swap || !rst_n;
+  assign code_load = start || swap || !rst_n;
 
   gavdos_clock_gate u_code_gate (
     .clk         (clk),
@@ -118,14 +132,10 @@ module gavdos_interp (
 
   always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sens_code       <= '0;
-      code_received   <= 1'b0;
       set_code        <= '0;
       active_code     <= '0;
       active_identity <= 1'b1;
     end else begin
-      sens_code     <= sens_code_next;
-      code_received <= code_received | accept;
       if (start) begin
         set_code <= sens_code_next;
       end
