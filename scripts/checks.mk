@@ -155,3 +155,36 @@ check-pins-cases: $(PINS_DEF)
 	  grep -q -- "^[^ ]*: $$reason" $$log || { cat $$log; echo "$$case: failed, but not for '$$reason'"; exit 1; }; \
 	  echo "$$case: rejected ($$(grep -m 1 -- "^[^ ]*: $$reason" $$log))"; \
 	done
+
+# POWER BREAKDOWN
+# A reference run is read only when POWER_REFERENCE_DIR names its sign-off folder. Its DEF defaults to the copy
+# that sign-off keeps in the run folder, which is the same file as that build's build/pnr/5_final.def.
+POWER_DIR ?= build/signoff/gavdos_lin_170
+POWER_DEF ?= build/pnr/5_final.def
+POWER_REFERENCE_DEF ?= $(POWER_REFERENCE_DIR)/layout/final.def
+POWER_NOTE := build/notes/power_breakdown.rst
+POWER_RUN = $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json $(POWER_DEF)
+
+.PHONY: power-breakdown power-breakdown-case
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_NOTE))
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(if $(POWER_REFERENCE_DIR),--reference \
+	  $(POWER_REFERENCE_DIR)/power/instances.tsv $(POWER_REFERENCE_DIR)/report.json $(POWER_REFERENCE_DEF)) \
+	  > $(POWER_NOTE).new || { rm -f $(POWER_NOTE).new; exit 1; }
+	@mv $(POWER_NOTE).new $(POWER_NOTE) && cat $(POWER_NOTE)
+
+# Each bad table is made from the measured one and must fail for its own reason (after the colon).
+POWER_CASES := power_total_changed:over_the_0.05_%_limit power_row_cut:5_columns_instead_of_6
+
+power-breakdown-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@for pair in $(POWER_CASES); do \
+	  case=$${pair%%:*}; reason=$${pair#*:}; reason=$${reason//_/ }; log=$(CHECKS_DIR)/cases/$$case.log; \
+	  python3 tests/cases/power_breakdown_bad.py $$case $(POWER_DIR)/power/instances.tsv \
+	    $(CHECKS_DIR)/cases/$$case.tsv || { echo "$$case: no bad table made"; exit 1; }; \
+	  if python3 scripts/power_breakdown.py $(CHECKS_DIR)/cases/$$case.tsv $(POWER_DIR)/report.json $(POWER_DEF) \
+	      > $$log 2>&1; then echo "$$case: the script passed a bad table"; exit 1; fi; \
+	  grep -q -- "$$reason" $$log || { cat $$log; echo "$$case: failed, but not for '$$reason'"; exit 1; }; \
+	  echo "$$case: rejected ($$(cat $$log))"; \
+	done
