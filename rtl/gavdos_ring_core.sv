@@ -165,11 +165,18 @@ module gavdos_ring_core (
   assign counter_address[COUNTER_DROP] = 4'hD;
 
   // One gate serves the five counters, each of which keeps its own hold
-  // condition.
-  logic counter_load;
-  logic counter_clk;
+  // condition. The gate opens only where some counter loads, so a write to
+  // another register or an increment of a full counter leaves it closed.
+  logic [4:0] counter_loads;
+  logic       counter_load;
+  logic       counter_clk;
 
-  assign counter_load = register_write || counter_increment != '0 || !rst_n;
+  always_comb begin
+    for (int i = 0; i < 5; i++)
+      counter_loads[i] = (register_write && access_addr[3:0] == counter_address[i]) || (counter_increment[i] && counter[i] != 16'hFFFF);
+  end
+
+  assign counter_load = counter_loads != '0 || !rst_n;
 
   gavdos_clock_gate u_counter_gate (
     .clk         (clk),
