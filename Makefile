@@ -1,5 +1,6 @@
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/activity.mk
 include eco/eco.mk
 
 SHELL := /bin/bash
@@ -237,9 +238,9 @@ cell-counts-case: $(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary line counts them.
-CI_STEPS := ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases ci-pins scan-shift \
-  scan-shift-case four-state four-state-case check-revb-sdc check-revb-sdc-case decap-capacitance \
-  decap-capacitance-case
+CI_STEPS := tools-check-case ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases \
+  ci-pins scan-shift scan-shift-case four-state four-state-case gate-activity gate-activity-case check-revb-sdc \
+  check-revb-sdc-case decap-capacitance decap-capacitance-case
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-equivalence ci-pins
