@@ -62,7 +62,7 @@ foreach region [$block getRegions] {
 
 # CLOCK TREE
 set_wire_rc -clock -layers {Metal5 Metal4}
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_target -apply_ndr none \
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_tree_skew -apply_ndr none \
   -max_sink_slew $clock_sink_slew
 tee -file $reports/3_cts_tree.rpt {report_cts}
 

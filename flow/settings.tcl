@@ -122,6 +122,12 @@ set clock_trunk_layers Metal4-Metal5
 set clock_cluster_size 8               ;# Liberty fanout limit
 set clock_insertion_target 2.7
 set clock_skew_target 0.6
+# The tree builder's bound lies 0.15 ns under the skew target. At 0.6 the
+# leaves in the pin channels, behind the table wrappers' gates among them, ended
+# up to 0.1 ns later after routing than the builder's estimate, and the skew
+# over every register and SRAM clock pin reached 0.660 ns. At 0.35 the whole
+# tree came later, and the SRAM clock pins no longer reached 0.368 ns of advance.
+set clock_tree_skew 0.45
 set clock_sram_advance 0.368            ;# ns, SRAM clock pin ahead of its read registers, the least of release 1.2
 set clock_sink_slew 0.16                ;# ns at the slow corner, keeps every clock pin under 150 ps at typical
 set sram_clock_buffer sg13g2_buf_4
