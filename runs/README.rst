@@ -434,6 +434,39 @@ fix stands beside each numbered run.
      - 0.0954
      - 0
      - 1,296,059
+   * - 43
+     - release 2.0's sign-off power (run 41) summed by cell kind, unit and
+       register group: 61.5 mW, 18.8 mW of it in registers that hold
+       through a load enable
+     - power report
+     - +0.160
+     - 0.000
+     - +0.115
+     - 0.0954
+     - 0
+     - 1,296,059
+   * - 44
+     - gated RTL (405337c, 54 clock gates), whole flow; sign-off timing,
+       clocks, electrical and power: 40.1 mW, sens_valid paths miss
+       (a gate enable from a port); ff367e8 keeps the received code ungated
+     - final, sign-off timing -0.138 (405337c), -0.016 (ff367e8)
+     - -0.138
+     - -0.318
+     - +0.110
+     - not kept
+     - 0
+     - 1,298,733
+   * - 45
+     - tree builder's skew bound 0.45 ns (0.6 and 0.35 tried from the same
+       placement), counter gate on its counters' loads; sign-off timing,
+       clocks, electrical and power: 40.4 mW, own clock figures pass
+     - final, sign-off timing
+     - +0.198
+     - 0.000
+     - +0.070
+     - 0.0950
+     - 0
+     - 1,299,163
 
 Trial synthesis
 ---------------
