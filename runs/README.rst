@@ -455,7 +455,7 @@ fix stands beside each numbered run.
      - +0.110
      - not kept
      - 0
-     - 1,298,733
+     - not kept
    * - 45
      - tree builder's skew bound 0.45 ns (0.6 and 0.35 tried from the same
        placement), counter gate on its counters' loads; sign-off timing,
