@@ -124,4 +124,7 @@ SIM_OPTIONS = --threads $(THREADS) --build-threads $(THREADS)
 SIM_TOP = --top
 SIM_MODELS = -nospecify +define+FUNCTIONAL
 
+# RELEASE 2.0 AGAINST THE WORKING RTL
+include tools/release_equivalence.mk
+
 .DEFAULT_GOAL := $(tools_saved_goal)
