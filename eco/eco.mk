@@ -13,7 +13,8 @@ REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
   flow/settings.tcl flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
-.PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-equivalence check-revb-sdc \
+.PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-equivalence revb-power-breakdown \
+  revb-gate-activity check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb
 
 revb: $(REVB_DIR)/5_final.gds
@@ -43,9 +44,8 @@ $(REVB_DIR)/5_final.gds: $(REVB_DIR)/5_final.def flow/gds.py
 
 # SIGN-OFF
 # The base's layout and netlist are the start of the frozen check and the reference of the equivalence check.
-REVB_SIGNOFF_STEPS := revb-signoff-run revb-scan-shift revb-clock-figures check-revb-pins check-revb-pins-cases \
-  check-revb-pins-table \
-  check-revb-sdc check-revb-sdc-case revb-equivalence
+REVB_SIGNOFF_STEPS := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift revb-clock-figures \
+  check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence
 
 revb-signoff: revb
 	$(call run_steps,$(REVB_SIGNOFF_STEPS))
@@ -65,6 +65,14 @@ revb-clock-figures: $(REVB_DIR)/5_final.odb
 
 revb-equivalence: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(REVB_DIR)/5_final.v
+
+# POWER AND GATE ACTIVITY
+revb-power-breakdown: $(REVB_DIR)/5_final.def
+	$(MAKE) --no-print-directory power-breakdown POWER_DIR=$(REVB_SIGNOFF_DIR) POWER_DEF=$(REVB_DIR)/5_final.def \
+	  POWER_NOTE=$(REVB_DIR)/notes/power_breakdown.rst
+
+revb-gate-activity: $(REVB_DIR)/5_final.v
+	$(MAKE) --no-print-directory gate-activity-netlist NETLIST=$(REVB_DIR)/5_final.v ACTIVITY_DIR=$(REVB_DIR)/gate_activity
 
 # OWN CHECKS
 check-revb-sdc:

@@ -162,7 +162,7 @@ check-pins-cases: $(PINS_DEF)
 POWER_DIR ?= build/signoff/gavdos_lin_170
 POWER_DEF ?= build/pnr/5_final.def
 POWER_REFERENCE_DEF ?= $(POWER_REFERENCE_DIR)/layout/final.def
-POWER_NOTE := build/notes/power_breakdown.rst
+POWER_NOTE ?= build/notes/power_breakdown.rst
 POWER_RUN = $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json $(POWER_DEF)
 
 .PHONY: power-breakdown power-breakdown-case

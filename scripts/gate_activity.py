@@ -299,6 +299,8 @@ def read_run(log, trace):
     run["trace"] = {}
     run["unknown"] = {}
     for line in Path(trace).read_text().splitlines():
+        if line.startswith("#"):
+            continue
         cycle, open_mask, unknown_mask = line.split()
         run["trace"][int(cycle)] = int(open_mask, 16)
         run["unknown"][int(cycle)] = int(unknown_mask, 16)
