@@ -278,9 +278,10 @@ ci-pins: $(PNR_DIR)/2_place.def
 # the own checks of each in two groups side by side, the steps of a group one after another. Each group prints its
 # steps and its count when it ends. Two whole sign-off runs in their DRC beside proofs were once killed for memory,
 # so the whole sign-off runs take turns (flock) while the other steps go on beside them.
-SIGNOFF_STEPS := signoff-run power-breakdown power-breakdown-case gate-activity-netlist signoff-scan-shift four-state \
-  clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins bench-saturation signoff-equivalence \
-  release-equivalence handoff-base check-handoff-sdc-cases
+SIGNOFF_STEPS := signoff-run power-breakdown power-breakdown-case gate-activity-reference-check gate-activity-netlist \
+  signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins \
+  bench-saturation signoff-equivalence release-equivalence release-equivalence-case handoff-base \
+  check-handoff-sdc-cases
 SIGNOFF_GROUPS := signoff-base signoff-revb
 
 .PHONY: signoff $(SIGNOFF_GROUPS) signoff-run signoff-scan-shift signoff-floorplan signoff-equivalence handoff \
