@@ -95,11 +95,11 @@ except = [
 reason = "revision B moves wave_out from the east edge to the east end of the north edge"
 
 # Cells added, resized and moved by the ECO, together at most 3 % of the
-# base's instances. The routed 170 MHz base has 49,761 instances without fill
-# and decaps (the 1,516 spare cells and the 8 SRAMs among them), as
-# eco/revb.tcl counts them in reports/revb_summary.rpt. 3 % of that is
-# 1,492.8.
+# base's instances. The routed base of release 2.1 has 49,683 instances
+# without fill and decaps (the 1,516 spare cells and the 8 SRAMs among them),
+# as eco/revb.tcl counts them in reports/revb_summary.rpt. 3 % of that is
+# 1,490.5.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 1492
+max = 1490
