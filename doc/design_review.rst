@@ -781,3 +781,84 @@ stand as found, and the plan carries their fixes.
        minimum cycle time, so only the access path is timed.
      - Runs 36 and 40 (SRAM reads +0.160 ns, advance 0.424 to 0.524 ns);
        the clock figures script, which fails below 0.368 ns
+
+Release 2.1
+-----------
+
+The power plan was reviewed by reading before the work began, against
+sign-off's description of its checks, the locked testbench and release 2.0's
+power report. Part of P1 and part of P3 were disproved, as their rows say.
+The reviewer also asked whether sign-off's power check sees gating at all. It
+does: in release 2.0 the registers behind the lanes' 16 gates drew 0.02 to
+0.23 µW each, against about 7 µW for an idle register on the open clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - Claimed: a sign-off mutant that holds a new gate's enable at 1
+       survives the locked testbench, must be listed in tb/pending and
+       leaves both levels OPEN for good. Disproved in part: sign-off
+       replaces a mutant whose proof shows that no output changes, and its
+       bars allow 4 survivors of 30 and 6 of 20. What holds is that on a
+       design this large the proof may not finish, and such a survivor then
+       has no functional test.
+     - high (the part kept: medium)
+     - tb/pending gets a row only if a bar is missed. The project's gate
+       activity check counts each gate's enabled cycles on the workload run,
+       gives the share beside the estimate's, and fails on a gate enabled
+       where release 2.0 loads nothing, with a gate held open as its bad
+       case. A survivor of this kind is listed in the verification note with
+       that check as its test.
+     - The gate activity check on the RTL (CI) and on both final netlists
+       (run 46); sign-off's mutant check on both levels (29 of 30 and 20 of
+       20, one survivor, listed in the verification note)
+   * - P2
+     - Driving the new gates' test enable from test_mode would leave their
+       enable decode unobserved in capture, and a gate open in test mode
+       would load its registers at every edge, so counters and status read
+       after the testbench's test mode run would differ from release 2.0.
+     - medium
+     - The new gates take scan_en as test enable, so they are open in shift
+       and follow their enables in capture and in test mode with scan_en
+       low. The lanes' 16 gates keep test_mode, which the interface
+       specifies and the locked testbench checks.
+     - The locked testbench's test_mode and counters runs on the RTL and on
+       both netlists (sign-off bench and gatesim, run 46); scan shift
+       through the eight chains of both final netlists; the shift mode's
+       sign-off timing
+   * - P3
+     - Claimed: insertion delay may pass 2.7 ns at the far pin channel, at
+       an estimated 1.9 to 2.5 ns plus a stage under each gate. Disproved:
+       release 2.0's insertion was 1.588 ns over every register and SRAM
+       pin. What holds is that the kit's gate cells come in one drive
+       strength, so a wide group needs buffers below its gate, and the plan's
+       fallback covered only the read registers.
+     - medium (the part kept: low)
+     - The plan states the gate's drive and the stage below it, allows one
+       gate per leaf cluster, and lets any group whose gate costs the read
+       paths, the skew or the insertion stay ungated with its figure and
+       reason. No group needed that. The tree builder's own skew bound was
+       set to 0.45 ns, after the first tree through the gates reached
+       0.660 ns of skew.
+     - Runs 45 and 46: insertion 1.456 ns, skew 0.527 ns, SRAM advance
+       0.403 to 0.459 ns on the base; revision B keeps the base's tree cell
+       for cell
+   * - P4
+     - The estimate's margin of 4 to 6 mW held only with every group gated.
+       With the table read registers ungated the block comes to about
+       46.1 mW, 1.9 mW under the limit.
+     - low
+     - The estimate states both cases and names the groups that would
+       restore the margin: the lanes' broadcast registers, the spare
+       flip-flops behind a gate of their own, fewer and larger leaf
+       clusters, and downsizing. Every group was gated, the read registers
+       included, and the block came to 40.4 mW, so none of these was needed.
+     - Runs 44 to 46: sign-off power of each step with the power by cell
+       kind, unit and register group, and the gate activity report

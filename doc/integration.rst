@@ -1,7 +1,8 @@
 Gavdos-LIN integration notes
 ============================
 
-Release 2.0 of Gavdos-LIN is the 170 MHz grade of the block, delivered as one
+Release 2.1 of Gavdos-LIN is the 170 MHz grade of the block with clock
+gating, delivered as one
 flat hard block, ``gavdos_lin``, with eight SRAM macros inside, in two
 revisions. The base has the waveform exit on the east edge. Revision B has it
 on the north edge and a tighter output delay on the corrected samples, and is
@@ -57,13 +58,15 @@ Releases and receivers
 
 - The 140 MHz receiver is served by release 1.2 (commit c582ee7), which
   builds from its own commit and keeps its sign-off records (runs 28 to 33).
-- Release 2.0 serves the 170 MHz product. Every bar of the specification's
-  140 MHz limits is equal to or looser than the 170 MHz one, so the same die
-  also serves a 140 MHz receiver. That is stated, and not signed off
-  separately.
-- The ID register reads 0x4C494E02 in release 2.0 as in M1, because the
-  function is M1's. It does not tell a release 2.0 die from a release 1.2 M1
-  die, so the chip tells its dies apart by its own ID.
+- Release 2.1 serves the 170 MHz product. It replaces release 2.0 (commit
+  d1cd8e8), which has the same ports, function and timing but draws 61.5 mW
+  on the workload run against release 2.1's 40.4 mW. Every bar of the
+  specification's 140 MHz limits is equal to or looser than the 170 MHz one,
+  so the same die also serves a 140 MHz receiver. That is stated, and not
+  signed off separately.
+- The ID register reads 0x4C494E02 in releases 2.0 and 2.1 as in M1, because
+  the function is M1's. It does not tell these dies from a release 1.2 M1
+  die or from each other, so the chip tells its dies apart by its own ID.
 
 Outline
 -------
@@ -127,11 +130,12 @@ Clocks and resets
 - clk is 170 MHz and ring_clk 50 MHz, asynchronous to each other. In scan
   shift both run at 25 MHz.
 - The block's clock trees start at the clk pin on the south edge and at the
-  ring_clk pin on the west edge. The clk tree's insertion delay is 1.588 ns
-  with 0.576 ns of skew at the slow corner over every register, spare flop
+  ring_clk pin on the west edge. The clk tree's insertion delay is 1.456 ns
+  with 0.527 ns of skew at the slow corner over every register, spare flop
   and SRAM clock pin, against targets of 2.7 ns and 0.6 ns, and the ring_clk
-  tree's is 0.585 ns with 0.005 ns of skew (run 40). Revision B's tree is the
-  base's cell for cell.
+  tree's is 0.528 ns with 0.008 ns of skew (run 46). The clk tree passes
+  through 54 clock gates inside the block. Revision B's tree is the base's
+  cell for cell.
 - rst_n and ring_rst_n are asynchronous, active low, and synchronized inside on
   both edges. rst_n must be low for at least 16 clk cycles and ring_rst_n for
   at least 4 ring_clk cycles, and both clocks must run during reset.
@@ -174,7 +178,7 @@ each path keeps its delay and the block's side is 1.26 ns shorter
      - same
 
 Worst slack of each interface at the slow corner in the whole sign-off runs
-of run 40:
+of run 46:
 
 .. list-table::
    :header-rows: 1
@@ -183,33 +187,64 @@ of run 40:
      - base
      - revision B
    * - adc_* inputs
-     - +1.042 ns
-     - +1.042 ns
+     - +1.179 ns
+     - +1.178 ns
    * - corr_* outputs
-     - +0.460 ns at 3.2 ns
-     - +0.099 ns at 3.9 ns
+     - +0.653 ns at 3.2 ns
+     - +0.100 ns at 3.9 ns
    * - wave_in, wave_out
-     - +0.907 ns, +0.961 ns
-     - +0.907 ns, +0.904 ns
+     - +0.879 ns, +1.335 ns
+     - +0.898 ns, +1.245 ns
    * - ref_* inputs, outputs
-     - +0.743 ns, +1.106 ns
-     - +0.743 ns, +1.106 ns
+     - +0.738 ns, +1.240 ns
+     - +0.738 ns, +1.240 ns
    * - sens_* inputs, output
-     - +0.593 ns, +1.811 ns
-     - +0.593 ns, +1.811 ns
+     - +0.549 ns, +1.216 ns
+     - +0.549 ns, +1.216 ns
    * - ring_* inputs
-     - +5.189 ns
-     - +5.189 ns
+     - +5.142 ns
+     - +5.142 ns
 
 Power
 -----
 
-The block draws 61.5 mW at 170 MHz on the testbench's workload run, at the
-typical corner (sign-off's power check, run 40): 43.2 mW internal, 18.2 mW
-switching and 0.08 mW leakage, of which the clock network takes 12.9 mW.
-Release 1.2 drew 48.6 mW at 140 MHz on the same run. The static drop of the
-block's own grid at that power is 1.62 mV (0.13 %) on VDD and 1.46 mV
-(0.12 %) on VSS (run 40).
+The block draws 40.4 mW at 170 MHz on the locked testbench's workload run, at
+the typical corner (sign-off's power check, run 46): 24.3 mW internal,
+16.0 mW switching and 0.08 mW leakage, of which the clock network takes
+7.3 mW. The specification's limit on that run is 48.0 mW, the budget that the
+chip set for the 140 MHz block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - clock
+     - power, workload run, typical corner
+     - run
+   * - 1.2
+     - 140 MHz
+     - 48.6 mW
+     - 25
+   * - 2.0
+     - 170 MHz
+     - 61.5 mW
+     - 40
+   * - 2.1, base and revision B
+     - 170 MHz
+     - 40.4 mW
+     - 46
+
+The workload run is the locked testbench's sustained stream: four samples
+in every cycle with frame markers, the tables loaded over the ring for most
+of the run, then the interpolator and LMS unit running, with swaps. The
+chip's power budget can take 40.4 mW for that activity at 170 MHz and the
+typical corner. The figure rests on the SRAM macros' Liberty power, leaves
+out glitches, as sign-off's note says, and scales with the data's activity:
+the lanes and the waveform stages, which load in every cycle, draw about
+15 mW of it whatever the tables do. In a mode where the LMS unit and the
+interpolator run without pause, the gated groups load more often, by at most
+the shares that the gate activity check reports for the last part of the run
+(under 14 % for every gate).
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, running
 north-south the full height of the die, 2.2 µm wide at a pitch of 75.6 µm
@@ -237,10 +272,10 @@ from the TopMetal2 crossings down to the cells. The chip's own drop, from its
 supply pads down to the TopMetal2 straps over the block, adds to it and must
 be budgeted at the top level.
 
-Each row gap of the base that holds a decap cell carries one: 80,899
-sg13g2_decap_8 and 5,713 sg13g2_decap_4 in release 2.0, which give 2.97 nF
-between VDD and VSS at the typical corner, gate oxide only (run 40; release
-1.2 had 3.03 nF).
+Each row gap of the base that holds a decap cell carries one: 80,340
+sg13g2_decap_8 and 6,049 sg13g2_decap_4 in release 2.1, which give 2.96 nF
+between VDD and VSS at the typical corner, gate oxide only (run 46; release
+2.0 had 2.97 nF and release 1.2 3.03 nF).
 Dynamic drop is not checked by the block's sign-off or by its own checks, and
 the chip's own decoupling must cover the block's switching current together
 with its supply network. Revision B keeps the base's decaps in their places.

@@ -9,8 +9,10 @@ specification*.
 Revisions
 ---------
 
-Release 2.0 is the 170 MHz grade of the block, delivered in two layouts that
-share every port and register but for what the table gives.
+Release 2.1 is the 170 MHz grade of the block with clock gating, delivered in
+two layouts that share every port and register but for what the table gives.
+Nothing at the ports or registers changed from release 2.0, whose function
+and layouts it replaces.
 
 .. list-table::
    :header-rows: 1
@@ -196,13 +198,14 @@ registers.
      - south
      - both
      - 10.0 in shift
-     - scan shift enable, 0 in func
+     - scan shift enable, opens the other clock gates, 0 in func
    * - test_mode
      - in
      - south
      - both
      - 10.0 in shift
-     - bypasses the reset synchronizers and opens the clock gates, 0 in func
+     - bypasses the reset synchronizers and opens the lanes' clock gates, 0
+       in func
    * - scan_in[7:0]
      - in
      - south
@@ -396,8 +399,11 @@ Test mode
 ---------
 
 With test_mode high, each domain's reset follows its pin without the
-synchronizers, and every clock gate is open. With scan_en low as well, the
-coefficient registers of every lane load at each clk edge:
+synchronizers, and the lanes' clock gates are open. The other clock gates
+follow scan_en alone: with scan_en high they are open, and with scan_en low
+every register behind them loads exactly as in func, so the counters, status
+and settings read after test mode are those of func. With scan_en low as
+well, the coefficient registers of every lane load at each clk edge:
 
 .. list-table::
    :header-rows: 1

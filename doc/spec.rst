@@ -9,10 +9,12 @@ stall. Each sample is corrected by a short polynomial kernel whose coefficients
 follow the die temperature and the supply through interpolated tables and a
 learned residual.
 
-This document describes release 2.0, the 170 MHz speed grade. Release 1.2
-runs the block at 140 MHz (560 MS/s) and still serves the 140 MHz receiver.
-The grade has the same function, outline and pins as release 1.2 with its
-metal revision M1, so it drops into the 140 MHz block's place.
+This document describes release 2.1, the 170 MHz speed grade with clock
+gating, which brings its power on the workload run under that of the 140 MHz
+block. Release 1.2 runs the block at 140 MHz (560 MS/s) and still serves the
+140 MHz receiver. The grade has the same function, outline and pins as
+release 1.2 with its metal revision M1, so it drops into the 140 MHz block's
+place.
 
 The block is one flat level, ``gavdos_lin``, in the IHP SG13G2 kit. Flat timing
 across a hierarchy is not needed, since there is no hardened partition.
@@ -23,6 +25,10 @@ sign-off run asked for no RTL change, and again at d3834aa, whose one change
 (the ring node's copy of the core reset, see Resets) a failing bench run
 asked for. The RTL of release 2.0 is M1's RTL, commit 3b293ab, which is the
 grade's RTL freeze. No RTL change was needed for timing at 170 MHz (run 35).
+Release 2.1 adds clock gates for power (see Clock gating), for the reason
+that release 2.0's power report gave (run 43), and its RTL is frozen at
+commit c4a9b86, after the first full pass. Every register keeps its value in
+every cycle, except where Clock gating says otherwise for the table wrappers.
 A later RTL change needs a reason from a report, a review or a failing test.
 The ports and registers are tabulated in *Gavdos-LIN interface*, which also
 gives the outcome wherever two requests meet on one resource.
@@ -380,15 +386,154 @@ Clocks
 
 Clock gates sit in front of the active and shadow coefficient registers of
 each lane, one for the active set and one for each shadow coefficient (four
-to a lane with three terms). Each gate is a test-enabled latch gate behind a
-wrapper, and test_mode holds it open. Other registers with a load condition
-use a plain enable.
+to a lane with three terms), and test_mode holds them open. Since release 2.1
+a further 38 gates sit in front of the register groups that load only on a
+condition, and scan_en holds those open (see Clock gating). Each gate is a
+test-enabled latch gate (sg13g2_slgcp_1) behind the clock gate wrapper.
+Registers that load in every cycle stay on the open clock.
 
 The specification's 170 MHz limits are its 140 MHz limits with the core
 period and the bound on the crossings and reset inputs set to 5.882 ns. The
 port budgets stay in nanoseconds, because the neighbours keep their delays.
 The 140 MHz limits stay in the project as the 140 MHz specification, and each
 of their bars is equal to or looser than the 170 MHz one.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 drew 61.5 mW on the locked testbench's workload run at the
+typical corner, and the chip's budget for the block is release 1.2's 48.6 mW.
+The specification's 170 MHz limits therefore bound the power on that run to
+48.0 mW. In release 2.0, 18.8 mW went to the clock pins of 2,741 registers in
+the LMS unit, the table wrappers, the interpolator and the ring core that
+hold their value through a load-enable multiplexer in almost every cycle
+(run 43). Release 2.1 puts a clock gate in front of each such group.
+
+Every gate follows these rules:
+
+- The enable is the group's load condition of release 2.0, or the union of
+  its registers' conditions where they differ. A register whose own
+  condition is narrower than its gate's keeps its hold multiplexer, so every
+  register holds the same value in every cycle as in release 2.0. The table
+  wrappers' registers are the exception below.
+- A group with a reset has the reset in its enable, as the lanes' active set
+  has, so that it also loads its reset value at the clock edges in reset.
+- The enable decodes registers through a few gates. It never comes from an
+  SRAM output, a multiplier or an input port, because it must be set up at
+  the gate's clock pin, which lies ahead of the registers' by the subtree
+  below the gate. For this reason the received sensor code, which loads on
+  sens_valid, stays on the open clock.
+- The test enable is scan_en. The gates are open in shift, and in capture and
+  in test mode with scan_en low they follow their enables, so the groups
+  behave as in release 2.0 whenever scan_en is low. The lanes' 16 gates keep
+  test_mode (see Modes and scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers (bits)
+     - enable
+   * - LMS unit
+     - u_acc_gate
+     - accumulators (640)
+     - apply shift, or an add in any phase, or reset
+   * -
+     - u_pick_gate
+     - picked terms and sample (80)
+     - terms taken, sample taken, or multiply running
+   * -
+     - u_multiply_gate
+     - error and product (50)
+     - pair accumulated, or multiply running
+   * -
+     - u_count_gate
+     - pair counts (32)
+     - swap, pair accumulated, or reset
+   * -
+     - u_write_gate
+     - residual write word (64)
+     - apply stage 2 valid
+   * - interpolator
+     - u_code_gate
+     - set and active codes, identity flag (41)
+     - update start, swap, or reset
+   * -
+     - u_operand_gate
+     - corner values and weight digits (79)
+     - table grant
+   * -
+     - u_accumulator_gate
+     - accumulators (116)
+     - multiply-accumulate step
+   * -
+     - u_coefficient_gate
+     - saturated coefficients (64)
+     - saturation step
+   * - ring core
+     - u_access_gate
+     - request copy (49)
+     - request accepted
+   * -
+     - u_setting_gate
+     - settings (41)
+     - register write, or reset
+   * -
+     - u_counter_gate
+     - event counters (80)
+     - a counter cleared or incremented below 0xFFFF, or reset
+   * -
+     - u_staging_gate
+     - table write staging (32)
+     - low half of a table write
+   * -
+     - u_response_gate
+     - response data (32)
+     - access finished
+   * - each table wrapper (8)
+     - u_address_gate
+     - address (8 or 6)
+     - access
+   * -
+     - u_data_gate
+     - write data (64)
+     - write
+   * -
+     - u_read_gate
+     - read data (64)
+     - a read at the edge before
+
+Table wrappers. In release 2.0 the address, write data and read data
+registers loaded in every cycle. The macro reads its address only in an
+access and its data only in a write, and its output changes only at a read.
+The address and data registers now load only then, so between accesses they
+may hold another value than the request bus. The read registers load at the
+edge after each read, from a one-bit register of the read, and hold the same
+word as the macro's output. The macro's pins and the read data are therefore
+unchanged wherever the macro uses them.
+
+Left on the open clock are the lanes' pipeline, the waveform stages, the ADC
+and reference input registers, the received sensor code, the LMS apply
+pipeline, the interpolator's broadcast stage, the ring core's read half and
+the control registers. These load in every cycle, so a gate would change
+their values or save nothing.
+
+The estimate assumed that each gate is enabled in a fifth of the cycles or
+less. The gate activity check counts the enabled cycles on the workload run
+of the final netlist (run 46). No gate is enabled in more than 2.2 % of the
+cycles (the ring core's access and response gates, during the table load
+over the ring), and most in under 1 %. About 95 % of the workload run is the
+table load. In its last 6,072 cycles, with the LMS unit and the interpolator
+running, the highest share is 0.139 (the LMS pick gate).
+
+The gates took the block from 61.5 mW to 40.4 mW (run 46). The registers
+dropped from 35.5 to 19.0 mW and the clock buffers from 12.9 to 7.2 mW.
+Every group of the plan is gated, the table read registers included, since
+none of them cost the read paths, the skew or the insertion delay (see
+Floorplan and clocking). The margin of 7.6 mW under the limit made the
+further steps of the plan unnecessary, so the lanes' broadcast registers and
+the spare flip-flops stay on the open clock and no downsizing stage was run.
 
 Speed grade
 ~~~~~~~~~~~
@@ -543,10 +688,18 @@ Modes and scan
      - both 25 MHz
 
 test_mode bypasses the reset synchronizers (each domain's reset then follows its
-pin) and holds every clock gate open.
+pin) and holds the lanes' clock gates open. scan_en holds the other 38 gates
+open, so every gate is open in shift and every chain shifts through its gated
+registers at 25 MHz.
+
+With scan_en low the 38 gates follow their enables, in capture and in test
+mode alike, and their registers behave as in release 2.0, where they held
+through a multiplexer. A gate on test_mode would leave its enable decode
+unobserved in capture, and would load the registers without a hold
+multiplexer at every edge in test mode.
 
 With test_mode high and scan_en low, as in the capture cycles of a scan test,
-every gated register therefore loads at each rising edge of clk. Each shadow
+every register behind a lane's gate loads at each rising edge of clk. Each shadow
 coefficient register takes the word on the lanes' broadcast bus, and each active
 coefficient register takes its shadow register, or the identity value while its
 lane is in reset. Between updates the bus holds the last coefficient that the
@@ -599,7 +752,10 @@ Each macro sits behind a wrapper that registers its address, data and enables
 (no asynchronous reset on address and data, enables cleared synchronously),
 registers its read data in flip-flops at its pins, ties the BIST pins
 inactive, A_DLY to 1 and A_BM to all ones. A read presented to the wrapper in
-cycle t is in the read register after edge t+3.
+cycle t is in the read register after edge t+3. Since release 2.1 the address
+registers load only in an access, the data registers only in a write and the
+read registers only at the edge after a read, each group behind its own clock
+gate (see Clock gating).
 
 Size
 ----
@@ -617,7 +773,9 @@ buffers and ties, and 40,975 with them. That is 24 % over the plan and 62 %
 of the ceiling. The block's size is the synthesized one, and the plan's
 31,000 stays only as the basis of the ceiling. At 5.882 ns the synthesis of
 release 2.0's RTL keeps the same structure: 38,364 cells without buffers
-and ties, 40,866 with them and 4,590 flip-flops (run 35).
+and ties, 40,866 with them and 4,590 flip-flops (run 35). Release 2.1's RTL
+gives 38,523 cells without buffers and ties, 40,964 with them, 4,598
+flip-flops and 54 clock gates (run 46).
 
 The table below is the 140 MHz synthesis of release 1.2. It is generated by
 ``make cell-counts`` (``scripts/cell_counts.py``) from the synthesized
@@ -803,8 +961,8 @@ Floorplan and clocking
 The block is a rectangle of 1.6:1, long side east-west, sized for 50 %
 utilization counted as standard cells without fill plus SRAMs over the core
 area. The outline was derived once, from the routed block at RTL freeze
-(run 14), and is not derived again from later layouts. Release 2.0 keeps it,
-so that the grade drops into the 140 MHz block's place, and its utilization
+(run 14), and is not derived again from later layouts. Releases 2.0 and 2.1
+keep it, so that the grade drops into the 140 MHz block's place, and its utilization
 stays at 50 %, at most 52 % with the new spare cells. Timing is closed by
 synthesis at the target and local repair, not by a larger outline.
 
@@ -904,7 +1062,7 @@ west edge beside the south strip, clk and rst_n on the south edge at 0.45 of
 the die width, and the test ports on the south edge between 40 and 200 µm.
 Pins are on Metal2 (north and south) and Metal3 (east and west).
 
-Release 2.0 keeps every pin of release 1.2's base by name, direction, edge,
+Releases 2.0 and 2.1 keep every pin of release 1.2's base by name, direction, edge,
 layer, shape and position, and revision B's wave_out pins as in release
 1.2's revision B. The pin check compares a layout's DEF with a table that
 ``make pin-tables`` generates from release 1.2's final DEFs (``make
@@ -1047,9 +1205,9 @@ needs no such strap (run 38).
 Decoupling. After routing and the hold ECO, the finishing stage puts a decap
 cell into every row gap that holds one (sg13g2_decap_8, then sg13g2_decap_4)
 and plain fill into the rest, outside the placement blockages. The base of
-run 40 holds 80,899 sg13g2_decap_8 and 5,713 sg13g2_decap_4, which give
-2.97 nF between VDD and VSS at the typical corner (release 1.2: 3.03 nF,
-run 25). The capacitance per cell is measured by an AC analysis of the kit's
+run 46 holds 80,340 sg13g2_decap_8 and 6,049 sg13g2_decap_4, which give
+2.96 nF between VDD and VSS at the typical corner (release 2.0: 2.97 nF,
+run 40; release 1.2: 3.03 nF, run 25). The capacitance per cell is measured by an AC analysis of the kit's
 cell netlists with its MOS models (``make decap-capacitance``):
 
 .. list-table::
@@ -1070,8 +1228,8 @@ cell netlists with its MOS models (``make decap-capacitance``):
 
 The figure counts gate oxide only. The wells, the junctions and the
 non-switching capacitance of the logic come on top and are not estimated.
-For scale, one 170 MHz cycle of the 61.5 mW of run 40 at 1.2 V draws about
-0.30 nC, which would lower the supply by about 0.1 V if the decaps alone
+For scale, one 170 MHz cycle of the 40.4 mW of run 46 at 1.2 V draws about
+0.20 nC, which would lower the supply by about 0.07 V if the decaps alone
 delivered a whole cycle's charge. Dynamic drop is not checked, by sign-off
 or by the project's own checks. Static drop is. The kit's deck passed with
 decaps in the fill in run 24, so no decap is kept away from any neighbour.
@@ -1120,35 +1278,56 @@ at least the advance they had.
      - target
      - run 35
      - run 36
-     - run 40 (final base)
+     - run 40 (release 2.0)
+     - run 46 (release 2.1)
    * - insertion delay
      - at most 2.7 ns
      - 1.432 ns
      - 1.437 ns
      - 1.588 ns
+     - 1.456 ns
    * - skew
      - at most 0.6 ns
      - 0.392 ns
      - 0.558 ns
      - 0.576 ns
+     - 0.527 ns
    * - SRAM advance
      - at least 0.368 ns
      - 0.211 to 0.320 ns
      - 0.387 to 0.471 ns
      - 0.424 to 0.524 ns
+     - 0.403 to 0.459 ns
    * - setup, slow corner (sign-off)
      - met
      - -0.086 ns
      - +0.139 ns
      - +0.160 ns
+     - +0.198 ns
    * - hold, fast corner (sign-off)
      - met
      - +0.100 ns
      - +0.101 ns
      - +0.115 ns
+     - +0.070 ns
 
-The skew margin on the final base is 24 ps, and the read paths' margin
-0.160 ns (run 40).
+The skew margin on release 2.1's base is 73 ps. The SRAM read paths keep
++0.261 ns (release 2.0: +0.160 ns), and the worst setup path is now a ring
+core register path at +0.198 ns (run 46).
+
+Tree through the gates. The tree builder takes every gate's clock pin as a
+sink and builds a subtree under each gate, balanced against the rest. Its
+leaf clusters stay at 8 sinks, the fanout limit of the kit's Liberty on
+clocks. The gated groups lie together in their units, and the builder puts
+one level under a table address gate (one sg13g2_buf_4 for 6 or 8
+registers), three under each 64-bit group (a buffer and 12 inverters, about
+5 registers on each leaf) and four under the LMS accumulators (96 buffers for
+640 registers). The builder's own skew bound is 0.45 ns, 0.15 ns under the
+target: at 0.6 ns the leaves in the pin channels came out up to 0.1 ns later
+after routing than the builder estimated, and the skew over every register
+and SRAM pin reached 0.660 ns (run 45). The tree of release 2.1 has 869 clock
+buffers and inverters, 661 of them leaf buffers with 7.2 clock pins each, and
+they draw 7.2 mW against 12.9 mW in release 2.0 (run 46).
 
 Hold repair. Hold is repaired after the tree and again at global route, and
 once more after detailed routing on the extracted routes, with a 50 ps margin
@@ -1183,13 +1362,14 @@ The constraints of revision B source the base's and set only the new corr
 output delay, so the two revisions cannot drift apart.
 
 At 5.882 ns the 3.9 ns output delay leaves 1.77 ns inside the block. The
-corr outputs of the final base have +0.460 ns at 3.2 ns in sign-off (run 40),
-so they would miss by about 0.24 ns at 3.9 ns, and the ECO's timing repair
-closes them. On that base two corr outputs missed after the pin move, by up
-to 0.199 ns in the flow's timing, and the repair resized and moved 5 cells
-(0.01 % of the base's 49,761 instances), keeping 0.05 ns in hand for the
-routes that follow it. Revision B's corr outputs then have +0.099 ns at
-3.9 ns in sign-off. Its wave_out pins are those of release 1.2's revision B.
+corr outputs of release 2.1's base have +0.653 ns at 3.2 ns in sign-off (run
+46), so they would miss by about 0.05 ns at 3.9 ns, and the ECO's timing
+repair closes them. On that base nine corr outputs missed after the pin
+move, by up to 0.082 ns in the flow's timing. The repair resized 14 cells,
+moved 7 and added 37 hold buffers (0.10 % of the base's 49,683 instances),
+keeping 0.05 ns in hand for the routes that follow it. Revision B's corr
+outputs then have +0.100 ns at 3.9 ns in sign-off. Its wave_out pins are
+those of release 1.2's revision B.
 
 What stays frozen
 ~~~~~~~~~~~~~~~~~
@@ -1213,9 +1393,10 @@ What stays frozen
    * - cells added, resized or moved
      - together at most 3 % of the base's instances, fill and decaps
        excluded, spare cells included, as counted in the ECO's summary of
-       the routed base (1,492 of 49,761)
+       the routed base (1,490 of 49,683)
    * - spare cells and decaps
-     - the base's, in the same places
+     - the base's, in the same places, but the decaps that give way to the
+       ECO's new cells
 
 How the ECO is applied
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1250,6 +1431,10 @@ the base's and ``make check-revb-pins-table`` with release 1.2's revision B.
 
 Release history
 ---------------
+
+Release 2.0 (commit d1cd8e8, layouts of b9dcc5a, runs 40 to 42) is the
+170 MHz grade without the gates of release 2.1. It draws 61.5 mW on the
+workload run and is built from its own commit.
 
 Release 1.2 (commit c582ee7) added metal revision M1 to both floorplan
 variants of release 1.1: a change in metal only, on the routed base's spare

@@ -10,7 +10,7 @@ reference converter model answers each ref_start from the picked phase of the
 word REF_DELAY cycles later.
 
 Release 2.0's bench and model are those of metal revision M1, and sign-off
-holds them locked together with the 170 MHz limits. A sign-off of a commit
+holds them locked together with the 170 MHz limits. Release 2.1 keeps them. A sign-off of a commit
 older than the grade therefore fails its lock check (design review, row G2).
 The bench runs clk at the first clock's period in the design description,
 5.882 ns, against the 20 ns ring clock.
@@ -297,6 +297,75 @@ states that the checker matches, and does not look for glitches on clocks or
 resets. The words "proved equal to the RTL" in the README refer to it. The scan modes
 (scan_en at 1) are covered by the scan shift simulation of every chain, not
 by any of the three.
+
+Clock gating
+------------
+
+Release 2.1 adds 38 clock gates (*Gavdos-LIN specification*, Clock gating)
+and leaves the bench, the model and tb/pending as they are locked. Each group
+behind a new gate is covered as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and register groups
+     - against release 2.0's RTL
+     - also run
+   * - LMS unit: accumulators, picked word, error and product, pair counts,
+       write word
+     - proved equal, register by register, with the gates taken as enables
+       (``make release-equivalence``)
+     - locked bench (lms, rmw, workload runs), gate activity check
+   * - interpolator: set and active codes, operands, accumulators,
+       coefficients
+     - proved equal, as above
+     - locked bench (swap, tables, sensor runs), gate activity check
+   * - ring core: request copy, settings, counters, staging, response
+     - proved equal, as above
+     - locked bench (ring, counters, resets), gate activity check
+   * - table wrappers: address, write data and read registers
+     - not equal by design: the address and data registers hold between
+       accesses, and the read registers follow the macro's output only after
+       a read, which the checker, with the macro's output free, cannot use.
+       The proof fails on exactly these registers and nothing else.
+     - locked bench, all twelve runs on the RTL and on both final netlists
+       (sign-off bench and gatesim), gate activity check
+
+The proofs hold scan_en and test_mode at 0 and run with the control rule off,
+so they do not look for glitches on the gated clocks. Those are left to the
+timing checks of the gates' enables, which sign-off times against each gate's
+own clock. The top is not compared with release 2.0, because its eight new
+read_q registers have no partner there and the checker then ends without an
+answer. The netlist proofs against the new RTL (the table under Equivalence)
+are unchanged.
+
+The gate activity check (``make gate-activity``, on the RTL in CI and on both
+final netlists in ``make signoff``) runs the locked bench's workload inside a
+monitor, counts the cycles in which each new gate is enabled, and compares
+them cycle by cycle with the cycles in which release 2.0's RTL loads the same
+group, from a run of commit d1cd8e8 kept in tests/cases. For the table
+wrappers it takes release 2.0's macro accesses, writes and reads as the
+reference. It fails on a gate enabled in a cycle in which release 2.0 loads
+nothing, and on a register that changes while its gate is closed. A copy of
+the RTL with the LMS accumulator gate held open is refused. On the final
+netlists of both revisions every gate passes, and each is enabled in at most
+2.2 % of the 120,472 cycles, against the fifth that the estimate assumed
+(run 46). The check found that the ring core's counter gate first opened on
+writes to every register (run 45).
+
+Sign-off's mutant check on the gated RTL caught 29 of the 30 mutants drawn
+over all modules and passed its bars. The survivor is
+``g_table[1].u_resid.en_q`` stuck at 1 (rtl/gavdos_resid_ram.sv, line 21):
+the macro is then read in every idle cycle at the address of its last access,
+which changes no output, because the address register now holds between
+accesses. Its test is the gate activity check: a copy of the RTL with the
+residual wrappers' en_q stuck at 1 made every residual read gate fail the
+check (120,369 enabled cycles against 32 reads). The locked bench cannot take
+a test for it, and no tb/pending row is needed, since the bars are met.
+
+Scan shift through the gated registers was run on the final netlist (``make
+scan-shift``): scan_en opens every new gate, and all eight chains shifted at
+25 MHz. The four-state reset simulation of the gated RTL passed.
 
 Metal revision M1
 -----------------
