@@ -467,6 +467,17 @@ fix stands beside each numbered run.
      - 0.0950
      - 0
      - 1,299,163
+   * - 46
+     - whole sign-off of gavdos_lin_170 and gavdos_lin_170-revb with
+       --record, layouts of 3836c4c
+     - sign-off, SIGNOFF PASS for both (29 and 30 checks), 40.43 and
+       40.46 mW
+     - +0.198 (revision B +0.100)
+     - 0.000
+     - +0.070 (revision B +0.119)
+     - 0.0950
+     - 0
+     - 1,299,163
 
 Trial synthesis
 ---------------
