@@ -71,5 +71,41 @@ ff367e8). No other gate takes an enable from a port.
      - 18.811 mW
 
 The power goal of 48.0 mW was met at the first layout, with all the planned
-groups gated, the table read registers among them. The breakdown is in run
-46 for the final layout.
+groups gated, the table read registers among them. ``make power-breakdown``
+on both runs, beside release 2.0's (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell kind
+     - release 2.0
+     - 405337c
+     - ff367e8
+   * - flip-flops
+     - 35.52
+     - 18.61
+     - 18.81
+   * - clock gates
+     - 0.04
+     - 0.14
+     - 0.14
+   * - leaf clock buffers
+     - 8.95
+     - 4.88
+     - 5.31
+   * - other clock buffers and inverters
+     - 3.92
+     - 2.41
+     - 2.09
+   * - other buffers, inverters and delay cells
+     - 5.27
+     - 5.27
+     - 5.37
+   * - other logic
+     - 7.61
+     - 8.76
+     - 8.75
+   * - SRAM macros
+     - 0.12
+     - 0.02
+     - 0.02
