@@ -20,7 +20,8 @@ Runs
 
 Each run is one ``+test=NAME`` of the bench. Sign-off runs them in Verilator.
 The benches of releases 1.0 to 1.2 also passed in the simulator named in
-tools/. On release 2.0 only sign-off's runs were made.
+tools/. On releases 2.0 and 2.1 only sign-off's runs were made, and on
+release 2.1 the workload run inside the gate activity check's monitor.
 
 .. list-table::
    :header-rows: 1
@@ -194,54 +195,68 @@ rest from the data:
 Results on release 2.0
 ----------------------
 
-``signoff run signoff/gavdos_lin_170.toml --only
-lock,design,bench,coverage,mutants``, CI's sign-off step, ran on commit
-e4cc67f with the locked bench and model. Every bench run passed.
+The whole sign-off run of release 2.1's base (run 46) ran the locked bench
+and model on the gated RTL. Every bench run passed. The figures beside
+release 2.0's (CI's sign-off step on commit e4cc67f):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - result
+     - release 2.1
+     - release 2.0
      - specification
    * - samples_per_cycle
+     - 4
      - 4
      - at least 4
    * - latency_cycles
      - 7
+     - 7
      - at most 10
    * - wave_latency_cycles
      - 2
+     - 2
      - exactly 2
    * - line coverage
+     - 97.6 % (608 of 623)
      - 97.5 % (588 of 603)
-     -
+     - at least 90 %
    * - branch coverage
+     - 93.1 % (283 of 304)
      - 96.0 % (286 of 298)
-     -
+     - at least 90 %
    * - mutants caught, all modules
+     - 29 of 30
      - 30 of 30
-     -
+     - at least 26
    * - mutants caught, control logic
      - 20 of 20
-     -
+     - 20 of 20
+     - at least 14
+
+Branch coverage lost nine branches, each the hold branch of a gated block
+(coverage/uncovered.txt of run 46). A gated register keeps release 2.0's
+load condition inside its block, and the gate opens only where that
+condition holds, so the hold branch is reached only in scan shift, which the
+bench does not run.
 
 tb/pending is empty. A row in tb/pending leaves the level OPEN, not signed
 off. The drop-in figures (throughput 4, latency 7, waveform bus 2) are never
 listed there. A mutant that survives is listed with the test it needs, for
 the bench's next lock, since the locked bench cannot take a better test in
-the meantime. None survived (design review, row G1).
+the meantime. One survived on release 2.1, within the bars, and is listed
+under Clock gating (design review, rows G1 and P1).
 
-The whole sign-off runs of both revisions (run 40) ran every bench run on
+The whole sign-off runs of both revisions (run 46) ran every bench run on
 the synthesized and final netlists from three random start states and from
-all ones (gatesim, 24 of 24 runs passed for each revision), and repeated the
-bench, coverage and mutant figures above. The saturation run (``make
-bench-saturation``, in the simulator) passed on the grade's RTL: 5,354,860
-corrected words, 66,096 swaps and 66,006 reference pairs checked with no
-error.
+all ones (gatesim, 24 of 24 runs passed for each revision). The saturation
+run (``make bench-saturation``, in the simulator) passed on release 2.0's RTL
+(5,354,860 corrected words, 66,096 swaps and 66,006 reference pairs checked
+with no error); on release 2.1 it runs in ``make signoff`` (run 47).
 
-Not run on release 2.0: the runs with seeds 2 to 5 from random start states
-that release 1.1 made on its own RTL.
+Not run on releases 2.0 and 2.1: the runs with seeds 2 to 5 from random
+start states that release 1.1 made on its own RTL.
 
 Not covered
 -----------
