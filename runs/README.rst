@@ -478,6 +478,17 @@ fix stands beside each numbered run.
      - 0.0950
      - 0
      - 1,299,163
+   * - 47
+     - make signoff from a clean checkout of f53fed7 (both layouts rebuilt,
+       both whole runs, every own step), and .ci/run on a clean clone
+     - sign-off, SIGNOFF PASS for both, every own step passed (58.2 min);
+       CI 18 of 18 (250 s)
+     - +0.198 (revision B +0.100)
+     - 0.000
+     - +0.070 (revision B +0.119)
+     - 0.0950
+     - 0
+     - 1,299,163
 
 Trial synthesis
 ---------------
