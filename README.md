@@ -115,7 +115,8 @@ in tools/. The build reads two environment variables:
 | `PDK_ROOT` | the folder that holds the IHP SG13G2 kit as `ihp-sg13g2/libs.ref` | cell and SRAM Liberty, LEF, GDS and models |
 | `FLOW_HOME` | the OpenROAD flow scripts' `flow` folder, which holds `platforms/ihp-sg13g2` | the platform's LEF views, RC settings, extraction rules and layer map |
 
-Nothing else is read from the environment; `HOME` may be empty. `make
+The makefiles and scripts read no other variable of the environment, and
+`HOME` may be an empty folder. `make
 tools-check` names any command that is missing, and any of the two variables
 that is unset or lacks a file that the build reads; `make tools-check-case`
 shows it refusing an unset `FLOW_HOME` and a wrong `PDK_ROOT`. CI runs both
