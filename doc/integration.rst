@@ -46,7 +46,9 @@ with its metal revision M1 it keeps:
   measures them;
 - M1's function: every corrected sample clipped symmetrically to -32767 to
   +32767 (0x8000 becomes 0x8001, and the identity set gives -32767 for ADC
-  code 0x800), and ID 0x4C494E02.
+  code 0x800), and ID 0x4C494E02;
+- the power budget: 40.4 mW on the locked testbench's workload run at
+  170 MHz, under release 1.2's 48.6 mW at 140 MHz (see Power).
 
 The pins are checked by the project's pin check against tables generated
 from release 1.2's final DEFs (``make check-pins``, ``make
@@ -263,7 +265,7 @@ SRAM column. In release 1.2 the east end of those rows was fed from one side,
 and so was the west end until M1 added its strap. The new straps are supply
 pins beside release 1.2's straps, which stay in place, and the pin check
 holds every release 1.2 pin shape. A chip made for release 1.2 therefore
-connects to release 2.0 as it stands. It may add via stacks at the 18
+connects to releases 2.0 and 2.1 as they stand. It may add via stacks at the 18
 TopMetal2 crossings of the new straps, which the drop figures assume; without
 them the worst VDD drop was 1.523 mV against 1.516 mV (run 38).
 
