@@ -412,10 +412,10 @@ hold their value through a load-enable multiplexer in almost every cycle
 Every gate follows these rules:
 
 - The enable is the group's load condition of release 2.0, or the union of
-  its registers' conditions where they differ. A register whose own
-  condition is narrower than its gate's keeps its hold multiplexer, so every
-  register holds the same value in every cycle as in release 2.0. The table
-  wrappers' registers are the exception below.
+  its registers' conditions where they differ. Each register keeps its own
+  load condition, and with it its hold multiplexer, so it holds the same
+  value in every cycle as in release 2.0 even where its gate's enable is
+  wider. The table wrappers' registers are the exception below.
 - A group with a reset has the reset in its enable, as the lanes' active set
   has, so that it also loads its reset value at the clock edges in reset.
 - The enable decodes registers through a few gates. It never comes from an
