@@ -489,6 +489,15 @@ fix stands beside each numbered run.
      - 0.0950
      - 0
      - 1,299,163
+   * - 48
+     - signoff run --release on gavdos_lin_170 and gavdos_lin_170-revb
+     - release, SIGNOFF PASS for both, nothing open
+     - +0.198 (revision B +0.100)
+     - 0.000
+     - +0.070 (revision B +0.119)
+     - 0.0950
+     - 0
+     - 1,299,163
 
 Trial synthesis
 ---------------
