@@ -44,3 +44,5 @@ in a fresh timer session.
 ``.ci/run`` on another fresh clone of f53fed7 with an empty environment
 (``env -i PATH=... HOME=``) passed its 18 steps in 250 s, the sign-off step
 (lock, design, bench, coverage and mutants) taking 140 s of it.
+After the documents of runs 47 and 48 were added, ``.ci/run`` on a clean
+clone of d49ed50 passed the same 18 steps in 179 s.

@@ -220,6 +220,9 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
   wrapper's en_q stuck at 1 changes no output, only the macro's reads. Its
   test is the gate activity check, which fails on it; the locked bench
   cannot take one (verification note, Clock gating).
+- The floorplan and spare check runs on the base only, since its edge rule
+  refuses revision B's wave_out pins by design. Revision B's 37 hold buffers
+  are held by sign-off's frozen and goal checks, not by that check.
 - The hand-off SDC files name each port budget's reference pin, picked on
   the router's extraction; sign-off picks its own at each corner, so the SDC
   files must come from the same run as the netlist (integration notes,
