@@ -1,3 +1,13 @@
+# VARIANT
+# VARIANT=compact builds the compact derivative: the same flow with the settings of flow/compact/ read after the
+# mainline's, under build/compact/.
+VARIANT ?=
+VARIANT_DIR := build$(if $(VARIANT),/$(VARIANT))
+SETTINGS := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT)/settings.tcl)
+export FLOW_VARIANT := $(VARIANT)
+LEVEL_compact := gavdos_lin_170c
+LEVEL := $(or $(LEVEL_$(VARIANT)),gavdos_lin_170)
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/activity.mk
@@ -7,17 +17,21 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-PNR_DIR := build/pnr
-SDC := constraints/func.sdc
+PNR_DIR := $(VARIANT_DIR)/pnr
+# The derivative's base is laid out against revision B's corr output delay of 3.9 ns, which also holds the base's
+# 3.2 ns. Its lanes are narrower, which leaves the output registers further from their pins, and revision B may only
+# touch 3 % of the base's cells.
+SDC_compact := constraints/revb/func.sdc
+SDC := $(or $(SDC_$(VARIANT)),constraints/func.sdc)
 
 export FLOW_RESULTS := $(abspath $(PNR_DIR))
 export FLOW_NETLIST := $(abspath $(SYNTH_NETLIST))
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_THREADS := 8
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC) flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/pdn.tcl flow/regions.tcl flow/pins.tcl
-PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(SDC) flow/settings.tcl flow/macros.tcl flow/place.tcl \
+PLACE_INPUTS := $(PNR_DIR)/1_floorplan.odb $(SDC) $(SETTINGS) flow/macros.tcl flow/place.tcl \
   flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: ci-flow floorplan place picture check-floorplan check-floorplan-cases signoff-early FORCE
@@ -49,19 +63,20 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v $(PNR_DIR)/sc
 	$(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/2_place.log
 
 # PICTURE
-picture: doc/images/placed.png
+PICTURES := doc/images/$(if $(VARIANT),$(VARIANT)_)
+picture: $(PICTURES)placed.png
 
-doc/images/placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl flow/settings.tcl
+$(PICTURES)placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture.log
 	@test -s $@
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) flow/settings.tcl flow/cts.tcl
-ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/route.tcl
-HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/hold_eco.tcl
-FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) flow/settings.tcl flow/rc.tcl flow/fill.tcl flow/finish.tcl
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) $(SETTINGS) flow/cts.tcl
+ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/route.tcl
+HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/hold_eco.tcl
+FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill.tcl flow/finish.tcl
 
 .PHONY: cts route hold-eco finish gds layout picture-routed clock-figures clock-figures-case
 
@@ -125,9 +140,9 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def flow/gds.py
 	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNR_DIR)/5_final_gds.log
 	@test -s $@
 
-picture-routed: doc/images/routed.png
+picture-routed: $(PICTURES)routed.png
 
-doc/images/routed.png: $(PNR_DIR)/5_final.def flow/picture.tcl flow/settings.tcl
+$(PICTURES)routed.png: $(PNR_DIR)/5_final.def flow/picture.tcl $(SETTINGS)
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR_DIR)/picture_routed.log
@@ -207,8 +222,8 @@ spare-cells-case: $(SPARE_INPUTS)
 
 # EARLY SIGN-OFF
 signoff-early: $(PNR_DIR)/2_place.def
-	@test -f signoff/gavdos_lin_170.toml || { echo "signoff/gavdos_lin_170.toml is missing"; exit 1; }
-	signoff run signoff/gavdos_lin_170.toml --early $(PNR_DIR)/2_place.def --out build/signoff_early
+	@test -f signoff/$(LEVEL).toml || { echo "signoff/$(LEVEL).toml is missing"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --early $(PNR_DIR)/2_place.def --out $(VARIANT_DIR)/signoff_early
 
 # CELL COUNTS
 CELL_COUNTS_DIR := build/notes
@@ -300,7 +315,7 @@ signoff-revb:
 
 signoff-run: $(PNR_DIR)/5_final.gds
 	@mkdir -p build
-	flock build/.signoff_lock signoff run signoff/gavdos_lin_170.toml --out build/signoff/gavdos_lin_170
+	flock build/.signoff_lock signoff run signoff/$(LEVEL).toml --out $(VARIANT_DIR)/signoff/$(LEVEL)
 
 signoff-scan-shift: $(PNR_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_DIR)/5_final.v
@@ -309,13 +324,13 @@ signoff-floorplan: $(PNR_DIR)/5_final.def
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(PNR_DIR)/5_final.def
 
 signoff-equivalence: $(PNR_DIR)/5_final.v
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/5_final.v EQUIVALENCE_DIR=build/equivalence_final
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/5_final.v EQUIVALENCE_DIR=$(VARIANT_DIR)/equivalence_final
 
 # HAND-OFF VIEWS
 # The SDC of each mode is written out from the final layout with every port budget's clock and reference pin by
 # name, so that the chip top reads it without the sign-off helper. The views are timed from it in one session per
 # corner, so that each Liberty view carries its own corner's delays.
-HANDOFF_DIR := build/handoff/base
+HANDOFF_DIR := $(VARIANT_DIR)/handoff/base
 HANDOFF_MODES := func shift
 
 handoff: handoff-base handoff-revb

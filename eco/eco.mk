@@ -4,14 +4,14 @@
 # so it restores the includer's at the end.
 eco_saved_goal := $(.DEFAULT_GOAL)
 
-REVB_BASE ?= build/pnr
-REVB_DIR ?= build/revb
-REVB_SIGNOFF_DIR ?= build/signoff/gavdos_lin_170_revb
-REVB_HANDOFF_DIR ?= build/handoff/revb
+REVB_BASE ?= $(VARIANT_DIR)/pnr
+REVB_DIR ?= $(VARIANT_DIR)/revb
+REVB_SIGNOFF_DIR ?= $(VARIANT_DIR)/signoff/$(LEVEL)_revb
+REVB_HANDOFF_DIR ?= $(VARIANT_DIR)/handoff/revb
 REVB_FIXED_CELLS ?= 0
 REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
-  flow/settings.tcl flow/rc.tcl flow/fill.tcl eco/revb.tcl
+  $(SETTINGS) flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
 .PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-equivalence revb-power-breakdown \
   revb-gate-activity check-revb-sdc \
@@ -52,7 +52,7 @@ revb-signoff: revb
 
 revb-signoff-run: $(REVB_DIR)/5_final.gds $(REVB_BASE)/5_final.def $(REVB_BASE)/5_final.v
 	@mkdir -p build
-	flock build/.signoff_lock signoff run signoff/gavdos_lin_170_revb.toml -D base=$(REVB_BASE) -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)
+	flock build/.signoff_lock signoff run signoff/$(LEVEL)_revb.toml -D base=$(REVB_BASE) -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)
 
 revb-scan-shift: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_DIR)/5_final.v CHAINS=$(REVB_BASE)/scan_chains.txt \

@@ -187,10 +187,87 @@ foreach name [lsort -unique $leaf_cells] {
 }
 estimate_parasitics -placement
 
+# A pin that this leaves short of the least advance, with a margin for the
+# repairs and routes that follow, moves up one more level, through a clock
+# buffer only.
+set raised 0
+dict for {name figures} [sram_advances] {
+  if {[lindex $figures 0] >= $clock_sram_advance + $sram_advance_margin} {
+    continue
+  }
+  set iterm [$block findITerm $name]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [[lindex $inputs 0] getNet]
+  puts [format "SRAM clock %s: advance %.3f ns, raised one more level" $name [lindex $figures 0]]
+  incr raised
+}
+if {$raised} {
+  estimate_parasitics -placement
+}
+
+# Each delay buffer of a pass takes the size, or is taken out again, that
+# leaves its pin the most room inside the three bounds: the least advance with
+# its margin, the most advance, and the skew bound.
+proc size_sram_delays {buffers earliest_allowed} {
+  global block sram_clock_buffer_sizes clock_sram_advance sram_advance_margin sram_advance_max
+  set least [expr {$clock_sram_advance + $sram_advance_margin}]
+  set best [dict create]
+  dict for {pin entry} $buffers {
+    lassign $entry buffer advance arrival
+    dict set best $pin [list none [expr {min($advance - $least, $sram_advance_max - $advance, $arrival - $earliest_allowed)}]]
+  }
+  foreach size $sram_clock_buffer_sizes {
+    dict for {pin entry} $buffers {
+      set inst [$block findInst [lindex $entry 0]]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      $inst setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    set figures [sram_advances]
+    dict for {pin entry} $buffers {
+      lassign [dict get $figures $pin] advance arrival
+      set room [expr {min($advance - $least, $sram_advance_max - $advance, $arrival - $earliest_allowed)}]
+      if {$room > [lindex [dict get $best $pin] 1]} {
+        dict set best $pin [list $size $room]
+      }
+    }
+  }
+  dict for {pin entry} $buffers {
+    lassign [dict get $best $pin] size room
+    set inst [$block findInst [lindex $entry 0]]
+    $inst setDoNotTouch 0
+    if {$size eq "none"} {
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      set iterm [$block findITerm $pin]
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      $inst setDoNotTouch 1
+    }
+    puts [format "SRAM clock %s: delay %s, %.3f ns inside the bounds" $pin $size $room]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # A pin that is still too early after one delay buffer gets a second.
 for {set pass 1} {$pass <= $sram_delay_buffers} {incr pass} {
   set earliest_allowed [expr {[latest_register] - $sram_skew_bound}]
   set added 0
+  set new_buffers [dict create]
   dict for {name figures} [sram_advances] {
     lassign $figures advance arrival
     if {$advance > $sram_advance_max || $arrival < $earliest_allowed} {
@@ -198,12 +275,16 @@ for {set pass 1} {$pass <= $sram_delay_buffers} {incr pass} {
         -net_name sram_clock]
       set_dont_touch $buffer
       incr added
+      dict set new_buffers $name [list [get_full_name $buffer] $advance $arrival]
     }
     puts [format "SRAM clock %s: advance %.3f ns at pass %d%s" $name $advance $pass \
       [expr {$advance > $sram_advance_max || $arrival < $earliest_allowed ? ", delay buffer added" : ""}]]
   }
   detailed_placement
   estimate_parasitics -placement
+  if {$added && [llength $sram_clock_buffer_sizes]} {
+    size_sram_delays $new_buffers $earliest_allowed
+  }
   if {!$added} {
     break
   }

@@ -1,6 +1,6 @@
 proc sram_plan {} {
   global coef_master resid_master macro_phase_regex phase_top_to_bottom
-  global wave_band_rows pin_channel south_strip macro_halo_y west_corridor
+  global wave_band_rows pin_channel channel_from_table_top south_strip macro_halo_y west_corridor
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -46,9 +46,15 @@ proc sram_plan {} {
     set y [expr {$cursor - [[$coef getMaster] getHeight]}]
     set y [expr {$y0 + (($y - $y0) / $row_height) * $row_height}]
     dict set plan [$coef getName] [list $x $y R0]
-    set floor [expr {$y - round($pin_channel * $dbu)}]
-    set floor [expr {$y0 + (($floor - $y0) / $row_height) * $row_height}]
-    set y [expr {$floor - [[$resid getMaster] getHeight]}]
+    if {$channel_from_table_top} {
+      # The channel is measured from the residual table's top, which then
+      # needs no whole row of its own.
+      set y [expr {$y - round($pin_channel * $dbu) - [[$resid getMaster] getHeight]}]
+    } else {
+      set floor [expr {$y - round($pin_channel * $dbu)}]
+      set floor [expr {$y0 + (($floor - $y0) / $row_height) * $row_height}]
+      set y [expr {$floor - [[$resid getMaster] getHeight]}]
+    }
     set y [expr {$y0 + (($y - $y0) / $row_height) * $row_height}]
     dict set plan [$resid getName] [list $x $y MX]
     set cursor [expr {$y - $gap}]

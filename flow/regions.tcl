@@ -110,6 +110,9 @@ set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 set core_height [$core dy]
 set band_height [expr {[$core yMax] - $column_y1 - $halo_y}]
+if {$wave_region_rows} {
+  set band_height [expr {$wave_region_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+}
 
 set interp_x0 [expr {$column_x1 + $halo_x + [box_width $area free $core_height]}]
 set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$column_y1 - $column_y0}]]}]
@@ -119,10 +122,22 @@ set lane_width [expr {([$core xMax] - $lms_x1) / 4 / $site_width * $site_width}]
 set wave2_x0 [expr {[$core xMax] - [box_width $area wave2 $band_height]}]
 set wave_y0 [expr {[$core yMax] - $band_height}]
 
+# Without a strip under the column, the ring node takes the south-west corner
+# of the logic area, under the free strip and the interpolator.
+if {$south_strip > 0} {
+  set south_box [list [$core xMin] [$core yMin] $column_x1 $column_y0]
+  set interp_box [list $interp_x0 $column_y0 $interp_x1 $column_y1]
+} else {
+  set south_x0 [expr {$column_x1 + $halo_x}]
+  set south_y1 [expr {[$core yMin] + [box_width $area south [expr {$interp_x1 - $south_x0}]]}]
+  set south_box [list $south_x0 [$core yMin] $interp_x1 $south_y1]
+  set interp_box [list $interp_x0 $south_y1 $interp_x1 [expr {min($column_y1, $wave_y0)}]]
+}
+
 set boxes [dict create \
-  interp [list $interp_x0 $column_y0 $interp_x1 $column_y1] \
+  interp $interp_box \
   lms    [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]] \
-  south  [list [$core xMin] [$core yMin] $column_x1 $column_y0] \
+  south  $south_box \
   wave1  [list $interp_x0 $wave_y0 [expr {$interp_x0 + [box_width $area wave1 $band_height]}] [$core yMax]] \
   wave2  [list $wave2_x0 $wave_y0 [$core xMax] [$core yMax]]]
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -46,6 +46,7 @@ set phase_top_to_bottom {0 1 2 3}
 set wave_band_rows 16                  ;# 60.48 um, room for the wave_in pins
 set macro_phase_regex {\[?([0-3])\]?[^0-9]*$}
 set pin_channel 90.0                   ;# shared by a pair, about 280 nets leave it on Metal3 and Metal5
+set channel_from_table_top 0           ;# 0: the channel's floor is a row boundary, the table stands under it
 set south_strip 60.0                   ;# ring node and its 111 west-edge ports
 set macro_halo_x 5.0
 set west_corridor 20.16                ;# 42 sites of upright tracks for the write buses past the tables' west ends
@@ -54,9 +55,13 @@ set macro_halo_y 3.78
 # PINS
 set pin_layer_ns Metal2
 set pin_layer_ew Metal3
+set west_pin_layer Metal3
 set wave_pin_pitch 0.84
 set revb_north_span 300.0
 set clock_pin_fraction 0.45
+set test_pin_origin die                ;# die: from the west die corner; column: from the table column's east edge
+set test_pin_span {40.0 200.0}         ;# um, under the south strip
+set corr_lane3_over_lane2 1            ;# lane 3 lies under the revision B span
 
 # POWER GRID
 set rail_width 0.44
@@ -84,6 +89,7 @@ set region_patterns {
   wave1  {^wave_stage1}
   wave2  {^wave_stage2}
 }
+set wave_region_rows 0                 ;# 0: the wave regions fill the band over the column
 
 # SCAN
 set scan_enable_port scan_en
@@ -129,8 +135,10 @@ set clock_skew_target 0.6
 # tree came later, and the SRAM clock pins no longer reached 0.368 ns of advance.
 set clock_tree_skew 0.45
 set clock_sram_advance 0.368            ;# ns, SRAM clock pin ahead of its read registers, the least of release 1.2
+set sram_advance_margin 0.05           ;# ns, kept over it at the tree for the repairs and routes that follow
 set clock_sink_slew 0.16                ;# ns at the slow corner, keeps every clock pin under 150 ps at typical
 set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffer_sizes {}           ;# sizes that a delay buffer may take; none: it stays as inserted
 set sram_delay_buffers 2               ;# at most, in front of one SRAM clock pin
 set sram_advance_max 0.55              ;# ns, above it an SRAM clock pin gets a delay buffer
 set sram_skew_bound 0.55                ;# ns below the latest register, inside the 0.6 ns skew target
@@ -171,3 +179,10 @@ set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance_ff {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}   ;# VDD to VSS at typical, make decap-capacitance
+
+# VARIANT
+# A variant of the flow, such as the compact derivative, keeps the settings that differ in a folder of its own,
+# read after these.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] $::env(FLOW_VARIANT) settings.tcl]
+}

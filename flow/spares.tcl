@@ -200,9 +200,12 @@ dict for {name box} [pin_channels] {
       [expr {[lindex $box 1] + $row_height / 2}]
   }
 }
-set strip_north [expr {$column_south - round($macro_halo_y * $dbu)}]
-set strip_rows [expr {($strip_north - $south) / $row_height}]
-lappend bands south [list [$core xMin] $south $west $strip_north] [expr {$south + ($strip_rows / 2) * $row_height + $row_height / 2}]
+if {$south_strip > 0} {
+  set strip_north [expr {$column_south - round($macro_halo_y * $dbu)}]
+  set strip_rows [expr {($strip_north - $south) / $row_height}]
+  lappend bands south [list [$core xMin] $south $west $strip_north] \
+    [expr {$south + ($strip_rows / 2) * $row_height + $row_height / 2}]
+}
 set west_cells 0
 set west_groups 0
 foreach {band box centre_y} $bands {

@@ -1,7 +1,7 @@
 # GATE ACTIVITY
 # Release 2.0's RTL is read from git at ACTIVITY_RELEASE. Each row of scripts/gate_groups.csv names a gate, its
 # register group and the group's load condition in release 2.0, written in that RTL's names relative to the unit.
-ACTIVITY_DIR ?= build/gate_activity
+ACTIVITY_DIR ?= $(VARIANT_DIR)/gate_activity
 ACTIVITY_TABLE := scripts/gate_groups.csv
 ACTIVITY_RELEASE := d1cd8e8
 # Release 2.0's run is kept in tests/cases, so that the check needs no git history. make gate-activity-reference
@@ -10,7 +10,7 @@ ACTIVITY_REFERENCE := tests/cases/gate_activity_release_2_0
 ACTIVITY_BENCH := tb/gavdos_lin_model.sv tb/gavdos_lin_tb.sv
 ACTIVITY_PLUSARGS := +test=workload +period_ns=5.882
 
-gate-activity-netlist: NETLIST = build/pnr/5_final.v
+gate-activity-netlist: NETLIST = $(VARIANT_DIR)/pnr/5_final.v
 
 .PHONY: gate-activity gate-activity-netlist gate-activity-case gate-activity-reference gate-activity-reference-check
 

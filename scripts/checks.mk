@@ -1,5 +1,5 @@
 # OWN CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(VARIANT_DIR)/checks
 CHECK_TIMEOUT := 1800
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,8 +14,8 @@ KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # SCAN SHIFT
 # NETLIST already names the synthesized netlist for the equivalence check, so the scan targets set a
 # default of their own. A NETLIST given on the command line still takes precedence.
-scan-shift scan-shift-case: NETLIST = build/pnr/2_place.v
-CHAINS ?= build/pnr/scan_chains.txt
+scan-shift scan-shift-case: NETLIST = $(VARIANT_DIR)/pnr/2_place.v
+CHAINS ?= $(VARIANT_DIR)/pnr/scan_chains.txt
 SCAN_CHAIN_COUNT := 8
 
 # $(call scan_shift_run,NETLIST,LOG) shifts both patterns through every chain of NETLIST.
@@ -119,8 +119,8 @@ bench-saturation:
 # make layout revb. With that build, make pin-tables PIN_TABLE_BASE_DEF=... PIN_TABLE_REVB_DEF=... writes them again.
 PIN_TABLE_BASE := tests/cases/pins_release_1_2_base.csv
 PIN_TABLE_REVB := tests/cases/pins_release_1_2_revb.csv
-PINS_DEF ?= build/pnr/5_final.def
-PINS_REVB_DEF ?= build/revb/5_final.def
+PINS_DEF ?= $(VARIANT_DIR)/pnr/5_final.def
+PINS_REVB_DEF ?= $(VARIANT_DIR)/revb/5_final.def
 
 .PHONY: pin-tables check-pins check-revb-pins-table check-pins-cases
 
@@ -159,10 +159,10 @@ check-pins-cases: $(PINS_DEF)
 # POWER BREAKDOWN
 # A reference run is read only when POWER_REFERENCE_DIR names its sign-off folder. Its DEF defaults to the copy
 # that sign-off keeps in the run folder, which is the same file as that build's build/pnr/5_final.def.
-POWER_DIR ?= build/signoff/gavdos_lin_170
-POWER_DEF ?= build/pnr/5_final.def
+POWER_DIR ?= $(VARIANT_DIR)/signoff/$(LEVEL)
+POWER_DEF ?= $(VARIANT_DIR)/pnr/5_final.def
 POWER_REFERENCE_DEF ?= $(POWER_REFERENCE_DIR)/layout/final.def
-POWER_NOTE ?= build/notes/power_breakdown.rst
+POWER_NOTE ?= $(VARIANT_DIR)/notes/power_breakdown.rst
 POWER_RUN = $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json $(POWER_DEF)
 
 .PHONY: power-breakdown power-breakdown-case
