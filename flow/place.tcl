@@ -180,6 +180,19 @@ foreach port [$block getBTerms] {
   }
 }
 
+# PORT NAMES
+# Synthesis ties every scan_out to one constant net named after scan_out[0].
+# Once each port has its own buffered net, a net that still carries a port's
+# name without reaching the port is renamed, since a netlist reader then takes
+# it for the port's own net, with the tie as a second driver.
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net ne "NULL" && $net ne [$port getNet]} {
+    $net rename constant_[regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+    puts "Net [$port getName] no longer reaches its port, renamed [$net getName]"
+  }
+}
+
 # TIMING
 estimate_parasitics -placement
 tee -variable setup_log {check_setup -verbose}
