@@ -13,7 +13,7 @@ REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
   $(SETTINGS) flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
-.PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-equivalence revb-power-breakdown \
+.PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-floorplan revb-floorplan-case revb-equivalence revb-power-breakdown \
   revb-gate-activity check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb
 
@@ -45,6 +45,7 @@ $(REVB_DIR)/5_final.gds: $(REVB_DIR)/5_final.def flow/gds.py
 # SIGN-OFF
 # The base's layout and netlist are the start of the frozen check and the reference of the equivalence check.
 REVB_SIGNOFF_STEPS := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift revb-clock-figures \
+  revb-floorplan revb-floorplan-case \
   check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence
 
 revb-signoff: revb
@@ -62,6 +63,23 @@ revb-clock-figures: $(REVB_DIR)/5_final.odb
 	CLOCK_DB=$(abspath $<) CLOCK_FIGURES=$(abspath $(REVB_DIR))/reports/clock_figures.txt \
 	  FLOW_SDC=$(abspath constraints/revb/func.sdc) $(STA) scripts/clock_figures.tcl 2>&1 \
 	  | tee $(REVB_DIR)/clock_figures.log
+
+# The floorplan, scan and spare check, with wave_out planned in the span at the north edge's east end.
+revb-floorplan: $(REVB_DIR)/5_final.def
+	CHECK_DEF=$(abspath $<) CHECK_REVB=1 $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(REVB_DIR)/check_floorplan.log
+
+# The bad case moves wave_out[0] west of the span, which must fail for that reason.
+revb-floorplan-case: $(REVB_DIR)/5_final.def
+	@mkdir -p $(REVB_DIR)/cases
+	@CASE_IN=$(abspath $<) CASE_OUT=$(abspath $(REVB_DIR))/cases/revb_wave_out_west_of_span.def \
+	  $(PNR) tests/cases/revb_wave_out_west_of_span.tcl > $(REVB_DIR)/cases/revb_wave_out_west_of_span.make.log 2>&1 \
+	  || { echo "revb_wave_out_west_of_span: no bad input made"; exit 1; }
+	@if CHECK_DEF=$(abspath $(REVB_DIR))/cases/revb_wave_out_west_of_span.def CHECK_REVB=1 $(PNR) \
+	    scripts/check_floorplan.tcl > $(REVB_DIR)/cases/revb_wave_out_west_of_span.log 2>&1; then \
+	  echo "revb_wave_out_west_of_span: the check passed a bad input"; exit 1; fi
+	@grep -q 'west of the revision B span' $(REVB_DIR)/cases/revb_wave_out_west_of_span.log \
+	  || { echo "revb_wave_out_west_of_span: failed, but not west of the span"; exit 1; }
+	@echo "revb_wave_out_west_of_span: rejected (west of the revision B span)"
 
 revb-equivalence: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(REVB_DIR)/5_final.v

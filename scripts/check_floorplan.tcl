@@ -43,10 +43,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {[$core dx] * double([$core dy])}]
 set now [expr {($cell_area + $macro_area) / $core_area}]
 set utilization [expr {$routed ? $now : ($cell_area * (1.0 + $growth_repair) + $macro_area) / $core_area}]
-puts [format "Die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um, aspect %.3f" \
+puts [format "Die %.2f x %.2f um (%.0f um2), core %.2f x %.2f um (%d rows), aspect %.3f" \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
   [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}] \
-  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
+  [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] \
+  [expr {[$core dy] / [[[lindex [$block getRows] 0] getSite] getHeight]}] $aspect]
 if {$routed} {
   puts [format "Utilization %.1f%% (cells without fill and decap, and SRAMs, over the core)" [expr {100.0 * $now}]]
 } else {
@@ -153,7 +154,9 @@ if {[dict size $tables] == 8 && $order eq $planned_order} {
       lappend faults "$others cells of other logic in the pin channel of phase $phase"
     }
   }
-  dict set band_boxes south [list [$core xMin] [$core yMin] $channel_x1 [expr {[$previous yMin] - $halo_y}]]
+  if {$south_strip > 0} {
+    dict set band_boxes south [list [$core xMin] [$core yMin] $channel_x1 [expr {[$previous yMin] - $halo_y}]]
+  }
   if {[$previous yMin] - [$core yMin] < round($south_strip * $dbu)} {
     lappend faults [format "the south strip is %.2f um tall, planned %.2f um" \
       [expr {([$previous yMin] - [$core yMin]) / double($dbu)}] $south_strip]
@@ -161,11 +164,27 @@ if {[dict size $tables] == 8 && $order eq $planned_order} {
 }
 
 # PORTS
-set edge_plan {
-  adc_* south  corr_* north  wave_in* west  wave_out* east  ref_* west  sens_* west  ring_* west
-  clk south  rst_n south  scan_* south  test_mode south
+# Revision B (CHECK_REVB=1) moves wave_out into its span at the east end of
+# the north edge.
+set revision_b [expr {[info exists ::env(CHECK_REVB)] && $::env(CHECK_REVB)}]
+set edge_plan [list adc_* south corr_* north wave_in* west wave_out* [expr {$revision_b ? "north" : "east"}] \
+  ref_* west sens_* west ring_* west clk south rst_n south scan_* south test_mode south]
+set pin_layers [lsort -unique [list $pin_layer_ns $pin_layer_ew $west_pin_layer Metal4]]
+
+# Where the table column reaches the south or north core edge, no pin of that
+# edge may stand over it.
+set covered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$core yMin] + $row_height} {
+      lappend covered south [$box xMin] [$box xMax]
+    }
+    if {[$box yMax] > [$core yMax] - $row_height} {
+      lappend covered north [$box xMin] [$box xMax]
+    }
+  }
 }
-set pin_layers [list $pin_layer_ns $pin_layer_ew Metal4]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -200,8 +219,18 @@ foreach bterm [$block getBTerms] {
       if {$edge ne $planned} {
         lappend faults "$name is on the $edge edge, not on its planned edge ($planned): wrong edge"
       }
-      if {$edge eq "north" && [$box xMax] > [$die xMax] - round($revb_north_span * $dbu)} {
+      set in_span [expr {$edge eq "north" && [$box xMax] > [$die xMax] - round($revb_north_span * $dbu)}]
+      if {$in_span && !($revision_b && [string match wave_out* $name])} {
         lappend faults "$name lies in the revision B span of the north edge"
+      }
+      if {$revision_b && [string match wave_out* $name] && $edge eq "north" &&
+          [$box xMin] < [$die xMax] - round($revb_north_span * $dbu)} {
+        lappend faults "$name lies west of the revision B span of the north edge"
+      }
+      foreach {covered_edge x0 x1} $covered {
+        if {$edge eq $covered_edge && [$box xMax] > $x0 && [$box xMin] < $x1} {
+          lappend faults "$name stands on the $edge edge over the table column"
+        }
       }
       if {$layer ni $pin_layers} {
         lappend faults "$name is on $layer"
@@ -436,7 +465,7 @@ foreach inst [$block getInsts] {
     set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
   }
 }
-set areas {east channels south}
+set areas [expr {$south_strip > 0 ? {east channels south} : {east channels}}]
 foreach area $areas {
   dict set farthest $area 0
   dict set farthest_name $area ""
@@ -471,7 +500,9 @@ foreach inst [$block getInsts] {
 }
 puts [format "Spare cells: %d in %d groups (%d east of the column, %d west of it), %d spare flops" \
   $spare_cells [dict size $groups] $grid_groups [expr {[dict size $groups] - $grid_groups}] $spare_flops]
-foreach area $areas label {"east of the column" "in the pin channels" "in the south strip"} {
+set labels {east "east of the column" channels "in the pin channels" south "in the south strip"}
+foreach area $areas {
+  set label [dict get $labels $area]
   puts [format "Registers %s: %d, the farthest %.1f um from a group (%s)" $label [dict get $served $area] \
     [expr {[dict get $farthest $area] / double($dbu)}] [dict get $farthest_name $area]]
   if {[dict get $farthest $area] > round($spare_reach * $dbu)} {
