@@ -10,6 +10,7 @@ LEVEL := $(or $(LEVEL_$(VARIANT)),gavdos_lin_170)
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/pin_plan.mk
 include scripts/activity.mk
 include eco/eco.mk
 
@@ -174,9 +175,11 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(abspath $(CHECK_DEF)) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/check_floorplan.log
 
 # Each bad case must make the check fail, and for its own reason (after the colon).
+# The derivative's table column reaches the south edge, where the mainline had its test ports.
+CASES_compact := test_pin_under_column:over_the_table_column
 CASES := pin_on_wrong_edge:wrong_edge table_unmirrored:orientation cell_in_channel:other_logic \
   spare_group_missing:spare_groups spare_group_moved:from_the_nearest_group \
-  spare_flop_unclocked:not_on_the_clk_tree spare_channel_group_moved:outside_its_pin_channel
+  spare_flop_unclocked:not_on_the_clk_tree spare_channel_group_moved:outside_its_pin_channel $(CASES_$(VARIANT))
 
 check-floorplan-cases: $(PNR_DIR)/2_place.def
 	@mkdir -p $(PNR_DIR)/cases
@@ -255,10 +258,12 @@ cell-counts-case: $(SYNTH_NETLIST)
 # Each step runs even when an earlier one failed, and the summary line counts them.
 CI_STEPS := tools-check-case ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases \
   ci-pins scan-shift scan-shift-case four-state four-state-case gate-activity gate-activity-case check-revb-sdc \
-  check-revb-sdc-case decap-capacitance decap-capacitance-case
+  check-revb-sdc-case decap-capacitance decap-capacitance-case compact-ci-flow compact-ci-equivalence \
+  compact-signoff-early compact-check-floorplan compact-check-floorplan-cases compact-ci-pins
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-signoff ci-equivalence ci-pins
+.PHONY: ci ci-signoff ci-equivalence ci-pins compact-ci-flow compact-ci-equivalence compact-signoff-early \
+  compact-check-floorplan compact-check-floorplan-cases compact-ci-pins
 
 # $(call run_steps,STEPS) runs each step, counts passes and failures, and fails if any step failed.
 define run_steps
@@ -282,11 +287,20 @@ ci-signoff:
 	signoff run signoff/gavdos_lin_170.toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci-equivalence: $(PNR_DIR)/2_place.v
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/2_place.v
+	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_DIR)/2_place.v EQUIVALENCE_DIR=$(VARIANT_DIR)/equivalence
 
 # The pins are final from the floorplan on, so the placed DEF is held to release 1.2's.
 ci-pins: $(PNR_DIR)/2_place.def
 	$(MAKE) --no-print-directory check-pins check-pins-cases PINS_DEF=$(PNR_DIR)/2_place.def
+
+# The derivative in CI: its flow through global placement, the proof of its netlist, early sign-off, floorplan check
+# and pin plan.
+compact-ci-flow compact-ci-equivalence compact-signoff-early compact-check-floorplan compact-check-floorplan-cases:
+	$(MAKE) --no-print-directory VARIANT=compact $(patsubst compact-%,%,$@)
+
+compact-ci-pins:
+	$(MAKE) --no-print-directory VARIANT=compact check-pin-plan check-pin-plan-cases \
+	  PINS_DEF=build/compact/pnr/2_place.def
 
 # SIGN-OFF
 # make signoff builds the base and revision B through GDS from a clean checkout. It then runs the whole sign-off and
@@ -308,10 +322,28 @@ signoff: layout revb
 	status=$$?; echo "sign-off groups: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 signoff-base:
-	$(call run_steps,$(SIGNOFF_STEPS))
+	$(call run_steps,$(or $(SIGNOFF_STEPS_$(VARIANT)),$(SIGNOFF_STEPS)))
 
 signoff-revb:
-	$(call run_steps,$(REVB_SIGNOFF_STEPS) handoff-revb)
+	$(call run_steps,$(or $(REVB_SIGNOFF_STEPS_$(VARIANT)),$(REVB_SIGNOFF_STEPS)) handoff-revb)
+
+# COMPACT DERIVATIVE
+# make signoff-compact is make signoff for the derivative. Its RTL is the mainline's, so the steps that judge the RTL
+# alone (four-state reset, counter saturation, the release 2.0 proof and workload run) stay with the mainline. The
+# pin checks hold the layouts to the derivative's own pin plan instead of release 1.2's pins.
+SIGNOFF_STEPS_compact := signoff-run power-breakdown power-breakdown-case gate-activity-netlist signoff-scan-shift \
+  clock-figures signoff-floorplan check-floorplan-cases check-pin-plan check-pin-plan-cases signoff-equivalence \
+  handoff-base check-handoff-sdc-cases
+REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift \
+  revb-clock-figures revb-floorplan revb-floorplan-case check-revb-pins check-revb-pins-cases check-revb-pin-plan check-revb-sdc \
+  check-revb-sdc-case revb-equivalence
+
+.PHONY: signoff-compact
+
+signoff-compact:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory VARIANT=compact signoff; \
+	status=$$?; echo "make signoff-compact: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 signoff-run: $(PNR_DIR)/5_final.gds
 	@mkdir -p build

@@ -18,8 +18,9 @@ set channel_from_table_top 1
 
 # PINS
 # Only Metal5 crosses the tables, so the west-edge ports are on Metal5. The
-# reserve at the north-east corner holds revision B's 72 wave_out pins at
-# 0.84 um (60.5 um) and leaves every lane its own stretch of the north edge.
+# reserve at the north-east corner holds revision B's 72 wave_out pins at two
+# Metal2 tracks (68.2 um) and leaves every lane its own stretch of the north
+# edge. Lane 3 keeps 37 um of it, so its corr pins stand 2.4 um apart.
 set west_pin_layer Metal5
 set revb_north_span 120.0
 set corr_lane3_over_lane2 0
