@@ -52,6 +52,16 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # HOLD
 tee -file $reports/4_hold_before.rpt {report_checks -path_delay min -corner fast -group_path_count 5 -digits 3}
 repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
+
+# SETUP
+# Where a hold cell has slowed a path past its setup, as on an input that
+# crosses the table column, the path is repaired on the same terms, and hold
+# once more after it.
+if {$eco_setup_repair} {
+  tee -file $reports/4_hold_setup_before.rpt {report_checks -path_delay max -corner slow -group_path_count 5 -digits 3}
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_size_down
+}
 set added {}
 set resized 0
 foreach inst [$block getInsts] {

@@ -153,6 +153,7 @@ set route_slew_margin 40               ;# percent
 set eco_hold_margin 0.05               ;# ns, on extracted routes
 set eco_slew_margin 20                 ;# percent, on extracted routes
 set eco_setup_margin 0.05              ;# ns, kept in hand by revision B's repair for the routes that follow it
+set eco_setup_repair 0                 ;# 1: the hold ECO also repairs setup on extracted routes
 
 # ROUTING
 # The detailed router takes seconds here, so the reserves that speed it up on

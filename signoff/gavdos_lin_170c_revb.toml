@@ -95,10 +95,10 @@ except = [
 reason = "revision B moves wave_out from the east edge to the east end of the north edge"
 
 # Cells added, resized and moved by the ECO, together at most 3 % of the
-# base's instances. The derivative's routed base has 49,151 instances without
+# base's instances. The derivative's routed base has 49,164 instances without
 # fill and decaps (the 1,072 spare cells and the 8 SRAMs among them), as
 # eco/revb.tcl counts them in reports/revb_summary.rpt. 3 % of that is
-# 1,474.5.
+# 1,474.9.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"

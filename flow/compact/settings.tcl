@@ -2,8 +2,8 @@
 # The core's height is the table column's: four facing pairs of 73 rows, three
 # gap rows and six rows over the column for its keep-out and the supply
 # straps. The width keeps 1.6:1. With the core margin the die is 1,844.16 x
-# 1,160.46 um (2,140,072 um2); a 302nd row would leave 160 um2 under the
-# specification's die area, a 303rd would pass it.
+# 1,160.46 um (2,140,074 um2). A 302nd row would still fit the specification's
+# die area (2,147,045 um2 at this width), a 303rd would not (2,154,016 um2).
 set core_sites 3800                    ;# 1,824.00 um
 set core_rows 301                      ;# 1,137.78 um
 set target_utilization 0.62            ;# cells and SRAMs over the core
@@ -39,3 +39,9 @@ set wave_region_rows 16                ;# 60.48 um
 # advance and the skew bound. A delay buffer therefore takes the size that
 # fits it best.
 set sram_clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# TIMING REPAIR
+# Hold repair on the sensor inputs, which cross the table column to the
+# interpolator, left a 0.65 ns delay cell on sens_valid's path and missed its
+# setup by 42 ps at sign-off, so the hold ECO repairs setup too.
+set eco_setup_repair 1
