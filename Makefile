@@ -79,7 +79,7 @@ ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/route.t
 HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/hold_eco.tcl
 FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill.tcl flow/finish.tcl
 
-.PHONY: cts route hold-eco finish gds layout picture-routed clock-figures clock-figures-case
+.PHONY: cts route hold-eco finish gds layout picture-routed picture-congestion clock-figures clock-figures-case
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -139,6 +139,16 @@ $(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def flow/gds.py
 	timeout 1800 klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
 	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNR_DIR)/5_final_gds.log
+	@test -s $@
+
+# The placed layout with the gcells that the first global route left over capacity.
+picture-congestion: $(PICTURES)congestion.png
+
+$(PICTURES)congestion.png: $(PNR_DIR)/2_place.def $(PNR_DIR)/4_route.odb flow/picture.tcl $(SETTINGS)
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_CONGESTION=$(abspath $(PNR_DIR))/reports/4_route_congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 \
+	  | tee $(PNR_DIR)/picture_congestion.log
 	@test -s $@
 
 picture-routed: $(PICTURES)routed.png

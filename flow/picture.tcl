@@ -33,6 +33,27 @@ dict for {group points} $groups {
   odb::dbObstruction_create $block $marker_layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
 }
 
+# CONGESTION MARKERS
+# With PICTURE_CONGESTION naming a global route's congestion report, a 20 um
+# TopMetal1 obstruction marks each gcell that it lists over its capacity.
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  set report [open $::env(PICTURE_CONGESTION)]
+  set marked 0
+  set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
+  foreach line [split [read $report] \n] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+      set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+      set half [expr {round(10.0 * $dbu)}]
+      odb::dbObstruction_create $block $tech_layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] \
+        [expr {$y + $half}]
+      incr marked
+    }
+  }
+  close $report
+  puts "Congestion markers: $marked gcells over capacity"
+}
+
 save_image -width 1200 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
