@@ -1429,6 +1429,130 @@ routed base with the 3 % goal. Because the specification's corr_* budget of
 the revision's constraints. ``make check-revb-pins`` compares its pins with
 the base's and ``make check-revb-pins-table`` with release 1.2's revision B.
 
+Compact derivative
+------------------
+
+The compact derivative (release 3.0) is release 2.1's RTL in a smaller die,
+for a chip that has the area but not the outline of the mainline. It keeps
+every target of release 2.1: 170 MHz and every timing budget in both modes at
+the three corners, at most 48.0 mW on the workload run, latency 7,
+throughput 4 and waveform bus 2, insertion at most 2.7 ns and skew at most
+0.6 ns with the SRAM advance, 3 % static drop per rail, signals on Metal1 to
+Metal5, a 1.6:1 rectangle with its long side east-west, the pins by name,
+edge and bit order, spare cells within 150 µm of every register, and both
+floorplan variants. Its die is at most 2,150,000 µm², 17.5 % under the
+mainline's 2,606,716 µm². It is signed off as ``gavdos_lin_170c`` and
+``gavdos_lin_170c-revb`` against the specification's own limits for it,
+and built by the mainline's scripts with ``make VARIANT=compact``, which
+reads flow/compact/settings.tcl after the mainline's settings. Nothing that
+the mainline builds changes with it.
+
+Outline. At 1.6:1 the core's height fixes its area, and the table column
+sets the height. A turned table would be 784.48 µm tall, and only Metal5
+crosses a table, so the column stays upright and every bus crosses it
+east-west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - rows
+     - 301: four pairs of 73, three gap rows, six rows over the column
+   * - core (301 rows of 3,800 sites)
+     - 1,824.00 x 1,137.78 µm, aspect 1.603
+   * - die, with the mainline's core margin
+     - 1,844.16 x 1,160.46 µm, 2,140,074 µm²
+   * - utilization, cells without fill and SRAMs over the core
+     - 62 % after routing
+   * - spare rows
+     - one: 302 rows give 2,147,045 µm², 303 rows 2,154,016 µm²
+
+Column. Each coefficient table stands on the first row boundary 90 µm above
+its residual table's top, which gives a channel of 90.62 µm (21 usable rows,
+one fewer than the mainline's 94.4 µm channel) and pairs of 73 rows. Measured
+from a row boundary as in the mainline, the channel would be 94.4 µm, the
+pairs 74 rows, and the die 2,192,240 µm² (design review, row C2). The
+lowest residual table stands on the core's south edge. The six rows over the
+column carry its keep-out and the supply straps and hold no cell. The
+waveform band and the south strip of the mainline are gone.
+
+Crossings. wave_in and every west-edge port (ring, reference, sensor,
+ring_clk, ring_rst_n) enter on Metal5 and cross the column over the tables,
+between the tables' Metal5 straps. A pin takes every other Metal5 track that
+no supply strap at the edge covers: wave_in from the top of the west edge
+down, the others from its bottom up, bit 0 the lowest of each bus. The
+corridor west of the tables keeps its write-bus trunks on Metal2 and Metal4.
+The ports' buffers stand east of the column, so each crossing is an
+unbuffered Metal5 wire of about 800 µm.
+
+Regions. East of the column the mainline's order stands: the free strip at
+the channel mouths (60 µm), the interpolator and the table arbiter (150 µm),
+the LMS unit (180 µm), then lanes 0 to 3 (156 µm each), each over the full
+height. The ring node and its reset synchronizer take the logic area's
+south-west corner under the free strip and the interpolator
+(210 x 100 µm), beside their west-edge ports. Waveform stage 1 takes a box of
+16 rows east of the free strip at the north edge, and stage 2 one at the
+north-east corner, over lane 3. The local density east of the column is
+about 55 %, against about 40 % in the mainline.
+
+Pins. Every pin keeps its mainline name, edge and bit order; positions follow
+the floorplan and stand in the pin plan tables (tests/cases/pins_compact_base.csv
+and pins_compact_revb.csv, written by ``make pin-plan-tables``).
+
+- corr_samples of every lane stand on the north edge over the lane itself,
+  corr_frame after lane 0's. Lane 3 ends 5 µm short of the reserve, so its
+  16 pins stand 2.4 µm apart.
+- The east-most 120 µm of the north edge is kept for revision B's 72
+  wave_out pins (68.2 µm at two Metal2 tracks), inside the edge's east third.
+  The mainline's 300 µm would leave lane 3 no north edge (row C1).
+- adc_samples stand under their lanes. The test ports, which the column now
+  covers at the mainline's 40 to 200 µm, stand 10 to 170 µm east of it.
+  clk and rst_n are at 0.57 of the die width, under the clock sinks'
+  centroid in the LMS strip.
+- West-edge ports are on Metal5, north and south pins on Metal2, wave_out
+  of the base on Metal3 on the east edge.
+
+``make check-pin-plan`` compares a layout's pins with the table, names every
+missing or extra pin and every move, and holds them to the plan's rules: a
+corr pin off its lane, a pin in the reserve, a revision B wave_out pin
+outside it, and a bus out of bit order each fail it.
+
+Power grid. The mainline's grid script, on the new outline: Metal5 and
+TopMetal1 straps at 75.6 µm, the tables' Metal5 straps at 14 µm, and the
+row-end VDD straps at x 821.865 and 1,830.78 µm. The drop analysis feeds
+the grid at the TopMetal1 straps' crossings with the chip's TopMetal2 straps
+as the integration notes assume (208 VDD and 168 VSS points).
+
+Spare cells. The grid east of the column is 7 x 8 groups at 144.9 x
+142.2 µm, so no point of it is more than 143.6 µm from a group centre, and
+each pin channel has four groups on its split line. There is no south strip
+and no group in it. 72 groups hold 1,072 cells with 72 flops on the tree.
+
+Clock tree. The tree builder keeps the mainline's settings (cluster size 8,
+skew bound 0.45 ns). A smaller bound was tried and made the read registers
+earlier against their SRAMs (run 50). In the smaller die the tree is
+shallower, so moving an SRAM clock pin one level up gave too little
+advance. A pin short of 0.368 ns plus 0.05 ns moves up one more level, and
+each delay buffer in front of an SRAM clock pin takes the size (x1 to x8, or
+none) that leaves the pin the most room between the least advance, the most
+advance and the skew bound. ring_clk enters on the west edge and crosses the
+column unbuffered to the ring node's tree.
+
+Closure. The derivative's base is placed, repaired and routed against
+revision B's constraints, whose corr output delay of 3.9 ns holds the
+base's 3.2 ns as well, because the narrower lanes left the output registers
+far from their pins and revision B missed 3.9 ns by 0.104 ns on a base made
+for 3.2 ns (run 51). Sign-off of the base reads the base's constraints. The
+hold ECO stage also repairs setup, new and resized cells only, since hold
+repair on the sensor inputs across the column left a delay cell on a setup
+path.
+
+Revision B on the derivative is the mainline's ECO script with the
+derivative's settings: wave_out on Metal2 in the 120 µm reserve, bit 0
+west-most, corr outputs at 3.9 ns, the tree frozen, at most 3 % of the
+derivative base's 49,164 instances touched (1,474).
+
 Release history
 ---------------
 

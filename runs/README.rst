@@ -498,6 +498,40 @@ fix stands beside each numbered run.
      - 0.0950
      - 0
      - 1,299,163
+   * - 49
+     - compact derivative, first floorplan and placement from the plan:
+       301 rows, die 2,140,074 µm², then the whole flow unchanged
+     - routed; flow's final setup +0.127, hold +0.082; own clock figures
+       fail (SRAM advance 0.360 ns)
+     - -1.138
+     - -56.51
+     - +0.082 (flow, fast)
+     - 0.0964
+     - 0
+     - 1,296,200 (62 %)
+   * - 50
+     - derivative: SRAM clock pins short of the least advance one more tree
+       level up, delay buffers sized to fit; builder skew bound 0.35 ns tried
+     - routed; own clock figures pass (SRAM advance 0.370 to 0.483 ns, skew
+       0.543 ns)
+     - -1.138
+     - -56.51
+     - +0.059 (flow, fast)
+     - 0.0964
+     - 0
+     - 1,296,200 (62 %)
+   * - 51
+     - derivative: base laid out against 3.9 ns corr outputs after revision
+       B missed by 0.104 ns; first whole sign-off; port-named tie net
+       renamed; hold ECO repairs setup
+     - sign-off, SIGNOFF FAIL (structure, slack -0.042 ns on sens_valid,
+       record), 39.33 mW; after the fixes the flow's final setup +0.069
+     - -0.524
+     - -48.35
+     - +0.100 (flow, fast)
+     - 0.0956
+     - 0
+     - 1,293,533 (62 %)
 
 Trial synthesis
 ---------------

@@ -99,3 +99,36 @@ gavdos_lin_170-revb,setup_slack_ns,0.100054
 gavdos_lin_170-revb,synth_cells,49601
 gavdos_lin_170-revb,timed_endpoints,21078
 gavdos_lin_170-revb,wire_length_um,3.38865e+06
+gavdos_lin_170c,bench_latency_cycles,7
+gavdos_lin_170c,bench_samples_per_cycle,4
+gavdos_lin_170c,bench_wave_latency_cycles,2
+gavdos_lin_170c,cell_area_um2,718854
+gavdos_lin_170c,core_area_um2,2.07531e+06
+gavdos_lin_170c,die_area_um2,2.14007e+06
+gavdos_lin_170c,excepted_endpoints,362
+gavdos_lin_170c,exceptions,15
+gavdos_lin_170c,hold_slack_ns,0.121444
+gavdos_lin_170c,max_delays_ns,5.882
+gavdos_lin_170c,period_ns,5.882
+gavdos_lin_170c,power_mw,39.3285
+gavdos_lin_170c,setup_slack_ns,0.195258
+gavdos_lin_170c,synth_cells,40956
+gavdos_lin_170c,timed_endpoints,21078
+gavdos_lin_170c,wire_length_um,3.26059e+06
+gavdos_lin_170c-revb,bench_latency_cycles,7
+gavdos_lin_170c-revb,bench_samples_per_cycle,4
+gavdos_lin_170c-revb,bench_wave_latency_cycles,2
+gavdos_lin_170c-revb,cell_area_um2,718854
+gavdos_lin_170c-revb,core_area_um2,2.07531e+06
+gavdos_lin_170c-revb,die_area_um2,2.14007e+06
+gavdos_lin_170c-revb,eco_cells_touched,0
+gavdos_lin_170c-revb,excepted_endpoints,362
+gavdos_lin_170c-revb,exceptions,15
+gavdos_lin_170c-revb,hold_slack_ns,0.121485
+gavdos_lin_170c-revb,max_delays_ns,5.882
+gavdos_lin_170c-revb,period_ns,5.882
+gavdos_lin_170c-revb,power_mw,39.3775
+gavdos_lin_170c-revb,setup_slack_ns,0.195258
+gavdos_lin_170c-revb,synth_cells,49017
+gavdos_lin_170c-revb,timed_endpoints,21078
+gavdos_lin_170c-revb,wire_length_um,3.26491e+06
