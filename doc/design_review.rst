@@ -862,3 +862,67 @@ does: in release 2.0 the registers behind the lanes' 16 gates drew 0.02 to
        included, and the block came to 40.4 mW, so none of these was needed.
      - Runs 44 to 46: sign-off power of each step with the power by cell
        kind, unit and register group, and the gate activity report
+
+Release 3.0
+-----------
+
+The compact derivative's plan was reviewed by reading before the work began,
+with the released design's documents and scripts: row counts and the die
+against the goal, pins against the edges, the Metal5 tracks over the table
+column, the crossing timing, the clock, the static drop, routing and spare
+reach. The reviewer found two faults, both of which held against the
+floorplan script's rounding and the pin rule. It also showed that the plan's
+reason for keeping the tables upright was wrong, since the macro allows R90,
+though the conclusion stands: a turned table is 784.48 µm tall, taller than
+the column of four pairs. The reviewer's own figures that held were 301 rows
+with 5.6 rows to spare in the column, 1.603:1, a die of about 2,140,000 µm²,
+utilization 62.5 %, about 1,070 free Metal5 tracks over the tables for 183
+west-edge ports and some 80 write-bus feeds, crossing delays of 0.3 to
+0.4 ns, farthest clock sinks 1.8 to 2.15 mm away, a static drop of about
+0.18 % and a spare reach of 143.6 µm on a 7 x 8 grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - About 1,014 µm of core width lies east of the column, and the free
+       strip, interpolator and LMS unit take about 400 µm of it, so each lane
+       gets about 150 µm. With the mainline's 300 µm kept at the north edge's
+       east end for revision B, lane 3 has no north edge and lane 2 only a few
+       µm, the pin script runs lane 3's span backwards and stops on pins in
+       the reserve, and moving 32 corr outputs 140 to 300 µm from their
+       lanes costs revision B's corr paths, which have 1.77 ns inside the
+       block.
+     - medium
+     - The derivative keeps 120 µm at the north-east corner for the 72
+       wave_out pins (68.2 µm at two Metal2 tracks), inside the edge's east
+       third, and every lane's corr pins stand over the lane itself; lane 3
+       keeps 37 µm and its pins stand 2.4 µm apart. Revision B first missed
+       3.9 ns by 0.104 ns on corr outputs whose registers the narrow lanes
+       had left far from the edge, so the base is laid out against 3.9 ns
+       (run 51).
+     - The pin plan check on both final layouts, with a corr pin off its
+       lane, one in the reserve and two bits swapped as bad cases; revision
+       B's corr outputs +0.465 ns at 3.9 ns in its whole sign-off run, with
+       no cell touched by the ECO (run 52)
+   * - C2
+     - The plan gave a channel of 90 µm in 24 rows and pairs of 73 rows. The
+       residual table (64.36 µm) reaches into an 18th row, so 24 channel rows
+       make pairs of 74 rows (the mainline's 94.4 µm channel, as its
+       stacking script rounds), 299 rows, 305 with six over the column, and
+       a die of 2,192,240 µm², over the goal.
+     - low
+     - Each coefficient table stands on the first row boundary at least
+       90 µm above its residual table's top (a channel of 90.62 µm, 21
+       usable rows), which gives pairs of 73 rows and 301 rows in all. The
+       outline has one row to spare at its width: 302 rows give
+       2,147,045 µm² and 303 rows 2,154,016 µm².
+     - The floorplan check on both final layouts (301 rows, aspect 1.603,
+       die 2,140,074 µm², utilization 62.3 %), and sign-off's die area goal
+       in both whole runs (run 52)

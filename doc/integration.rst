@@ -330,6 +330,117 @@ base, in 16 groups: three groups over each lane in the two north rows of the
 grid, one beside the ring core's state registers (group 0_4) and four in
 the south strip.
 
+Compact derivative (release 3.0)
+--------------------------------
+
+Release 3.0 is release 2.1's block in a smaller die, ``gavdos_lin_170c``,
+for a chip that has room for the block's area but not for the mainline's
+outline. Its function, ports by name, clocks, budgets, cycle behaviour and
+test modes are release 2.1's, and so is its revision B, an ECO on its own
+routed base. It is not a drop-in for the mainline: outline and pin positions
+differ, and the west-edge ports are on Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mainline (release 2.1)
+     - compact derivative (release 3.0)
+   * - die
+     - 2,034.24 x 1,281.42 µm, 2,606,716 µm²
+     - 1,844.16 x 1,160.46 µm, 2,140,074 µm²
+   * - core
+     - 2,014.08 x 1,258.74 µm
+     - 1,824.00 x 1,137.78 µm
+   * - utilization
+     - 51.2 %
+     - 62.3 %
+   * - power, workload run, typical corner
+     - 40.4 mW
+     - 39.3 mW (revision B 39.4 mW)
+   * - static drop, VDD and VSS
+     - 0.15 % and 0.11 %
+     - 0.13 % and 0.17 %
+   * - clock insertion, skew (every register and SRAM pin)
+     - 1.456 ns, 0.527 ns
+     - 1.701 ns, 0.497 ns
+   * - sign-off configurations
+     - ``gavdos_lin_170``, ``gavdos_lin_170-revb``
+     - ``gavdos_lin_170c``, ``gavdos_lin_170c-revb``
+
+The core margins are the mainline's (10.08 µm east and west, 11.34 µm north
+and south). Signals use Metal2 to Metal5, supply straps Metal5 and TopMetal1,
+and TopMetal2 is the chip's. The supply pins are the TopMetal1 straps at the
+mainline's 75.6 µm pitch, with VDD row-end straps at x 821.865 and
+1,830.78 µm, and the drop figures assume the chip's TopMetal2 straps of the
+section Power at the same pitch and via stacks at their crossings (208 VDD
+and 168 VSS points).
+
+Pins of the derivative, centres in die coordinates (µm). The full table is
+tests/cases/pins_compact_base.csv and, for revision B,
+tests/cases/pins_compact_revb.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - base
+     - revision B
+   * - south
+     - adc_samples[47:0] and adc_frame, under lanes 0 to 3
+     - Metal2
+     - x 1,225.44 to 1,818.24
+     - same
+   * - south
+     - clk at x 1,051.20, rst_n at x 1,056.00
+     - Metal2
+     - as listed
+     - same
+   * - south
+     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - Metal2
+     - x 829.92 to 989.76
+     - same
+   * - north
+     - corr_samples[63:0] and corr_frame, each lane over itself
+     - Metal2
+     - x 1,217.76 to 1,716.96
+     - same
+   * - north
+     - wave_out[71:0], bit 0 west-most, 0.96 µm apart
+     - Metal2
+     - none (kept free from x 1,724.16)
+     - x 1,760.64 to 1,828.80
+   * - east
+     - wave_out[71:0], bit 0 lowest, 0.84 µm apart
+     - Metal3
+     - y 1,089.48 to 1,149.12
+     - none
+   * - west
+     - wave_in[71:0], bit 0 lowest, 0.84 µm apart off the straps
+     - Metal5
+     - y 1,085.70 to 1,148.70
+     - same
+   * - west
+     - ring_clk, ring_rst_n, ref_*, ring_*, sens_*
+     - Metal5
+     - y 12.18 to 114.66
+     - same
+
+The west-edge ports cross the SRAM column over the tables, so each is an
+unbuffered Metal5 wire of about 800 µm inside the block before its buffer.
+Their budgets hold with margin: the sensor inputs at 2.9 ns keep +0.195 ns,
+the worst setup slack of the block, and wave_in +0.903 ns at 3.6 ns. ring_clk
+reaches the ring node's registers 0.54 ns after its pin at the slow corner.
+The corr outputs keep +1.165 ns at 3.2 ns in the base and +0.465 ns at
+3.9 ns in revision B.
+
+The hand-off views of the derivative come from ``make VARIANT=compact
+handoff`` (in ``make signoff-compact``) into build/compact/handoff/base and
+build/compact/handoff/revb, made and checked as those of the mainline.
+
 Left to the chip
 ----------------
 

@@ -382,6 +382,28 @@ Scan shift through the gated registers was run on the final netlist (``make
 scan-shift``): scan_en opens every new gate, and all eight chains shifted at
 25 MHz. The four-state reset simulation of the gated RTL passed.
 
+Compact derivative
+------------------
+
+Release 3.0 takes release 2.1's RTL, bench, model and tb/pending as they
+are, so the function checks did not change and were run again only because
+the sign-off configurations of the derivative run them whole. Both whole
+runs of run 52 passed the bench (twelve runs, throughput 4, latency 7,
+waveform 2), coverage (97.6 % of lines, 93.1 % of branches), mutants (29 of
+30 and 20 of 20, the same survivor as in release 2.1, whose test stays the
+gate activity check) and gate-level simulation of both netlists.
+
+What the derivative changes is the layout, so the netlist checks were run on
+its own netlists: the proofs of the placed netlist (CI) and of both final
+netlists against the RTL, complete with scan_en at 0; sign-off's equiv and
+rtl checks (15,534 of 16,209 compare points proved, the other 675 on random
+cycles, as in the mainline); scan shift through the eight chains of both
+final netlists (638 to 639 flops in the clk chains, 126 in the ring chain);
+and the gate activity check on both final netlists, in which every one of
+the 38 gates passes, enabled in at most 2.2 % of the 120,472 cycles, as on
+the mainline. The four-state reset simulation and the counter saturation run
+judge the RTL alone and stay with the mainline's ``make signoff``.
+
 Metal revision M1
 -----------------
 

@@ -532,6 +532,37 @@ fix stands beside each numbered run.
      - 0.0956
      - 0
      - 1,293,533 (62 %)
+   * - 52
+     - whole sign-off of gavdos_lin_170c and gavdos_lin_170c-revb with
+       --record, layouts of 6779b6b
+     - sign-off, SIGNOFF PASS for both (29 and 30 checks), 39.33 and
+       39.38 mW
+     - +0.195
+     - 0.000
+     - +0.121
+     - 0.0956
+     - 0
+     - 1,293,533 (62.3 %)
+   * - 53
+     - make signoff (387821b) and make signoff-compact (5f9b29f) from clean
+       checkouts, and .ci/run on a clean clone
+     - sign-off, SIGNOFF PASS for all four, every own step passed (53.3 and
+       50.6 min); mainline DEFs equal to run 46's; CI 24 of 24 (368 s)
+     - +0.195 (mainline +0.198)
+     - 0.000
+     - +0.121 (mainline +0.070)
+     - 0.0956
+     - 0
+     - 1,293,533
+   * - 54
+     - signoff run --release on gavdos_lin_170c and gavdos_lin_170c-revb
+     - release, SIGNOFF PASS for both, nothing open
+     - +0.195
+     - 0.000
+     - +0.121
+     - 0.0956
+     - 0
+     - 1,293,533
 
 Trial synthesis
 ---------------

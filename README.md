@@ -1,35 +1,72 @@
 # Gavdos-LIN
 
 Gavdos-LIN is the digital linearizer behind the four-way time-interleaved
-12-bit ADC of a radar receiver, in the IHP SG13G2 kit. Release 2.1 is its
-170 MHz speed grade with clock gating: each cycle it takes one word of four
-samples (680 MS/s over four phases) and returns four corrected 16-bit samples,
-without stalls. Each sample passes a polynomial kernel whose coefficients are
-interpolated from per-phase tables by temperature and supply, plus a residual
-that an LMS unit learns from a slow reference converter. Every corrected
-sample is clipped symmetrically to -32767 to +32767, and the ID register reads
+12-bit ADC of a radar receiver, in the IHP SG13G2 kit. It runs at 170 MHz
+with clock gating: each cycle it takes one word of four samples (680 MS/s
+over four phases) and returns four corrected 16-bit samples, without stalls.
+Each sample passes a polynomial kernel whose coefficients are interpolated
+from per-phase tables by temperature and supply, plus a residual that an LMS
+unit learns from a slow reference converter. Every corrected sample is
+clipped symmetrically to -32767 to +32767, and the ID register reads
 0x4C494E02. The block also carries the chirp generator's 72-bit waveform bus
 through two pipeline stages. Eight SRAMs hold the tables.
 
-<img src="doc/images/routed.png" width="480" alt="Routed layout: SRAM column of four facing pairs on the west, the lane row to the east, the spare groups marked by squares">
+<img src="doc/images/compact_routed.png" width="480" alt="Routed layout of the compact derivative: SRAM column of four facing pairs on the west, crossed on Metal5, the lane row to the east, the spare groups marked by squares">
 
-The grade drops into the place of the 140 MHz block of release 1.2: the same
-outline, the same pins by name, edge, layer, shape and position, and the
-same behaviour cycle for cycle. Release 2.1 also keeps within the 140 MHz
-block's power: 38 clock gates in front of the register groups that hold their
-value through a load enable take the workload run from release 2.0's 61.5 mW
-to 40.4 mW, under the specification's 48.0 mW. It is built in two layouts.
-The base has the waveform exit on the east edge. Revision B, an ECO on the
-routed base, moves it to the east end of the north edge and tightens the
-corrected-sample output delay to 3.9 ns. Both are signed off: the whole
-sign-off run of each ends in **SIGNOFF PASS**, in both modes at the slow,
-typical and fast corners, and the project's own checks pass on both.
+The same RTL is delivered as two products, each in two layouts:
 
-## Targets and results
+| product | release | die | sign-off levels | commit |
+|---|---|---|---|---|
+| mainline, drops into the 140 MHz block's place | 2.1 | 2,606,716 µm² | `gavdos_lin_170`, `gavdos_lin_170-revb` | this README's commit, layouts of `3836c4c` |
+| compact derivative | 3.0 | 2,140,074 µm² | `gavdos_lin_170c`, `gavdos_lin_170c-revb` | this README's commit, layouts of `6779b6b` |
 
-Figures come from the whole sign-off runs of the base (`gavdos_lin_170`) and
-revision B (`gavdos_lin_170-revb`) on the layouts built at commit `3836c4c`
-(runs/46), unless a row names another source. Run numbers refer to
+In each product the base has the waveform exit on the east edge. Revision B,
+an ECO on the routed base, moves it to the east end of the north edge and
+tightens the corrected-sample output delay to 3.9 ns. All four layouts are
+signed off: the whole sign-off run of each ends in **SIGNOFF PASS**, in both
+modes at the slow, typical and fast corners, and the project's own checks
+pass on each.
+
+## Targets and results, release 3.0 (compact derivative)
+
+Release 3.0 is release 2.1's RTL in a die 17.5 % smaller, a new level beside
+the mainline, which stays as released. Figures come from the whole sign-off
+runs of the base (`gavdos_lin_170c`) and revision B (`gavdos_lin_170c-revb`)
+on the layouts built at commit `6779b6b` (runs/52), unless a row names
+another source.
+
+| target | specification | base | revision B | source |
+|---|---|---|---|---|
+| die area | at most 2,150,000 µm², 1.6:1, long side east-west | 2,140,074 µm² (1,844.16 x 1,160.46 µm), core 1.603:1 in 301 rows | same | sign-off goals, floorplan check |
+| power, workload run, typical corner | at most 48.0 mW | 39.3 mW | 39.4 mW | sign-off power, power breakdown |
+| throughput, latency, waveform bus | 4 samples per cycle; at most 10, release 2.1's 7 kept; exactly 2 | 4.0, 7, 2 | same RTL | bench workload run |
+| setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.195 ns (sens_valid across the column) | +0.195 ns | sign-off slack |
+| hold, fast corner | met | +0.121 ns | +0.121 ns | sign-off slack |
+| SRAM read paths | met | +0.240 ns | +0.240 ns | sign-off timing table |
+| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | +1.165 ns at 3.2 ns | +0.465 ns at 3.9 ns | sign-off timing table, `make check-revb-sdc` |
+| west-edge inputs across the column | ref_*, sens_* 2.9 ns; wave_in 3.6 ns | +0.195 ns (sens), +0.903 ns (wave_in) | same | sign-off timing table |
+| scan shift at 25 MHz | met | +3.616 ns setup | +3.616 ns setup | sign-off slack, mode shift |
+| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.701 ns (ring_clk 0.491 ns) | the base's tree | own clock figures script |
+| clock skew, same pins | at most 0.6 ns | 0.497 ns | same | own clock figures script |
+| SRAM clock advance over its read registers | at least 0.368 ns | 0.373 to 0.398 ns | same | own clock figures script |
+| clock gates | enabled no more often than release 2.0 loads the group | 38 gates, each enabled in at most 2.2 % of the cycles | same | gate activity check |
+| utilization | about 62 % | 62.3 % | 62.3 % | floorplan check |
+| pins | the mainline's names, edges and bit order | 391 pins as the pin plan, every corr pin over its lane, 120 µm reserve free | wave_out in the reserve, bit 0 west-most | `make check-pin-plan`, `make check-revb-pin-plan` |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off routing |
+| static IR drop | 3 % per rail | 0.13 % (1.51 mV) on VDD, 0.17 % (2.01 mV) on VSS | same | sign-off ir, feeds at the assumed TopMetal2 crossings |
+| DRC and LVS | clean | 0, matched | 0, matched | sign-off drc, lvs |
+| spare cells | every register within 150 µm of a group | 72 groups (7 x 8 grid and 16 in the channels), farthest register 142.1 µm | kept | floorplan and spare check |
+| ECO size | at most 3 % of the base's 49,164 instances | | 0 cells touched, 72 nets rerouted | sign-off goals and frozen |
+| equivalence | netlist equal to the RTL | proof of the placed and final netlists; sign-off rtl proves 15,534 of 16,209 points, 675 on random cycles | sign-off equiv against the base, own proof against the RTL | `make equivalence`, sign-off |
+
+## Targets and results, release 2.1 (mainline)
+
+The mainline drops into the place of the 140 MHz block of release 1.2: the
+same outline, the same pins by name, edge, layer, shape and position, and
+the same behaviour cycle for cycle. Figures come from the whole sign-off runs
+of the base (`gavdos_lin_170`) and revision B (`gavdos_lin_170-revb`) on the
+layouts built at commit `3836c4c` (runs/46), which this commit rebuilds byte
+for byte (runs/53), unless a row names another source. Run numbers refer to
 [runs/](runs/README.rst).
 
 | target | specification | base | revision B | source |
@@ -69,7 +106,8 @@ reached is in the verification note.
 
 | release | what | commit | signed off by |
 |---|---|---|---|
-| 2.1 | 170 MHz with clock gating, at most 48.0 mW on the workload run, base and revision B | this README's commit, figures of `3836c4c` | runs/43 to 48 |
+| 3.0 | compact derivative of release 2.1: the same RTL in a die of 2,140,074 µm², base and revision B | this README's commit, figures of `6779b6b` | runs/49 to 54 |
+| 2.1 | 170 MHz with clock gating, at most 48.0 mW on the workload run, base and revision B | this README's commit, figures of `3836c4c`; also `c6b78a1` | runs/43 to 48, rebuilt in runs/53 |
 | 2.0 | 170 MHz speed grade, base and revision B, M1's function | `d1cd8e8` (figures of `b9dcc5a`) | runs/40 to 42 |
 | 1.2 | 140 MHz, metal revision M1 on the base and on revision B | `c582ee7` | runs/28 to 33 |
 | 1.1 | 140 MHz, spare cells, decaps, stand-alone hand-off SDC | `a40b2bb` (layouts of `ca6fa0b`) | runs/25 to 27 |
@@ -83,7 +121,8 @@ review, G2), and release 2.0's also fails the power goal. The 140 MHz
 receiver is served by release 1.2. Every bar of the 140 MHz limits, which
 stay in `signoff/gavdos_lin.limits.toml`, is equal to or looser than the
 170 MHz one, so a release 2.1 die also serves a 140 MHz receiver; that is
-stated, not signed off separately.
+stated, not signed off separately. Release 3.0 builds from the same commit
+as release 2.1, with `make signoff-compact`.
 
 ## Revision B
 
@@ -102,6 +141,13 @@ logic, clock tree, outline and pins against the base and bounds the touched
 cells at 3 %. Because the locked corr_* budget of 3.2 ns binds first in the
 sign-off command, `make check-revb-sdc` confirms the 3.9 ns in the
 revision's SDC.
+
+`make VARIANT=compact revb` runs the same script on the derivative's base,
+with its settings: wave_out goes into the east-most 120 µm of the north
+edge. The derivative's base is laid out against the 3.9 ns output delay
+already (runs/51), so on it the ECO touched no cell and rerouted the 72
+wave_out nets; `signoff/gavdos_lin_170c_revb.toml` bounds the touched cells
+at 1,474, 3 % of that base's 49,164 instances.
 
 ## Using the repository
 
@@ -140,9 +186,13 @@ four-state reset simulation of the RTL (`make four-state`), the gate
 activity check on the RTL's workload run against release 2.0's (`make
 gate-activity`), revision B's 3.9 ns SDC check (`make check-revb-sdc`) and
 the decap capacitance measurement (`make decap-capacitance`), each with a
-bad case. It prints each step's time and ends with a line `N passed, N
-failed`. On a clean clone of commit `f53fed7` with an empty environment,
-`.ci/run` passed its 18 steps in 4 minutes 10 seconds (runs/47).
+bad case. For the compact derivative it adds its flow through global
+placement (`make compact-ci-flow`), the proof of its placed netlist, its
+early sign-off, its floorplan check with eight bad cases and its pin plan
+check with six. It prints each step's time and ends with a line `N passed, N
+failed`. On a clean clone of commit `5f9b29f` with an empty environment,
+`.ci/run` passed its 24 steps in 6 minutes 8 seconds, beside two sign-off
+runs (runs/53).
 
 `make signoff` rebuilds the base through the GDS, applies the revision B ECO
 to a copy, and then runs two groups side by side, each with its steps one
@@ -158,21 +208,41 @@ after another:
   the RTL against release 2.0's (`make release-equivalence`) and the
   hand-off views with their SDC check;
 - revision B: its sign-off run, power breakdown, gate activity check, scan
-  shift, clock figures, pin checks against the base and against release
-  1.2's revision B, SDC check, the proof of its netlist against the RTL and
-  its hand-off views.
+  shift, clock figures, floorplan and spare check with wave_out in the north
+  span (`make revb-floorplan`, with a bad case), pin checks against the base
+  and against release 1.2's revision B, SDC check, the proof of its netlist
+  against the RTL and its hand-off views.
 
 Each own check has its bad cases, and each group ends with a line `N passed,
 N failed`. The whole sign-off runs take turns, one at a time. The hand-off
 views (GDS, LEF, Liberty at three corners, netlist, SPEF, and one SDC for
 each mode, func for timing and shift for scan) go to `build/handoff/base` and
-`build/handoff/revb`. From a clean checkout of commit `f53fed7`, with only
-PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, `make signoff` took 58.2
-minutes on the project's build machine (15 cores, THREADS of 4) and ended
-with both runs in SIGNOFF PASS and every own step passed (runs/47). Its
-longest steps are the two whole sign-off runs (27 and 28 minutes, one after
-the other); synthesis and both layouts take about two minutes. `signoff run
---release` then passed on both configurations with nothing open (runs/48).
+`build/handoff/revb`. From a clean checkout of commit `387821b`, with only
+PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, `make signoff` took 53.3
+minutes on the project's build machine (15 cores, THREADS of 4, beside the
+derivative's run) and ended with both runs in SIGNOFF PASS, 18 and 14 own
+steps passed, and DEFs byte-equal to release 2.1's of runs/46 (runs/53). Its
+longest steps are the two whole sign-off runs (24 and 27 minutes, one after
+the other); synthesis and both layouts take about two minutes. For release
+2.1, `signoff run --release` passed on both configurations with nothing open
+(runs/48).
+
+`make signoff-compact` does the same for the compact derivative
+(`make VARIANT=compact signoff`, outputs under `build/compact/`): the base
+group runs the whole sign-off run, the power breakdown, the gate activity
+check on the final netlist, scan shift, clock figures, the floorplan check
+with its bad cases, the pin plan check with its bad cases (`make
+check-pin-plan check-pin-plan-cases`), the proof of the final netlist and
+the hand-off views with their SDC check; the revision B group runs its
+sign-off run, power breakdown, gate activity check, scan shift, clock
+figures, floorplan check with its bad case, pin checks against the base and
+against the pin plan, SDC check, proof and hand-off views. The checks that
+judge the RTL alone stay with `make signoff`. From a clean checkout of
+commit `5f9b29f` it took 50.6 minutes beside the mainline's run and ended
+with both runs in SIGNOFF PASS and 13 and 14 own steps passed (runs/53).
+Its longest steps are the two whole sign-off runs (25 and 23 minutes);
+every other step took under half a minute. `signoff run --release` passed
+on both derivative configurations with nothing open (runs/54).
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes. The flow runs synthesis, floorplan, placement, clock tree,
@@ -182,7 +252,7 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
 ## Documents
 
 - [Specification](doc/spec.rst), with the floorplan, clocking and the
-  budgets at 5.882 ns.
+  budgets at 5.882 ns, and the compact derivative.
 - [Interface](doc/interface.rst): ports, register ring, registers, and the
   outcome where requests meet.
 - [Design review](doc/design_review.rst).
@@ -220,9 +290,10 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
   wrapper's en_q stuck at 1 changes no output, only the macro's reads. Its
   test is the gate activity check, which fails on it; the locked bench
   cannot take one (verification note, Clock gating).
-- The floorplan and spare check runs on the base only, since its edge rule
-  refuses revision B's wave_out pins by design. Revision B's 37 hold buffers
-  are held by sign-off's frozen and goal checks, not by that check.
+- The floorplan and spare check now runs on both revisions of both
+  products: its edge rule plans wave_out in the north span for revision B
+  (`make revb-floorplan`, with a bad case). It was run on the mainline's
+  revision B in the clean-checkout run of runs/53, not on release 2.1 before.
 - The hand-off SDC files name each port budget's reference pin, picked on
   the router's extraction; sign-off picks its own at each corner, so the SDC
   files must come from the same run as the netlist (integration notes,
@@ -236,3 +307,22 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
   counter saturation run is outside sign-off and CI.
 - tb/pending and signoff/pending are empty: no sign-off mutant bar was
   missed, and no locked limit was found to misstate the requirements.
+- Release 3.0's margins are thin in one place: the SRAM clock pins lead
+  their read registers by 0.373 to 0.398 ns against the least of 0.368 ns,
+  which the tree meets only with delay buffers sized to a window of 30 to
+  40 ps (runs/50). Its clock insertion is 1.701 ns against the mainline's
+  1.456 ns.
+- Release 3.0 is not a drop-in for the mainline: its outline, pin positions
+  and the west ports' layer (Metal5) differ (integration notes, Compact
+  derivative). Its west-edge ports cross the table column as unbuffered
+  Metal5 wires of about 800 µm.
+- The derivative's global route leaves 126 gcells over capacity at the
+  channel mouths of pairs 2 and 3, within the layer reserves; the detailed
+  router ends with no violation. No reserve of the derivative's own was
+  added (runs/49).
+- doc/spare_cells.rst lists the mainline's spare cells only. The
+  derivative's 72 groups are checked by the floorplan and spare check, but
+  no list of them is committed.
+- The derivative's power breakdown beside release 2.1's needs a sign-off
+  folder of release 2.1 as its reference, so `make signoff-compact` runs it
+  without one; runs/52 gives the comparison.
