@@ -78,8 +78,9 @@ CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) $(SETTINGS) flow/cts.tcl
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/route.tcl
 HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/hold_eco.tcl
 FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill.tcl flow/finish.tcl
+FILL_INPUTS := $(PNR_DIR)/5_final.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill_rules.tcl flow/density_fill.tcl
 
-.PHONY: cts route hold-eco finish gds layout picture-routed picture-congestion clock-figures clock-figures-case
+.PHONY: cts route hold-eco finish metal-fill gds layout picture-routed picture-congestion clock-figures clock-figures-case
 
 cts: $(PNR_DIR)/3_cts.odb
 
@@ -89,9 +90,11 @@ hold-eco: $(PNR_DIR)/4_hold.odb
 
 finish: $(PNR_DIR)/5_final.odb
 
-gds: $(PNR_DIR)/5_final.gds
+metal-fill: $(PNR_DIR)/6_fill.odb
 
-layout: $(PNR_DIR)/5_final.gds
+gds: $(PNR_DIR)/6_fill.gds
+
+layout: $(PNR_DIR)/6_fill.gds
 
 $(PNR_DIR)/3_cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
 $(PNR_DIR)/3_cts.sha: $(CTS_INPUTS)
@@ -101,6 +104,8 @@ $(PNR_DIR)/4_hold.sha: STAGE_INPUTS = $(HOLD_INPUTS)
 $(PNR_DIR)/4_hold.sha: $(HOLD_INPUTS)
 $(PNR_DIR)/5_final.sha: STAGE_INPUTS = $(FINISH_INPUTS)
 $(PNR_DIR)/5_final.sha: $(FINISH_INPUTS)
+$(PNR_DIR)/6_fill.sha: STAGE_INPUTS = $(FILL_INPUTS)
+$(PNR_DIR)/6_fill.sha: $(FILL_INPUTS)
 
 $(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def &: $(PNR_DIR)/3_cts.sha
 	rm -f $(PNR_DIR)/3_cts.odb $(PNR_DIR)/3_cts.def
@@ -123,6 +128,13 @@ $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_
 	rm -f $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.def $(PNR_DIR)/5_final.v $(PNR_DIR)/5_final.spef
 	$(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/5_final.log
 
+# Metal fill is the last stage. Every stage before it, and revision B's ECO, read the database without it.
+$(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_fill.def $(PNR_DIR)/6_fill.spef &: $(PNR_DIR)/6_fill.sha
+	rm -f $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_fill.def $(PNR_DIR)/6_fill.spef $(PNR_DIR)/fill_rules.json
+	tclsh flow/fill_rules.tcl
+	$(PNR) flow/density_fill.tcl 2>&1 | tee $(PNR_DIR)/6_fill.log
+	@cat $(PNR_DIR)/reports/6_fill_summary.rpt
+
 # GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -134,11 +146,11 @@ GDS_CELLS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # Cells inside the SRAMs that the kit ships without layout.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(PNR_DIR)/5_final.gds: $(PNR_DIR)/5_final.def flow/gds.py
+$(PNR_DIR)/6_fill.gds: $(PNR_DIR)/6_fill.def flow/gds.py
 	rm -f $@
 	timeout 1800 klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
-	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNR_DIR)/5_final_gds.log
+	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(PNR_DIR)/6_fill_gds.log
 	@test -s $@
 
 # The placed layout with the gcells that the first global route left over capacity.
@@ -160,7 +172,7 @@ $(PICTURES)routed.png: $(PNR_DIR)/5_final.def flow/picture.tcl $(SETTINGS)
 	@test -s $@
 
 # CLOCK FIGURES
-CLOCK_DB ?= $(PNR_DIR)/5_final.odb
+CLOCK_DB ?= $(PNR_DIR)/6_fill.odb
 
 clock-figures: $(CLOCK_DB)
 	CLOCK_DB=$(abspath $(CLOCK_DB)) $(STA) scripts/clock_figures.tcl 2>&1 | tee $(PNR_DIR)/clock_figures.log
@@ -355,7 +367,7 @@ signoff-compact:
 	$(MAKE) --no-print-directory VARIANT=compact signoff; \
 	status=$$?; echo "make signoff-compact: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
-signoff-run: $(PNR_DIR)/5_final.gds
+signoff-run: $(PNR_DIR)/6_fill.gds
 	@mkdir -p build
 	flock build/.signoff_lock signoff run signoff/$(LEVEL).toml --out $(VARIANT_DIR)/signoff/$(LEVEL)
 
@@ -378,7 +390,7 @@ HANDOFF_MODES := func shift
 handoff: handoff-base handoff-revb
 	$(MAKE) --no-print-directory check-handoff-sdc-cases
 
-handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+handoff-base: $(PNR_DIR)/6_fill.odb $(PNR_DIR)/6_fill.gds flow/handoff.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/*.sdc
 	for mode in $(HANDOFF_MODES); do \
@@ -390,7 +402,7 @@ handoff-base: $(PNR_DIR)/5_final.odb $(PNR_DIR)/5_final.gds flow/handoff.tcl flo
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/handoff_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(PNR_DIR)/5_final.gds $(HANDOFF_DIR)/gavdos_lin.gds
+	cp $(PNR_DIR)/6_fill.gds $(HANDOFF_DIR)/gavdos_lin.gds
 	$(call check_handoff_sdc,$(HANDOFF_DIR))
 	ls $(HANDOFF_DIR)
 

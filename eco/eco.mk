@@ -17,7 +17,7 @@ REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/re
   revb-gate-activity check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb
 
-revb: $(REVB_DIR)/5_final.gds
+revb: $(REVB_DIR)/6_fill.gds
 
 # LAYOUT
 # A content stamp, as for the base's stages.
@@ -35,11 +35,29 @@ $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.def $(REVB_DIR)/5_final.v $(REVB_DIR
 	  REVB_BASE=$(abspath $(REVB_BASE)) REVB_FIXED_CELLS=$(REVB_FIXED_CELLS) $(PNR) eco/revb.tcl 2>&1 | tee $(REVB_DIR)/5_final.log
 	@cat $(REVB_DIR)/reports/revb_summary.rpt
 
-$(REVB_DIR)/5_final.gds: $(REVB_DIR)/5_final.def flow/gds.py
+# METAL FILL
+# Revision B is filled from its own routed database, as the base is from its own.
+REVB_FILL_INPUTS := $(REVB_DIR)/5_final.odb constraints/revb/func.sdc constraints/func.sdc $(SETTINGS) flow/rc.tcl \
+  flow/fill_rules.tcl flow/density_fill.tcl
+
+$(REVB_DIR)/6_fill.sha: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; sha256sum $(REVB_FILL_INPUTS) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(REVB_DIR)/6_fill.sha: $(REVB_FILL_INPUTS)
+
+$(REVB_DIR)/6_fill.odb $(REVB_DIR)/6_fill.def $(REVB_DIR)/6_fill.spef &: $(REVB_DIR)/6_fill.sha
+	rm -f $(REVB_DIR)/6_fill.odb $(REVB_DIR)/6_fill.def $(REVB_DIR)/6_fill.spef $(REVB_DIR)/fill_rules.json
+	FLOW_RESULTS=$(abspath $(REVB_DIR)) tclsh flow/fill_rules.tcl
+	FLOW_RESULTS=$(abspath $(REVB_DIR)) FLOW_SDC=$(abspath constraints/revb/func.sdc) $(PNR) flow/density_fill.tcl 2>&1 \
+	  | tee $(REVB_DIR)/6_fill.log
+	@cat $(REVB_DIR)/reports/6_fill_summary.rpt
+
+$(REVB_DIR)/6_fill.gds: $(REVB_DIR)/6_fill.def flow/gds.py
 	rm -f $@
 	timeout 1800 klayout -zz -r flow/gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd "lef_files=$(GDS_LEFS)" -rd "cell_gds=$(GDS_CELLS)" \
-	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(REVB_DIR)/5_final_gds.log
+	  -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' 2>&1 | tee $(REVB_DIR)/6_fill_gds.log
 	@test -s $@
 
 # SIGN-OFF
@@ -51,7 +69,7 @@ REVB_SIGNOFF_STEPS := revb-signoff-run revb-power-breakdown revb-gate-activity r
 revb-signoff: revb
 	$(call run_steps,$(REVB_SIGNOFF_STEPS))
 
-revb-signoff-run: $(REVB_DIR)/5_final.gds $(REVB_BASE)/5_final.def $(REVB_BASE)/5_final.v
+revb-signoff-run: $(REVB_DIR)/6_fill.gds $(REVB_BASE)/5_final.def $(REVB_BASE)/5_final.v
 	@mkdir -p build
 	flock build/.signoff_lock signoff run signoff/$(LEVEL)_revb.toml -D base=$(REVB_BASE) -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)
 
@@ -59,7 +77,7 @@ revb-scan-shift: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_DIR)/5_final.v CHAINS=$(REVB_BASE)/scan_chains.txt \
 	  CHECKS_DIR=$(REVB_DIR)/checks
 
-revb-clock-figures: $(REVB_DIR)/5_final.odb
+revb-clock-figures: $(REVB_DIR)/6_fill.odb
 	CLOCK_DB=$(abspath $<) CLOCK_FIGURES=$(abspath $(REVB_DIR))/reports/clock_figures.txt \
 	  FLOW_SDC=$(abspath constraints/revb/func.sdc) $(STA) scripts/clock_figures.tcl 2>&1 \
 	  | tee $(REVB_DIR)/clock_figures.log
@@ -85,8 +103,8 @@ revb-equivalence: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(REVB_DIR)/5_final.v
 
 # POWER AND GATE ACTIVITY
-revb-power-breakdown: $(REVB_DIR)/5_final.def
-	$(MAKE) --no-print-directory power-breakdown POWER_DIR=$(REVB_SIGNOFF_DIR) POWER_DEF=$(REVB_DIR)/5_final.def \
+revb-power-breakdown: $(REVB_DIR)/6_fill.def
+	$(MAKE) --no-print-directory power-breakdown POWER_DIR=$(REVB_SIGNOFF_DIR) POWER_DEF=$(REVB_DIR)/6_fill.def \
 	  POWER_NOTE=$(REVB_DIR)/notes/power_breakdown.rst
 
 revb-gate-activity: $(REVB_DIR)/5_final.v
@@ -126,7 +144,7 @@ check-revb-pins-cases: $(REVB_BASE)/5_final.def $(REVB_DIR)/5_final.def
 
 # HAND-OFF VIEWS
 # As for the base. The constraints of revision B source the base's, which the written SDC carries in their place.
-handoff-revb: $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(REVB_SDC)
+handoff-revb: $(REVB_DIR)/6_fill.odb $(REVB_DIR)/6_fill.gds flow/handoff.tcl flow/handoff_sdc.tcl $(REVB_SDC)
 	@mkdir -p $(REVB_HANDOFF_DIR)
 	rm -f $(REVB_HANDOFF_DIR)/*.sdc
 	for mode in $(HANDOFF_MODES); do \
@@ -139,7 +157,7 @@ handoff-revb: $(REVB_DIR)/5_final.odb $(REVB_DIR)/5_final.gds flow/handoff.tcl f
 	    FLOW_SDC=$(abspath $(REVB_HANDOFF_DIR))/func.sdc $(PNR) flow/handoff.tcl \
 	    > $(REVB_HANDOFF_DIR)/handoff_$$corner.log 2>&1 || { tail -n 20 $(REVB_HANDOFF_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(REVB_DIR)/5_final.gds $(REVB_HANDOFF_DIR)/gavdos_lin.gds
+	cp $(REVB_DIR)/6_fill.gds $(REVB_HANDOFF_DIR)/gavdos_lin.gds
 	$(call check_handoff_sdc,$(REVB_HANDOFF_DIR))
 	ls $(REVB_HANDOFF_DIR)
 

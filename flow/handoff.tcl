@@ -34,7 +34,7 @@ foreach lef $macro_lefs {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $results/5_final.odb
+read_db $results/6_fill.odb
 set ::clock_tree_built 1
 
 # The SDC's driving cells name the slow library, so the views are timed from a

@@ -2,7 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set root [pwd]
 set output $::env(HANDOFF_SDC)
-set database $results/5_final.odb
+set database $results/6_fill.odb
 
 proc relative {path} {
   global root

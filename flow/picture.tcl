@@ -10,7 +10,9 @@ read_def $::env(PICTURE_DEF)
 # SPARE GROUP MARKERS
 # A 40 um TopMetal2 obstruction marks each spare group in the
 # picture only. The groups themselves are too small to see at this scale.
+# A close-up (PICTURE_AREA, x0 y0 x1 y1 in um) goes without them.
 set block [ord::get_db_block]
+set close_up [info exists ::env(PICTURE_AREA)]
 set dbu [$block getDbUnitsPerMicron]
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -21,6 +23,9 @@ foreach inst [$block getInsts] {
 }
 set half [expr {round(20.0 * $dbu)}]
 set marker_layer [[ord::get_db_tech] findLayer TopMetal2]
+if {$close_up} {
+  set groups {}
+}
 dict for {group points} $groups {
   set sum_x 0
   set sum_y 0
@@ -54,9 +59,13 @@ if {[info exists ::env(PICTURE_CONGESTION)]} {
   puts "Congestion markers: $marked gcells over capacity"
 }
 
-save_image -width 1200 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {{Shape Types/Pins} false} \
-  -display_option {Misc/Regions true} \
-  $::env(PICTURE_PNG)
+if {$close_up} {
+  save_image -width 800 -area $::env(PICTURE_AREA) $::env(PICTURE_PNG)
+} else {
+  save_image -width 1200 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {{Shape Types/Pins} false} \
+    -display_option {Misc/Regions true} \
+    $::env(PICTURE_PNG)
+}

@@ -181,6 +181,23 @@ set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
 set decap_capacitance_ff {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}   ;# VDD to VSS at typical, make decap-capacitance
 
+# METAL FILL
+# The platform's fill rules, with denser shapes on Metal2 to Metal5. Its own
+# 5 x 2 um shapes, 1.2 um apart and 1.0 um from wires, left Metal2 to Metal5
+# at 27 to 34 % over the die against the kit's least of 35 %, and Metal2 and
+# Metal3 at 21 % in the windows over the lanes against 25 %. The compact
+# derivative, with its denser logic, needs the smaller shapes and spaces on
+# Metal2 and Metal3, down to the kit's least fill width (1 um) and space to a
+# wire (0.42 um). TopMetal2 belongs to the chip and gets none.
+set fill_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+set fill_chip_layers {TopMetal2}
+set fill_shapes {
+  Metal2 {width {5.0 2.0 1.0} height {5.0 2.0 1.0} space_to_fill 0.5 space_to_non_fill 0.42}
+  Metal3 {width {5.0 2.0 1.0} height {5.0 2.0 1.0} space_to_fill 0.5 space_to_non_fill 0.42}
+  Metal4 {width {5.0 3.0 1.5} height {5.0 3.0 1.5} space_to_fill 0.6 space_to_non_fill 0.6}
+  Metal5 {width {5.0 3.0 1.5} height {5.0 3.0 1.5} space_to_fill 0.6 space_to_non_fill 0.6}
+}
+
 # VARIANT
 # A variant of the flow, such as the compact derivative, keeps the settings that differ in a folder of its own,
 # read after these.

@@ -158,9 +158,9 @@ check-pins-cases: $(PINS_DEF)
 
 # POWER BREAKDOWN
 # A reference run is read only when POWER_REFERENCE_DIR names its sign-off folder. Its DEF defaults to the copy
-# that sign-off keeps in the run folder, which is the same file as that build's build/pnr/5_final.def.
+# that sign-off keeps in the run folder, which is the same file as that build's build/pnr/6_fill.def.
 POWER_DIR ?= $(VARIANT_DIR)/signoff/$(LEVEL)
-POWER_DEF ?= $(VARIANT_DIR)/pnr/5_final.def
+POWER_DEF ?= $(VARIANT_DIR)/pnr/6_fill.def
 POWER_REFERENCE_DEF ?= $(POWER_REFERENCE_DIR)/layout/final.def
 POWER_NOTE ?= $(VARIANT_DIR)/notes/power_breakdown.rst
 POWER_RUN = $(POWER_DIR)/power/instances.tsv $(POWER_DIR)/report.json $(POWER_DEF)

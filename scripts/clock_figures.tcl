@@ -1,6 +1,6 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
-set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$results/5_final.odb"}]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$results/6_fill.odb"}]
 set figures [expr {[info exists ::env(CLOCK_FIGURES)] ? $::env(CLOCK_FIGURES) : "$results/reports/clock_figures.txt"}]
 if {[info exists ::env(CLOCK_LIMITS)]} {
   source $::env(CLOCK_LIMITS)

@@ -8,8 +8,12 @@ pnr = "build/compact/pnr"
 
 [files]
 synth = "build/synth/gavdos_lin.v"
-def = "$pnr/5_final.def"
-gds = "$pnr/5_final.gds"
+def = "$pnr/6_fill.def"
+gds = "$pnr/6_fill.gds"
+
+# The layout carries metal fill up to TopMetal1, so the kit's density rules run too.
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -11,8 +11,12 @@ revb = "build/compact/revb"
 # proves revision B equal to the base, and rtl proves it equal to the RTL.
 [files]
 synth = "$base/5_final.v"
-def = "$revb/5_final.def"
-gds = "$revb/5_final.gds"
+def = "$revb/6_fill.def"
+gds = "$revb/6_fill.gds"
+
+# The layout carries metal fill up to TopMetal1, so the kit's density rules run too.
+[decks]
+density = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
