@@ -217,9 +217,11 @@ check-floorplan-cases: $(PNR_DIR)/2_place.def
 	done
 
 # SPARE CELL LIST
-# doc/spare_cells.rst is generated from the base's final DEF. The check regenerates it and fails when the committed
-# list differs from the layout.
-SPARE_LIST := build/notes/spare_cells.rst
+# Each product's list (doc/spare_cells.rst, doc/spare_cells_compact.rst) is generated from its base's final DEF. The
+# check regenerates it and fails when the committed list differs from the layout.
+SPARE_LIST := $(VARIANT_DIR)/notes/spare_cells.rst
+SPARE_DOC := doc/spare_cells$(if $(VARIANT),_$(VARIANT)).rst
+SPARE_CASE := tests/cases/spare_cells$(if $(VARIANT),_$(VARIANT))_moved.rst
 SPARE_INPUTS := $(PNR_DIR)/5_final.def
 SPARE_RUN = SPARE_DEF=$(abspath $(PNR_DIR))/5_final.def SPARE_RST=$(abspath $(SPARE_LIST)) \
   $(PNR) scripts/spare_cells.tcl > $(SPARE_LIST).log 2>&1 || { tail -n 20 $(SPARE_LIST).log; exit 1; }
@@ -229,21 +231,21 @@ SPARE_RUN = SPARE_DEF=$(abspath $(PNR_DIR))/5_final.def SPARE_RST=$(abspath $(SP
 spare-cells: $(SPARE_INPUTS)
 	@mkdir -p $(dir $(SPARE_LIST))
 	$(SPARE_RUN)
-	cp $(SPARE_LIST) doc/spare_cells.rst
+	cp $(SPARE_LIST) $(SPARE_DOC)
 
 spare-cells-check: $(SPARE_INPUTS)
 	@mkdir -p $(dir $(SPARE_LIST))
 	@$(SPARE_RUN)
-	@diff -q $(SPARE_LIST) doc/spare_cells.rst > /dev/null \
-	  || { echo "doc/spare_cells.rst differs from the layout: run make spare-cells"; exit 1; }
-	@echo "doc/spare_cells.rst matches the layout ($$(grep -c ', sg13g2_' $(SPARE_LIST)) cells)"
+	@diff -q $(SPARE_LIST) $(SPARE_DOC) > /dev/null \
+	  || { echo "$(SPARE_DOC) differs from the layout: run make$(if $(VARIANT), VARIANT=$(VARIANT)) spare-cells"; exit 1; }
+	@echo "$(SPARE_DOC) matches the layout ($$(grep -c ', sg13g2_' $(SPARE_LIST)) cells)"
 
 # A list with one cell moved by a site must be refused.
 spare-cells-case: $(SPARE_INPUTS)
 	@test -s $(SPARE_LIST) || $(MAKE) --no-print-directory spare-cells-check
-	@if diff -q $(SPARE_LIST) tests/cases/spare_cells_moved.rst > /dev/null; then \
-	  echo "spare_cells_moved: the check passed a bad list"; exit 1; fi
-	@echo "spare_cells_moved: rejected (differs from the layout)"
+	@if diff -q $(SPARE_LIST) $(SPARE_CASE) > /dev/null; then \
+	  echo "$(notdir $(basename $(SPARE_CASE))): the check passed a bad list"; exit 1; fi
+	@echo "$(notdir $(basename $(SPARE_CASE))): rejected (differs from the layout)"
 
 # EARLY SIGN-OFF
 signoff-early: $(PNR_DIR)/2_place.def
@@ -354,8 +356,8 @@ signoff-revb:
 # alone (four-state reset, counter saturation, the release 2.0 proof and workload run) stay with the mainline. The
 # pin checks hold the layouts to the derivative's own pin plan instead of release 1.2's pins.
 SIGNOFF_STEPS_compact := signoff-run power-breakdown power-breakdown-case gate-activity-netlist signoff-scan-shift \
-  clock-figures signoff-floorplan check-floorplan-cases check-pin-plan check-pin-plan-cases signoff-equivalence \
-  handoff-base check-handoff-sdc-cases
+  clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case check-pin-plan \
+  check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases
 REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift \
   revb-clock-figures revb-floorplan revb-floorplan-case check-revb-pins check-revb-pins-cases check-revb-pin-plan check-revb-sdc \
   check-revb-sdc-case revb-equivalence
