@@ -197,6 +197,12 @@ set fill_shapes {
   Metal4 {width {5.0 3.0 1.5} height {5.0 3.0 1.5} space_to_fill 0.6 space_to_non_fill 0.6}
   Metal5 {width {5.0 3.0 1.5} height {5.0 3.0 1.5} space_to_fill 0.6 space_to_non_fill 0.6}
 }
+# Wires of paths with less than this slack without the fill keep the fill
+# further away. At 0.42 um from every wire the fill took 0.087 ns from
+# revision B's corr outputs at 3.9 ns in the router's extraction.
+set fill_keepout_slack 0.25             ;# ns, router's extraction without fill
+set fill_keepout 1.5                    ;# um from the wire's edge, on its own layer and those next to it
+set fill_layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
 # VARIANT
 # A variant of the flow, such as the compact derivative, keeps the settings that differ in a folder of its own,
