@@ -62,14 +62,15 @@ $(REVB_DIR)/6_fill.gds: $(REVB_DIR)/6_fill.def flow/gds.py
 
 # SIGN-OFF
 # The base's layout and netlist are the start of the frozen check and the reference of the equivalence check.
-REVB_SIGNOFF_STEPS := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift revb-clock-figures \
+REVB_SIGNOFF_STEPS := revb-signoff-run revb-mission-power revb-current-density revb-power-breakdown revb-gate-activity \
+  revb-scan-shift revb-clock-figures \
   revb-floorplan revb-floorplan-case \
   check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence
 
 revb-signoff: revb
 	$(call run_steps,$(REVB_SIGNOFF_STEPS))
 
-revb-signoff-run: $(REVB_DIR)/6_fill.gds $(REVB_BASE)/5_final.def $(REVB_BASE)/5_final.v
+revb-signoff-run: $(REVB_DIR)/6_fill.gds $(REVB_BASE)/6_fill.def $(REVB_BASE)/5_final.v
 	@mkdir -p build
 	flock build/.signoff_lock signoff run signoff/$(LEVEL)_revb.toml -D base=$(REVB_BASE) -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)
 

@@ -122,6 +122,9 @@ foreach name [dict keys $critical_nets] {
       set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
         [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
       set level [lsearch $fill_layer_order [[$shape getTechLayer] getName]]
+      if {$level < 0} {
+        continue
+      }
       foreach layer [lrange $fill_layer_order [expr {max($level - 1, 0)}] [expr {$level + 1}]] {
       for {set x [expr {[lindex $box 0] / $bucket}]} {$x <= [lindex $box 2] / $bucket} {incr x} {
         for {set y [expr {[lindex $box 1] / $bucket}]} {$y <= [lindex $box 3] / $bucket} {incr y} {

@@ -201,8 +201,11 @@ set fill_shapes {
 # further away. At 0.42 um from every wire the fill took 0.087 ns from
 # revision B's corr outputs at 3.9 ns in the router's extraction.
 set fill_keepout_slack 0.25             ;# ns, router's extraction without fill
+# TopMetal1 is left out of the keep-out, so that its fill depends on the
+# supply straps alone and revision B's equals the base's, which sign-off's
+# frozen check holds it to.
 set fill_keepout 1.5                    ;# um from the wire's edge, on its own layer and those next to it
-set fill_layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set fill_layer_order {Metal1 Metal2 Metal3 Metal4 Metal5}
 
 # VARIANT
 # A variant of the flow, such as the compact derivative, keeps the settings that differ in a folder of its own,

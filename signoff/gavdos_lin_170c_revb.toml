@@ -88,9 +88,10 @@ reason = "scan flops and chains are added by the layout flow, and revision B kee
 # ECO
 # Cells may be added, resized and moved, and nets routed again. The logic, the
 # clock tree, the outline, the ports, the pins and the top of the power grid
-# stay the base's.
+# stay the base's. The start is the filled base: revision B is filled from its
+# own database, and its TopMetal1 fill equals the base's.
 [frozen]
-start = "$base/5_final.def"
+start = "$base/6_fill.def"
 keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 layers = ["TopMetal1", "TopVia1"]
 except = [
