@@ -127,4 +127,7 @@ SIM_MODELS = -nospecify +define+FUNCTIONAL
 # RELEASE 2.0 AGAINST THE WORKING RTL
 include tools/release_equivalence.mk
 
+# SIGN-OFF'S SIMULATOR, FOR RUNS THAT MUST MATCH ITS OWN
+include tools/signoff_bench.mk
+
 .DEFAULT_GOAL := $(tools_saved_goal)
