@@ -12,6 +12,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/pin_plan.mk
 include scripts/activity.mk
+include scripts/current_density.mk
+include scripts/mission_power.mk
 include eco/eco.mk
 
 SHELL := /bin/bash
@@ -163,6 +165,20 @@ $(PICTURES)congestion.png: $(PNR_DIR)/2_place.def $(PNR_DIR)/4_route.odb flow/pi
 	  | tee $(PNR_DIR)/picture_congestion.log
 	@test -s $@
 
+# A close-up of Metal3 and its fill, 120 x 80 um between the interpolator and the lanes.
+FILL_PICTURE_AREA_compact := 1150 480 1270 560
+FILL_PICTURE_AREA := $(or $(FILL_PICTURE_AREA_$(VARIANT)),1250 560 1370 640)
+
+.PHONY: picture-fill
+
+picture-fill: $(PICTURES)fill_metal3.png
+
+$(PICTURES)fill_metal3.png: $(PNR_DIR)/6_fill.gds flow/fill_picture.py
+	@mkdir -p $(@D)
+	timeout 600 klayout -zz -r flow/fill_picture.py -rd gds_file=$(abspath $<) -rd png_file=$(abspath $@) \
+	  -rd "area=$(FILL_PICTURE_AREA)" -rd layer=30 2>&1 | tee $(PNR_DIR)/picture_fill.log
+	@test -s $@
+
 picture-routed: $(PICTURES)routed.png
 
 $(PICTURES)routed.png: $(PNR_DIR)/5_final.def flow/picture.tcl $(SETTINGS)
@@ -282,7 +298,7 @@ cell-counts-case: $(SYNTH_NETLIST)
 # Each step runs even when an earlier one failed, and the summary line counts them.
 CI_STEPS := tools-check-case ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases \
   ci-pins scan-shift scan-shift-case four-state four-state-case gate-activity gate-activity-case check-revb-sdc \
-  check-revb-sdc-case decap-capacitance decap-capacitance-case compact-ci-flow compact-ci-equivalence \
+  check-revb-sdc-case decap-capacitance decap-capacitance-case current-density-small-case compact-ci-flow compact-ci-equivalence \
   compact-signoff-early compact-check-floorplan compact-check-floorplan-cases compact-ci-pins
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -331,7 +347,8 @@ compact-ci-pins:
 # the own checks of each in two groups side by side, the steps of a group one after another. Each group prints its
 # steps and its count when it ends. Two whole sign-off runs in their DRC beside proofs were once killed for memory,
 # so the whole sign-off runs take turns (flock) while the other steps go on beside them.
-SIGNOFF_STEPS := signoff-run power-breakdown power-breakdown-case gate-activity-reference-check gate-activity-netlist \
+SIGNOFF_STEPS := signoff-run mission-power current-density current-density-case power-breakdown power-breakdown-case \
+  gate-activity-reference-check gate-activity-netlist \
   signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins \
   bench-saturation signoff-equivalence release-equivalence release-equivalence-case handoff-base \
   check-handoff-sdc-cases
@@ -355,12 +372,14 @@ signoff-revb:
 # make signoff-compact is make signoff for the derivative. Its RTL is the mainline's, so the steps that judge the RTL
 # alone (four-state reset, counter saturation, the release 2.0 proof and workload run) stay with the mainline. The
 # pin checks hold the layouts to the derivative's own pin plan instead of release 1.2's pins.
-SIGNOFF_STEPS_compact := signoff-run power-breakdown power-breakdown-case gate-activity-netlist signoff-scan-shift \
+SIGNOFF_STEPS_compact := signoff-run mission-power current-density current-density-case power-breakdown \
+  power-breakdown-case gate-activity-netlist signoff-scan-shift \
   clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case check-pin-plan \
   check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases
-REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-power-breakdown revb-gate-activity revb-scan-shift \
+REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-mission-power revb-current-density revb-power-breakdown \
+  revb-gate-activity revb-scan-shift \
   revb-clock-figures revb-floorplan revb-floorplan-case check-revb-pins check-revb-pins-cases check-revb-pin-plan check-revb-sdc \
-  check-revb-sdc-case revb-equivalence
+  check-revb-sdc-case revb-equivalence mission-window-check mission-window-case
 
 .PHONY: signoff-compact
 

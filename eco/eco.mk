@@ -13,6 +13,7 @@ REVB_SDC := constraints/revb/func.sdc constraints/revb/shift.sdc
 REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/revb/func.sdc constraints/func.sdc \
   $(SETTINGS) flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
+.PHONY: revb-current-density
 .PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-floorplan revb-floorplan-case revb-equivalence revb-power-breakdown \
   revb-gate-activity check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb
@@ -65,7 +66,8 @@ $(REVB_DIR)/6_fill.gds: $(REVB_DIR)/6_fill.def flow/gds.py
 REVB_SIGNOFF_STEPS := revb-signoff-run revb-mission-power revb-current-density revb-power-breakdown revb-gate-activity \
   revb-scan-shift revb-clock-figures \
   revb-floorplan revb-floorplan-case \
-  check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence
+  check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence \
+  mission-window-check mission-window-case
 
 revb-signoff: revb
 	$(call run_steps,$(REVB_SIGNOFF_STEPS))
@@ -102,6 +104,11 @@ revb-floorplan-case: $(REVB_DIR)/5_final.def
 
 revb-equivalence: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory equivalence NETLIST=$(REVB_DIR)/5_final.v
+
+# CURRENT DENSITY
+revb-current-density:
+	$(MAKE) --no-print-directory current-density CURRENT_DENSITY_RUN=$(REVB_SIGNOFF_DIR) \
+	  CURRENT_DENSITY_MISSION=$(MISSION_DIR)/$(LEVEL)_revb_mission
 
 # POWER AND GATE ACTIVITY
 revb-power-breakdown: $(REVB_DIR)/6_fill.def
