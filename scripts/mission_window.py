@@ -28,6 +28,10 @@ def mission_times(path):
     return times
 
 
+def shown(value):
+    return f"{value:.3f}" if isinstance(value, (int, float)) else repr(value)
+
+
 def window(config):
     with open(config, "rb") as file:
         power = tomllib.load(file).get("power", {})
@@ -57,7 +61,7 @@ def times(arguments):
     status = 0
     for config in arguments.configs:
         committed = dict(zip(("from_ns", "to_ns"), window(config)))
-        wrong = [f"{key} is {committed[key]}, the run gives {found[key]:.3f}" for key in committed
+        wrong = [f"{key} is {shown(committed[key])}, the run gives {found[key]:.3f}" for key in committed
                  if not isinstance(committed[key], (int, float)) or round(committed[key], 3) != round(found[key], 3)]
         if wrong:
             print(f"{config}: {', '.join(wrong)}")

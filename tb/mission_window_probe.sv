@@ -1,7 +1,7 @@
 // Prints when the workload run's mission stream starts and ends, beside the unchanged bench.
 `timescale 1ns/1ps
 
-// The enable bit is named by the netlist that the run simulates. The RTL's name is the default.
+// Sign-off's flattened netlist renames the enable register, so its run passes the name. The RTL's is the default.
 `ifndef MISSION_ENABLE
   `define MISSION_ENABLE gavdos_lin_tb.dut.u_ring_core.interp_en
 `endif
@@ -9,7 +9,7 @@
 module mission_window_probe;
 
   // INTERPOLATOR ENABLE
-  // Flops may load at power-on, so the rise only counts after the core reset has been released.
+  // Sign-off's flops load once at power-on, so a rise only counts after the core reset has been released.
   initial begin
     wait (gavdos_lin_tb.rst_n === 1'b0);
     wait (gavdos_lin_tb.rst_n === 1'b1);
