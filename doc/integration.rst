@@ -441,13 +441,48 @@ The hand-off views of the derivative come from ``make VARIANT=compact
 handoff`` (in ``make signoff-compact``) into build/compact/handoff/base and
 build/compact/handoff/revb, made and checked as those of the mainline.
 
+Metal fill and density
+----------------------
+
+From releases 2.2 and 3.1 on, every layout is delivered filled. The fill is
+the last stage of the layout, the platform's density fill into the database
+on Metal1 to TopMetal1 inside the core, with denser shapes than the
+platform's own on Metal2 to Metal5 (1 to 5 µm, at least 0.42 µm from a wire).
+Wires of paths within 0.25 ns of failing keep it 1.5 µm away on their own
+layer and those next to it. Revision B is filled from its own routed
+database, and its TopMetal1 fill equals the base's. The GDS carries the fill
+on datatype 22 of each layer. TopMetal2 carries none.
+
+Sign-off of all four levels runs the kit's density rules on the filled GDS.
+Every rule passes but the global TopMetal2 density (TM2.c, at least 25 %),
+which reads 0.00 % on a block without TopMetal2 and stands in
+signoff/pending. The densities per layer are in *Gavdos-LIN specification*,
+Metal fill.
+
+Sign-off's extraction leaves the fill out, so sign-off's slacks are those
+without it. The fill stage times each layout with the router's extraction
+with and without the fill. The effect is small on the worst paths, because
+their wires keep the fill away, and larger on paths with slack to spare. The
+figures beside each slack are in the README's tables.
+
 Left to the chip
 ----------------
 
-- Metal fill. The block is delivered without metal fill, and its sign-off ran
-  without the kit's density rules, which apply only after fill. Metal density
-  is therefore unchecked. The chip's fill must cover the block's area as
-  well, and the density rules must be run on the filled chip.
+- TopMetal2 fill over the block, together with the chip's own TopMetal2
+  straps, to the kit's TopMetal2 rules (global density 25 to 70 %, shapes 5
+  to 10 µm, 3 µm apart and from TopMetal2 wires). The block's own sign-off
+  cannot meet the global TopMetal2 rule.
+- No chip fill inside the block's outline on Metal1 to TopMetal1. The
+  block's LEF obstructs these layers over the whole die, and the block is
+  filled already. Its margin between core and die edge (10.08 µm east and
+  west, 11.34 µm north and south) holds pins and wires but no fill.
+- Chip fill outside the outline keeps the kit's spacing (0.42 µm on Metal1
+  to Metal5, 3 µm on TopMetal1) from the block's pins and from the wires that
+  the chip brings to them.
+- The kit's density rules on the filled chip. Their 800 µm windows lie
+  differently on the chip than on the block alone, and windows that cross
+  the block's edge take the chip's fill outside it. The block's own windows,
+  anchored at its corner, all pass.
 - TopMetal2 and the via stacks down to the block's TopMetal1 straps, at the
   crossings assumed above.
 - The drop from the pads to the TopMetal2 straps.
@@ -455,9 +490,15 @@ Left to the chip
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both layouts from their routed
+``make handoff`` writes the views of both layouts from their filled
 databases into build/handoff/base and build/handoff/revb: GDS, LEF, Liberty
 (slow, typical and fast), the netlist, SPEF and one SDC for each mode. The
+GDS carries the fill. The LEF does not change with it: its obstructions
+cover Metal1 to TopMetal1 over the whole die, and the LEF written from the
+filled database equals the one from the database without fill, byte for
+byte (mainline base, run 56). The SPEF files are written by the router's
+extraction of the filled database, so unlike sign-off's they include the
+fill. The
 chip top reads ``func.sdc`` for timing and ``shift.sdc`` for scan shift.
 Each Liberty view is written in a session of its own corner, from the
 functional SDC without its driving cells, since the chip top brings its own.

@@ -1338,6 +1338,41 @@ nets are routed again (59 cells in run 20).
 Timing across levels. The block is one flat level, so no flat timing across a
 hierarchy is needed.
 
+Metal fill
+----------
+
+Every layout is filled as its last stage, after the final checks and
+before the GDS, so that no earlier stage and no DEF through 5_final changes.
+We use the platform's density fill into the database rather than the kit's
+KLayout filler on the GDS. The fill then lies in the DEF that sign-off
+reads, whose routing check traces it against every wire, revision B is
+filled from its own database in the same stage, and the router's extraction
+can time the layout with it. The KLayout filler also fills only inside a
+seal ring, which a block does not have.
+
+The kit's density rules ask for 35 to 60 % of each metal over the die, at
+least 25 % of Metal1 to Metal5 in every 800 µm window (at most 75 %), 25 to
+70 % of TopMetal1 and TopMetal2, 35 to 55 % of Activ and 15 % of GatPoly.
+With the platform's own shapes (5 x 2 µm, 1.2 µm apart, 1.0 µm from wires)
+Metal2 to Metal5 reached only 27 to 34 % over the die and 21 % in the
+windows over the lanes (run 55), because the lanes' routing leaves few gaps
+that wide. The fill therefore uses the kit's smallest shapes and spaces on
+Metal2 and Metal3 (squares of 5, 2 and 1 µm, 0.5 µm apart and 0.42 µm from
+wires) and squares of 5, 3 and 1.5 µm at 0.6 µm on Metal4 and Metal5. The
+derivative, whose logic is denser, needs the smaller shapes. Metal1,
+TopMetal1, Activ and GatPoly meet their rules with the platform's shapes
+and with the cells, so no Activ or GatPoly fill is added. TopMetal2 belongs
+to the chip and gets none.
+
+Fill beside and over a wire adds to its capacitance. The wires of every path
+within 0.25 ns of failing, timed without the fill, keep it 1.5 µm away on
+their own layer and the metal layers next to it. TopMetal1 stays out of this
+keep-out, so that its fill follows the supply straps alone and revision B's
+equals the base's. Sign-off's extraction leaves the fill out, so the fill
+stage times each layout with the router's extraction with and without the
+fill, by class of endpoint (reports/6_fill_summary.rpt), and the README
+gives that change beside each sign-off figure.
+
 Revision B
 ----------
 

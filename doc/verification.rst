@@ -404,6 +404,37 @@ the 38 gates passes, enabled in at most 2.2 % of the 120,472 cycles, as on
 the mainline. The four-state reset simulation and the counter saturation run
 judge the RTL alone and stay with the mainline's ``make signoff``.
 
+Tapeout readiness (releases 2.2 and 3.1)
+----------------------------------------
+
+Releases 2.2 and 3.1 change no RTL, bench or model and add metal fill to the
+layouts of releases 2.1 and 3.0. The function checks were run again because
+each whole sign-off run runs them. Three own checks were added, each seen to
+fail on a bad input:
+
+- The current density check (``make current-density``) holds every VDD and
+  VSS wire and via segment of a whole run's static drop analysis to the
+  technology LEF's DC average limit, at the higher of the workload's and the
+  mission-mode power. Its bad cases are the same run against a quarter of
+  every limit, and a small grid in tests/cases with one Metal5 strap narrowed
+  from 2.0 to 0.5 µm, which CI runs. It judges only the DC current of the
+  supply grid. The AC current of signal and clock nets is not judged, and
+  nor is the metal inside the cells and the SRAM macros.
+- The mission window check (``make mission-window-check``) rebuilds
+  sign-off's own activity run of each layout with a probe beside the locked
+  bench, holds the run's lines to sign-off's, and fails when a mission-mode
+  configuration's window differs from the times that the probe prints. Its
+  bad case moves the window's end by one clock period.
+- The spare cell list of the derivative (doc/spare_cells_compact.rst) is
+  checked against its final layout as the mainline's is, and a list with one
+  cell moved by a site is refused.
+
+The window's times hold only for sign-off's own build of the workload run.
+The bench has same-edge races, so the simulator's builds of the same
+sources end the stream 1.0 to 2.7 µs earlier (tools/README.rst). A change to
+the bench, the RTL or sign-off's build moves them, and the window check then
+fails.
+
 Metal revision M1
 -----------------
 
