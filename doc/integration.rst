@@ -248,6 +248,57 @@ interpolator run without pause, the gated groups load more often, by at most
 the shares that the gate activity check reports for the last part of the run
 (under 14 % for every gate).
 
+Mission-mode power. Most of the workload run loads the tables over the
+ring. The chip's budget must also take the block's mission, in which the
+interpolator and the LMS unit run and the coefficient sets swap on frame
+markers. Sign-off's power check on the part of the same run after the table
+load gives it, from 673,575 ns, when the ring write that enables the
+interpolator has reached the control register, to 707,159 ns, when the
+sustained stream ends (33.6 µs, run 56):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - workload run, typical
+     - mission window, typical
+     - mission window, fast corner (1.32 V, -40 °C)
+   * - ``gavdos_lin_170``
+     - 40.4 mW
+     - 48.4 mW
+     - 59.0 mW
+   * - ``gavdos_lin_170-revb``
+     - 40.5 mW
+     - 48.4 mW
+     - 59.0 mW
+   * - ``gavdos_lin_170c``
+     - 39.3 mW
+     - 47.3 mW
+     - 57.7 mW
+   * - ``gavdos_lin_170c-revb``
+     - 39.4 mW
+     - 47.4 mW
+     - 57.8 mW
+
+The mainline's mission-mode power at the typical corner, 48.4 mW, lies over
+the 48.0 mW that the chip set for the 140 MHz block. The specification's
+limit applies to the workload run, which the block meets, so this is a
+figure for the chip's supply and thermal budget, not a miss of the block.
+The window starts at the enable's rise because the first update of the
+shadow set, the first swaps and the LMS picks follow it. The rest of the
+run after the window reads the counters and tables back over the ring.
+
+Current density. The DC current in every wire and via of the VDD and VSS
+grid, taken from sign-off's static drop analysis and scaled up to the
+mission-mode power, stays under the technology LEF's average limit: at most
+0.42 of it, on a 0.25 µm Metal1 supply pin of a buffer cell, 0.31 on a
+Metal1 rail, 0.04 on a via and 0.02 on a TopMetal1 strap (run 56). The
+kit's process specification states these limits for eleven years at
+105 °C. The block's slow timing corner is 125 °C, and the kit gives no
+derating for that, so the chip must keep the block at or below 105 °C in
+mission or derate the limits itself. The AC current of signal and clock
+nets is not judged.
+
 The block's supply pins are its TopMetal1 straps, VDD and VSS, running
 north-south the full height of the die, 2.2 µm wide at a pitch of 75.6 µm
 between straps of either net. Two more VDD straps of the same kind lie over

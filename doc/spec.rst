@@ -1591,6 +1591,13 @@ derivative base's 49,164 instances touched (1,474).
 Release history
 ---------------
 
+Releases 2.2 and 3.1 are releases 2.1 and 3.0 with metal fill, the kit's
+density rules in sign-off, the current density check of the supply grid and
+the mission-mode power, with the RTL, the locked limits and every layout
+stage before the fill unchanged (runs 55 to 57). Releases 2.1 and 3.0 build
+from commit 5ca1c7f, whose sign-off configurations leave the density rules
+out.
+
 Release 2.0 (commit d1cd8e8, layouts of b9dcc5a, runs 40 to 42) is the
 170 MHz grade without the gates of release 2.1. It draws 61.5 mW on the
 workload run and is built from its own commit.
