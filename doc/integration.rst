@@ -1,8 +1,8 @@
 Gavdos-LIN integration notes
 ============================
 
-Release 2.1 of Gavdos-LIN is the 170 MHz grade of the block with clock
-gating, delivered as one
+Release 2.2 of Gavdos-LIN is the 170 MHz grade of the block with clock
+gating and metal fill, delivered as one
 flat hard block, ``gavdos_lin``, with eight SRAM macros inside, in two
 revisions. The base has the waveform exit on the east edge. Revision B has it
 on the north edge and a tighter output delay on the corrected samples, and is
@@ -291,7 +291,7 @@ run after the window reads the counters and tables back over the ring.
 Current density. The DC current in every wire and via of the VDD and VSS
 grid, taken from sign-off's static drop analysis and scaled up to the
 mission-mode power, stays under the technology LEF's average limit: at most
-0.42 of it, on a 0.25 µm Metal1 supply pin of a buffer cell, 0.31 on a
+0.45 of it, on a 0.25 µm Metal1 supply pin of a buffer cell, 0.33 on a
 Metal1 rail, 0.04 on a via and 0.02 on a TopMetal1 strap (run 56). The
 kit's process specification states these limits for eleven years at
 105 °C. The block's slow timing corner is 125 °C, and the kit gives no
@@ -381,11 +381,11 @@ base, in 16 groups: three groups over each lane in the two north rows of the
 grid, one beside the ring core's state registers (group 0_4) and four in
 the south strip.
 
-Compact derivative (release 3.0)
---------------------------------
+Compact derivative (releases 3.0 and 3.1)
+-----------------------------------------
 
 Release 3.0 is release 2.1's block in a smaller die, ``gavdos_lin_170c``,
-for a chip that has room for the block's area but not for the mainline's
+and release 3.1 is release 3.0 with metal fill, for a chip that has room for the block's area but not for the mainline's
 outline. Its function, ports by name, clocks, budgets, cycle behaviour and
 test modes are release 2.1's, and so is its revision B, an ECO on its own
 routed base. It is not a drop-in for the mainline: outline and pin positions

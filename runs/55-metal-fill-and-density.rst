@@ -183,7 +183,7 @@ Clock figures with the fill (own script, router's extraction):
      - 0.506 ns
      - 0.379 to 0.402 ns
 
-These clock figures were taken with the fill at 0.42 µm everywhere; run 57
+These clock figures were taken with the fill at 0.42 µm everywhere; run 56
 gives those of the final fill. The fill slows the read registers' clock as
 much as the SRAMs', so the derivative's advance did not fall under 0.368 ns,
 and the tree was left as it is.
@@ -193,4 +193,4 @@ Not done
 
 The density deck and our own measurement take TopMetal2 as empty, so the
 global TopMetal2 rule fails on every layout. The chip meets it
-(signoff/pending, integration notes).
+(tb/pending, integration notes).

@@ -26,7 +26,7 @@ fix stands beside each numbered run.
      - -1.306
      - -38.88
      - not run
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - not run
      - 1,244,040
    * - 02
@@ -167,7 +167,7 @@ fix stands beside each numbered run.
      - +0.538
      - 0.000
      - +0.085
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,267,916
    * - 16
@@ -186,7 +186,7 @@ fix stands beside each numbered run.
      - +0.513
      - 0.000
      - +0.061
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,275,997
    * - 18
@@ -195,7 +195,7 @@ fix stands beside each numbered run.
      - not run
      - not run
      - not run
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - not run
      - 1,268,483
    * - 19
@@ -254,7 +254,7 @@ fix stands beside each numbered run.
      - -0.373
      - -1.962
      - not run
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0 (trial)
      - 1,243,652
    * - 25
@@ -263,7 +263,7 @@ fix stands beside each numbered run.
      - +0.882
      - 0.000
      - +0.106
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 26
@@ -273,7 +273,7 @@ fix stands beside each numbered run.
      - +0.882
      - 0.000
      - +0.106
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 27
@@ -282,7 +282,7 @@ fix stands beside each numbered run.
      - +0.882
      - 0.000
      - +0.106
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 28
@@ -292,7 +292,7 @@ fix stands beside each numbered run.
      - +0.686 (first layout +0.118)
      - 0.000
      - +0.107
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 29
@@ -311,7 +311,7 @@ fix stands beside each numbered run.
      - +0.686
      - 0.000
      - +0.107
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 31
@@ -320,7 +320,7 @@ fix stands beside each numbered run.
      - +0.686
      - 0.000
      - +0.107
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 32
@@ -331,7 +331,7 @@ fix stands beside each numbered run.
      - +0.686 (M1), +0.882 (base)
      - 0.000
      - +0.106
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 33
@@ -340,7 +340,7 @@ fix stands beside each numbered run.
      - +0.686
      - 0.000
      - +0.107
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 34
@@ -350,7 +350,7 @@ fix stands beside each numbered run.
      - -0.378
      - -15.36
      - +0.106
-     - 0.0965
+     - 0.0950 (derivative 0.0956)
      - 0
      - 1,274,720
    * - 35
@@ -563,6 +563,37 @@ fix stands beside each numbered run.
      - 0.0956
      - 0
      - 1,293,533
+   * - 55
+     - metal fill as the last stage, trials of fill shapes on both products,
+       the kit's density rules in sign-off, keep-out beside critical wires
+     - fill and sign-off drc, TM2.c fails alone with the final shapes
+     - revision B +0.100 (sign-off), -0.040 from the fill (router)
+     - 0.000
+     - +0.070
+     - 0.0950 (derivative 0.0956)
+     - 1 (TM2.c)
+     - 1,299,163 (derivative 1,293,533)
+   * - 56
+     - make signoff and make signoff-compact from clean checkouts of 80e22d2,
+       density rules on; .ci/run on a clean clone
+     - sign-off, SIGNOFF OPEN for all four on TM2.c alone, every own step
+       passed; CI 25 of 25
+     - +0.100 (mainline revision B), +0.195 (derivative)
+     - 0.000
+     - +0.070 (derivative +0.121)
+     - 0.0950 (derivative 0.0956)
+     - 1 (TM2.c)
+     - 1,299,163 (derivative 1,293,533)
+   * - 57
+     - signoff run --release on all four levels
+     - release, SIGNOFF FAIL for all four on TM2.c alone, every other check
+       passed, nothing left unrun
+     - +0.100 (mainline revision B), +0.195 (derivative)
+     - 0.000
+     - +0.070 (derivative +0.121)
+     - 0.0950 (derivative 0.0956)
+     - 1 (TM2.c)
+     - 1,299,163 (derivative 1,293,533)
 
 Trial synthesis
 ---------------

@@ -17,72 +17,92 @@ The same RTL is delivered as two products, each in two layouts:
 
 | product | release | die | sign-off levels | commit |
 |---|---|---|---|---|
-| mainline, drops into the 140 MHz block's place | 2.1 | 2,606,716 µm² | `gavdos_lin_170`, `gavdos_lin_170-revb` | this README's commit, layouts of `3836c4c` |
-| compact derivative | 3.0 | 2,140,074 µm² | `gavdos_lin_170c`, `gavdos_lin_170c-revb` | this README's commit, layouts of `6779b6b` |
+| mainline, drops into the 140 MHz block's place | 2.2 | 2,606,716 µm² | `gavdos_lin_170`, `gavdos_lin_170-revb` | this README's commit, layouts of `23be5f7` |
+| compact derivative | 3.1 | 2,140,074 µm² | `gavdos_lin_170c`, `gavdos_lin_170c-revb` | this README's commit, layouts of `23be5f7` |
 
 In each product the base has the waveform exit on the east edge. Revision B,
 an ECO on the routed base, moves it to the east end of the north edge and
-tightens the corrected-sample output delay to 3.9 ns. All four layouts are
-signed off: the whole sign-off run of each ends in **SIGNOFF PASS**, in both
-modes at the slow, typical and fast corners, and the project's own checks
-pass on each.
+tightens the corrected-sample output delay to 3.9 ns. Releases 2.2 and 3.1
+are releases 2.1 and 3.0 made ready for tapeout: every layout carries metal
+fill up to TopMetal1, the kit's density rules run in sign-off, the supply
+grid's current density is checked, and the power of the block's mission is
+measured beside that of the workload run. Every DEF through routing is
+byte-equal to release 2.1's and 3.0's.
 
-## Targets and results, release 3.0 (compact derivative)
+**No level is signed off.** Each whole sign-off run of the four levels ends
+in SIGNOFF OPEN, with every check passed but one rule of the kit's density
+deck: the global TopMetal2 density (TM2.c, at least 25 %) reads 0.00 %,
+because TopMetal2 belongs to the chip and the block carries none. That rule
+stands in tb/pending and is met at chip level (integration notes, Left to
+the chip). The project's own checks pass on each layout, and the mission-mode
+power of the mainline, 48.4 mW, lies over the 48.0 mW that the chip set for
+the workload run (open items).
 
-Release 3.0 is release 2.1's RTL in a die 17.5 % smaller, a new level beside
-the mainline, which stays as released. Figures come from the whole sign-off
+## Targets and results, release 3.1 (compact derivative)
+
+Release 3.1 is release 2.1's RTL in a die 17.5 % smaller, a level beside
+the mainline, with metal fill. Sign-off figures come from the whole sign-off
 runs of the base (`gavdos_lin_170c`) and revision B (`gavdos_lin_170c-revb`)
-on the layouts built at commit `6779b6b` (runs/52), unless a row names
-another source.
+in `make signoff-compact` from a clean checkout of `80e22d2` (runs/56),
+unless a row names another source. Sign-off's extraction leaves the fill
+out, so beside each slack stands the change that the fill makes in the
+router's extraction of the same layout (reports/6_fill_summary.rpt, runs/55);
+the clock figures are taken with the fill.
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
 | die area | at most 2,150,000 µm², 1.6:1, long side east-west | 2,140,074 µm² (1,844.16 x 1,160.46 µm), core 1.603:1 in 301 rows | same | sign-off goals, floorplan check |
 | power, workload run, typical corner | at most 48.0 mW | 39.3 mW | 39.4 mW | sign-off power, power breakdown |
+| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 47.3 mW typical, 57.7 mW fast | 47.4 mW typical, 57.8 mW fast | sign-off power on the window, `make mission-power` |
 | throughput, latency, waveform bus | 4 samples per cycle; at most 10, release 2.1's 7 kept; exactly 2 | 4.0, 7, 2 | same RTL | bench workload run |
-| setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.195 ns (sens_valid across the column) | +0.195 ns | sign-off slack |
-| hold, fast corner | met | +0.121 ns | +0.121 ns | sign-off slack |
-| SRAM read paths | met | +0.240 ns | +0.240 ns | sign-off timing table |
-| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | +1.165 ns at 3.2 ns | +0.465 ns at 3.9 ns | sign-off timing table, `make check-revb-sdc` |
-| west-edge inputs across the column | ref_*, sens_* 2.9 ns; wave_in 3.6 ns | +0.195 ns (sens), +0.903 ns (wave_in) | same | sign-off timing table |
-| scan shift at 25 MHz | met | +3.616 ns setup | +3.616 ns setup | sign-off slack, mode shift |
-| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.701 ns (ring_clk 0.491 ns) | the base's tree | own clock figures script |
-| clock skew, same pins | at most 0.6 ns | 0.497 ns | same | own clock figures script |
-| SRAM clock advance over its read registers | at least 0.368 ns | 0.373 to 0.398 ns | same | own clock figures script |
+| setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.195 ns (sens_valid across the column); fill -0.029 ns | +0.195 ns; fill -0.029 ns | sign-off slack; fill stage |
+| hold, fast corner | met | +0.121 ns; fill -0.001 ns | +0.121 ns; fill -0.001 ns | sign-off slack; fill stage |
+| SRAM read paths | met | +0.240 ns; fill +0.004 ns | +0.240 ns; fill +0.004 ns | sign-off timing table; fill stage |
+| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | +1.165 ns at 3.2 ns; fill -0.054 ns | +0.465 ns at 3.9 ns; fill -0.054 ns | sign-off timing table, `make check-revb-sdc`; fill stage |
+| west-edge inputs across the column | ref_*, sens_* 2.9 ns; wave_in 3.6 ns | +0.195 ns (sens), +0.903 ns (wave_in); fill at most -0.029 ns | same | sign-off timing table; fill stage |
+| scan shift at 25 MHz | met | +3.616 ns setup; fill not timed in shift mode | +3.616 ns setup | sign-off slack, mode shift |
+| clock insertion delay, every register and SRAM clock pin, with the fill | at most 2.7 ns | 1.734 ns (without fill 1.701 ns) | the base's tree, 1.734 ns | own clock figures script |
+| clock skew, same pins, with the fill | at most 0.6 ns | 0.506 ns (without fill 0.497 ns) | 0.506 ns | own clock figures script |
+| SRAM clock advance over its read registers, with the fill | at least 0.368 ns | 0.378 to 0.401 ns (without fill 0.373 to 0.398 ns) | 0.378 to 0.401 ns | own clock figures script |
 | clock gates | enabled no more often than release 2.0 loads the group | 38 gates, each enabled in at most 2.2 % of the cycles | same | gate activity check |
 | utilization | about 62 % | 62.3 % | 62.3 % | floorplan check |
 | pins | the mainline's names, edges and bit order | 391 pins as the pin plan, every corr pin over its lane, 120 µm reserve free | wave_out in the reserve, bit 0 west-most | `make check-pin-plan`, `make check-revb-pin-plan` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off routing |
 | static IR drop | 3 % per rail | 0.13 % (1.51 mV) on VDD, 0.17 % (2.01 mV) on VSS | same | sign-off ir, feeds at the assumed TopMetal2 crossings |
-| DRC and LVS | clean | 0, matched | 0, matched | sign-off drc, lvs |
-| spare cells | every register within 150 µm of a group | 72 groups (7 x 8 grid and 16 in the channels), farthest register 142.1 µm | kept | floorplan and spare check |
+| supply-grid current density | the technology LEF's DC average limit on every VDD and VSS wire and via | worst 0.41 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.02 | worst 0.41 | `make current-density`, at the mission-mode power |
+| metal density | the kit's density rules | every rule met (Metal1 to Metal5 37.2 to 42.1 % over the die, Activ 37.8 %, GatPoly 22.9 %, TopMetal1 35.0 %), but TopMetal2 at 0.00 % against 25 % | same | sign-off drc, density deck; TopMetal2 in tb/pending |
+| DRC and LVS | clean | 0 markers but TM2.c, matched | same | sign-off drc, lvs |
+| spare cells | every register within 150 µm of a group | 72 groups (7 x 8 grid and 16 in the channels), 1,072 cells, farthest register 142.1 µm | kept | floorplan and spare check, [doc/spare_cells_compact.rst](doc/spare_cells_compact.rst) |
 | ECO size | at most 3 % of the base's 49,164 instances | | 0 cells touched, 72 nets rerouted | sign-off goals and frozen |
 | equivalence | netlist equal to the RTL | proof of the placed and final netlists; sign-off rtl proves 15,534 of 16,209 points, 675 on random cycles | sign-off equiv against the base, own proof against the RTL | `make equivalence`, sign-off |
 
-## Targets and results, release 2.1 (mainline)
+## Targets and results, release 2.2 (mainline)
 
 The mainline drops into the place of the 140 MHz block of release 1.2: the
 same outline, the same pins by name, edge, layer, shape and position, and
-the same behaviour cycle for cycle. Figures come from the whole sign-off runs
-of the base (`gavdos_lin_170`) and revision B (`gavdos_lin_170-revb`) on the
-layouts built at commit `3836c4c` (runs/46), which this commit rebuilds byte
-for byte (runs/53), unless a row names another source. Run numbers refer to
-[runs/](runs/README.rst).
+the same behaviour cycle for cycle. Release 2.2 is release 2.1 with metal
+fill. Sign-off figures come from the whole sign-off runs of the base
+(`gavdos_lin_170`) and revision B (`gavdos_lin_170-revb`) in `make signoff`
+from a clean checkout of `80e22d2` (runs/56), unless a row names another
+source. Beside each slack stands the change that the fill makes in the
+router's extraction, as for the derivative; the clock figures are taken
+with the fill. Run numbers refer to [runs/](runs/README.rst).
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
-| power, workload run, typical corner | at most 48.0 mW | 40.4 mW (release 2.0: 61.5 mW) | 40.4 mW | sign-off power, power breakdown |
+| power, workload run, typical corner | at most 48.0 mW | 40.4 mW (release 2.0: 61.5 mW) | 40.5 mW | sign-off power, power breakdown |
+| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 48.4 mW typical, 59.0 mW fast | 48.4 mW typical, 59.0 mW fast | sign-off power on the window, `make mission-power` |
 | throughput | 4 samples per cycle | 4.0 | same RTL | bench workload run |
 | latency, ADC word to corrected word | at most 10 cycles, release 1.2's 7 kept | 7 | same RTL | bench workload run |
 | waveform bus latency | exactly 2 cycles | 2 | same RTL | bench workload run |
-| setup at 170 MHz (5.882 ns), slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.198 ns (ring core register path) | +0.100 ns (corr_samples at 3.9 ns) | sign-off slack |
-| hold, fast corner | met | +0.070 ns | +0.119 ns | sign-off slack |
-| SRAM read paths | met | +0.261 ns | +0.261 ns | sign-off slack, endpoint sorter |
-| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | +0.653 ns at 3.2 ns | +0.100 ns at 3.9 ns | sign-off slack, endpoint sorter, `make check-revb-sdc` |
-| scan shift at 25 MHz | met | +3.910 ns setup | +3.910 ns setup | sign-off slack, mode shift |
-| clock insertion delay, every register and SRAM clock pin | at most 2.7 ns | 1.456 ns | 1.456 ns | own clock figures script |
-| clock skew, same pins | at most 0.6 ns | 0.527 ns | 0.527 ns | own clock figures script |
-| SRAM clock advance over its read registers | at least release 1.2's 0.368 ns | 0.403 to 0.459 ns | same | own clock figures script |
+| setup at 170 MHz (5.882 ns), slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.198 ns (ring core register path); fill 0.000 ns | +0.100 ns (corr_samples at 3.9 ns); fill -0.040 ns | sign-off slack; fill stage |
+| hold, fast corner | met | +0.070 ns; fill +0.008 ns | +0.119 ns; fill -0.004 ns | sign-off slack; fill stage |
+| SRAM read paths | met | +0.261 ns; fill +0.006 ns | +0.261 ns; fill +0.006 ns | sign-off slack, endpoint sorter; fill stage |
+| corr_samples output delay | 3.2 ns (revision B 3.9 ns) | +0.653 ns at 3.2 ns; fill -0.123 ns | +0.100 ns at 3.9 ns; fill -0.040 ns | sign-off slack, endpoint sorter, `make check-revb-sdc`; fill stage |
+| scan shift at 25 MHz | met | +3.910 ns setup; fill not timed in shift mode | +3.910 ns setup | sign-off slack, mode shift |
+| clock insertion delay, every register and SRAM clock pin, with the fill | at most 2.7 ns | 1.488 ns (without fill 1.456 ns) | 1.488 ns | own clock figures script |
+| clock skew, same pins, with the fill | at most 0.6 ns | 0.541 ns (without fill 0.527 ns) | 0.541 ns | own clock figures script |
+| SRAM clock advance over its read registers, with the fill | at least release 1.2's 0.368 ns | 0.410 to 0.467 ns (without fill 0.403 to 0.459 ns) | 0.410 to 0.467 ns | own clock figures script |
 | clock gates | enabled no more often than release 2.0 loads the group | 38 gates, each enabled in at most 2.2 % of the cycles | same | gate activity check |
 | cells | 31,000 planned, 62,000 ceiling | 40,956 synthesized, 38,515 without buffers and ties; 49,675 placed, 1,516 spare cells among them, fill and decaps aside | 37 hold buffers added, 14 cells resized, 7 moved | sign-off size and placement, revision B summary |
 | outline | release 1.2's: core 2,014.08 x 1,258.74 µm | same, die 2,606,716 µm² | same | sign-off placement, floorplan check |
@@ -90,8 +110,9 @@ for byte (runs/53), unless a row names another source. Run numbers refer to
 | pins | release 1.2's by name, edge, layer, shape and position | 391 pins equal, 6 VDD strap shapes added | 391 equal to release 1.2's revision B | `make check-pins`, `make check-revb-pins-table` |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, no wire above | same | sign-off routing |
 | static IR drop | 3 % per rail | 0.15 % (1.82 mV) on VDD, 0.11 % (1.29 mV) on VSS | 0.15 % (1.82 mV) on VDD, 0.11 % (1.35 mV) on VSS | sign-off ir, feeds at the assumed TopMetal2 crossings |
-| DRC and LVS | clean | 0 DRC violations, LVS matched | 0 DRC violations, LVS matched | sign-off drc, lvs |
-| metal density | kit's density rules | not checked, no fill in the block | not checked | left to the chip |
+| supply-grid current density | the technology LEF's DC average limit on every VDD and VSS wire and via | worst 0.42 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.01 | worst 0.45 | `make current-density`, at the mission-mode power |
+| metal density | the kit's density rules | every rule met (Metal1 to Metal5 39.8 to 46.0 % over the die, Activ 38.0 %, GatPoly 25.3 %, TopMetal1 35.3 %), but TopMetal2 at 0.00 % against 25 % | same | sign-off drc, density deck; TopMetal2 in tb/pending |
+| DRC and LVS | clean | 0 markers but TM2.c, LVS matched | same | sign-off drc, lvs |
 | spare cells | not specified | 101 groups with nand4, nor4 and a flop on the clock tree; every register within 139 µm of a group | kept in place | floorplan and spare checks |
 | ECO size | at most 3 % of the base's 49,683 instances (fill and decaps aside) | | 58 of 1,490 (37 added, 14 resized, 7 moved) | sign-off goals and frozen |
 | equivalence | netlist equal to the RTL | proof of the placed and final netlists against the RTL (scan_en at 0); sign-off's rtl check proves 15,534 of 16,209 compare points and runs random cycles on the rest, registers of the lanes' kernel multipliers | proof against the base's netlist (sign-off equiv) and against the RTL (own proof) | `make equivalence`, sign-off equiv and rtl |
@@ -106,23 +127,28 @@ reached is in the verification note.
 
 | release | what | commit | signed off by |
 |---|---|---|---|
-| 3.0 | compact derivative of release 2.1: the same RTL in a die of 2,140,074 µm², base and revision B | this README's commit, figures of `6779b6b` | runs/49 to 54 |
-| 2.1 | 170 MHz with clock gating, at most 48.0 mW on the workload run, base and revision B | this README's commit, figures of `3836c4c`; also `c6b78a1` | runs/43 to 48, rebuilt in runs/53 |
+| 3.1 | compact derivative with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | not signed off: the global TopMetal2 density stays open (runs/55 to 57) |
+| 2.2 | mainline with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | not signed off: the global TopMetal2 density stays open (runs/55 to 57) |
+| 3.0 | compact derivative of release 2.1: the same RTL in a die of 2,140,074 µm², base and revision B | `5ca1c7f` (figures of `6779b6b`) | runs/49 to 54 |
+| 2.1 | 170 MHz with clock gating, at most 48.0 mW on the workload run, base and revision B | `5ca1c7f` (figures of `3836c4c`); also `c6b78a1` | runs/43 to 48, rebuilt in runs/53 |
 | 2.0 | 170 MHz speed grade, base and revision B, M1's function | `d1cd8e8` (figures of `b9dcc5a`) | runs/40 to 42 |
 | 1.2 | 140 MHz, metal revision M1 on the base and on revision B | `c582ee7` | runs/28 to 33 |
 | 1.1 | 140 MHz, spare cells, decaps, stand-alone hand-off SDC | `a40b2bb` (layouts of `ca6fa0b`) | runs/25 to 27 |
 | 1.0 | 140 MHz, base and revision B | `76a03e9` | runs/20 to 23 |
 
-Each release builds from a checkout of its own commit with `make signoff`,
-and its sign-off records stand in its runs. Because the lock that sign-off
-compares now holds M1's testbench and the 170 MHz limits with the power
-goal, a sign-off of an older commit fails the lock check alone (design
-review, G2), and release 2.0's also fails the power goal. The 140 MHz
-receiver is served by release 1.2. Every bar of the 140 MHz limits, which
-stay in `signoff/gavdos_lin.limits.toml`, is equal to or looser than the
-170 MHz one, so a release 2.1 die also serves a 140 MHz receiver; that is
-stated, not signed off separately. Release 3.0 builds from the same commit
-as release 2.1, with `make signoff-compact`.
+Each release builds from a checkout of its own commit with `make signoff`
+(and `make signoff-compact` for the derivative), and its sign-off records
+stand in its runs. Releases 2.1 and 3.0 build from `5ca1c7f` without fill
+and with their sign-off as it was: the density rules are switched on in the
+project's sign-off configurations from release 2.2 on, not in the locked
+limits, so an older commit's configurations still leave them out. Because
+the lock that sign-off compares holds M1's testbench and the 170 MHz limits
+with the power goal, a sign-off of a commit older than release 2.0 fails the
+lock check alone (design review, G2), and release 2.0's also fails the power
+goal. The 140 MHz receiver is served by release 1.2. Every bar of the
+140 MHz limits, which stay in `signoff/gavdos_lin.limits.toml`, is equal to
+or looser than the 170 MHz one, so a die of release 2.1 or later also
+serves a 140 MHz receiver; that is stated, not signed off separately.
 
 ## Revision B
 
@@ -141,6 +167,10 @@ logic, clock tree, outline and pins against the base and bounds the touched
 cells at 3 %. Because the locked corr_* budget of 3.2 ns binds first in the
 sign-off command, `make check-revb-sdc` confirms the 3.9 ns in the
 revision's SDC.
+
+Revision B starts from the base's routed database without fill, and the
+fill stage then fills it from its own database; its TopMetal1 fill equals
+the base's, which the frozen check compares against the filled base.
 
 `make VARIANT=compact revb` runs the same script on the derivative's base,
 with its settings: wave_out goes into the east-most 120 µm of the north
@@ -186,19 +216,24 @@ four-state reset simulation of the RTL (`make four-state`), the gate
 activity check on the RTL's workload run against release 2.0's (`make
 gate-activity`), revision B's 3.9 ns SDC check (`make check-revb-sdc`) and
 the decap capacitance measurement (`make decap-capacitance`), each with a
-bad case. For the compact derivative it adds its flow through global
+bad case, and the current density check on a small grid with one strap
+narrowed, which it must refuse (`make current-density-small-case`). For the compact derivative it adds its flow through global
 placement (`make compact-ci-flow`), the proof of its placed netlist, its
 early sign-off, its floorplan check with eight bad cases and its pin plan
 check with six. It prints each step's time and ends with a line `N passed, N
-failed`. On a clean clone of commit `5f9b29f` with an empty environment,
-`.ci/run` passed its 24 steps in 6 minutes 8 seconds, beside two sign-off
-runs (runs/53).
+failed`. On a clean clone of commit `80e22d2` with an empty environment,
+`.ci/run` passed its 25 steps in 6 minutes 24 seconds, beside two layout
+builds (runs/56).
 
-`make signoff` rebuilds the base through the GDS, applies the revision B ECO
-to a copy, and then runs two groups side by side, each with its steps one
-after another:
+`make signoff` rebuilds the base through the filled GDS, applies the
+revision B ECO to a copy of the base's database without fill and fills it,
+and then runs two groups side by side, each with its steps one after
+another:
 
-- base: the whole sign-off run, the power breakdown by cell kind, unit and
+- base: the whole sign-off run, the mission-mode power at the typical and
+  fast corners (`make mission-power`), the current density check at the
+  higher of the two powers with its bad case (`make current-density
+  current-density-case`), the power breakdown by cell kind, unit and
   register group (`make power-breakdown`), the gate activity check on the
   final netlist with a fresh run of release 2.0's RTL, the scan shift on the
   routed netlist, the four-state reset, the clock figures, the floorplan
@@ -207,47 +242,57 @@ after another:
   out of CI), the proof of the final netlist against the RTL, the proof of
   the RTL against release 2.0's (`make release-equivalence`) and the
   hand-off views with their SDC check;
-- revision B: its sign-off run, power breakdown, gate activity check, scan
-  shift, clock figures, floorplan and spare check with wave_out in the north
-  span (`make revb-floorplan`, with a bad case), pin checks against the base
-  and against release 1.2's revision B, SDC check, the proof of its netlist
-  against the RTL and its hand-off views.
+- revision B: its sign-off run, mission-mode power, current density check,
+  power breakdown, gate activity check, scan shift, clock figures, floorplan
+  and spare check with wave_out in the north span (`make revb-floorplan`,
+  with a bad case), pin checks against the base and against release 1.2's
+  revision B, SDC check, the proof of its netlist against the RTL, the check
+  of both mission-mode configurations' window against a fresh run of
+  sign-off's own workload build with its bad case (`make
+  mission-window-check mission-window-case`) and its hand-off views.
 
 Each own check has its bad cases, and each group ends with a line `N passed,
 N failed`. The whole sign-off runs take turns, one at a time. The hand-off
-views (GDS, LEF, Liberty at three corners, netlist, SPEF, and one SDC for
-each mode, func for timing and shift for scan) go to `build/handoff/base` and
-`build/handoff/revb`. From a clean checkout of commit `387821b`, with only
-PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE set, `make signoff` took 53.3
-minutes on the project's build machine (15 cores, THREADS of 4, beside the
-derivative's run) and ended with both runs in SIGNOFF PASS, 18 and 14 own
-steps passed, and DEFs byte-equal to release 2.1's of runs/46 (runs/53). Its
-longest steps are the two whole sign-off runs (24 and 27 minutes, one after
-the other); synthesis and both layouts take about two minutes. For release
-2.1, `signoff run --release` passed on both configurations with nothing open
-(runs/48).
+views (the filled GDS, LEF, Liberty at three corners, netlist, SPEF, and one
+SDC for each mode, func for timing and shift for scan) go to
+`build/handoff/base` and `build/handoff/revb`. From a clean checkout of
+commit `80e22d2`, with only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE
+set, `make signoff` took 94.1 minutes on the project's build machine (15
+cores, THREADS of 4, beside the derivative's run) and ended with both runs
+in SIGNOFF OPEN on the global TopMetal2 density alone, 20 and 17 own steps
+passed, and every DEF through routing byte-equal to release 2.1's of runs/46
+(runs/56). Its longest steps are the two whole sign-off runs (33 and 39
+minutes, one after the other), in which the density deck runs for about
+14 minutes beside the kit's other rules; synthesis and both layouts with
+their fill take about three minutes. `signoff run --release`
+ended in SIGNOFF FAIL on both configurations, on the global TopMetal2 density
+alone, because a release takes no open row (runs/57).
 
 `make signoff-compact` does the same for the compact derivative
 (`make VARIANT=compact signoff`, outputs under `build/compact/`): the base
-group runs the whole sign-off run, the power breakdown, the gate activity
+group runs the whole sign-off run, the mission-mode power, the current
+density check with its bad case, the power breakdown, the gate activity
 check on the final netlist, scan shift, clock figures, the floorplan check
-with its bad cases, the pin plan check with its bad cases (`make
-check-pin-plan check-pin-plan-cases`), the proof of the final netlist and
-the hand-off views with their SDC check; the revision B group runs its
-sign-off run, power breakdown, gate activity check, scan shift, clock
+with its bad cases, the spare cell list check with its bad case, the pin
+plan check with its bad cases (`make check-pin-plan check-pin-plan-cases`),
+the proof of the final netlist and the hand-off views with their SDC check;
+the revision B group runs its sign-off run, mission-mode power, current
+density check, power breakdown, gate activity check, scan shift, clock
 figures, floorplan check with its bad case, pin checks against the base and
-against the pin plan, SDC check, proof and hand-off views. The checks that
-judge the RTL alone stay with `make signoff`. From a clean checkout of
-commit `5f9b29f` it took 50.6 minutes beside the mainline's run and ended
-with both runs in SIGNOFF PASS and 13 and 14 own steps passed (runs/53).
-Its longest steps are the two whole sign-off runs (25 and 23 minutes);
-every other step took under half a minute. `signoff run --release` passed
-on both derivative configurations with nothing open (runs/54).
+against the pin plan, SDC check, proof, the mission window check with its
+bad case and hand-off views. The checks that judge the RTL alone stay with
+`make signoff`. From a clean checkout of
+commit `80e22d2` it took 86.9 minutes beside the mainline's run and ended
+with both runs in SIGNOFF OPEN on the global TopMetal2 density alone and
+17 and 17 own steps passed (runs/56). `signoff run --release` ended in
+SIGNOFF FAIL on both derivative configurations, on the global TopMetal2
+density alone, because a release takes no open row (runs/57).
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes. The flow runs synthesis, floorplan, placement, clock tree,
 routing, an ECO on the routed database for hold, slew and capacitance, and
-finishing (fill, checks, extraction); `flow/` holds one script for each.
+finishing (filler and decap cells, checks, extraction), and metal fill;
+`flow/` holds one script for each.
 
 ## Documents
 
@@ -259,27 +304,57 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
 - [Verification](doc/verification.rst): the testbench runs and what they leave
   out.
 - [Integration notes](doc/integration.rst).
-- [Spare cells](doc/spare_cells.rst), generated from the final layout.
+- Spare cells of the [mainline](doc/spare_cells.rst) and of the
+  [compact derivative](doc/spare_cells_compact.rst), generated from the
+  final layouts.
 
 ## Open items
 
-- Metal density is not checked. The block carries no metal fill, so the
-  sign-off run leaves the kit's density rules out. Fill and density are left
-  to the chip (integration notes, Left to the chip).
+- No level is signed off. The kit's global TopMetal2 density (TM2.c, at
+  least 25 %) reads 0.00 % on every layout, because TopMetal2 belongs to the
+  chip and the block carries none; it stands in tb/pending, so each whole
+  sign-off run ends in SIGNOFF OPEN and no release run can pass. Every other
+  density rule passes with the fill. The chip's TopMetal2 straps and fill
+  meet the rule (integration notes, Left to the chip).
+- The mainline's mission-mode power is 48.4 mW at the typical corner and
+  59.0 mW at the fast one, over the 48.0 mW that the chip set for the
+  140 MHz block; the derivative's is 47.3 and 57.7 mW. The specification's
+  limit is on the workload run (40.4 and 39.3 mW), which both meet. The
+  figure goes to the chip's power budget as it is (integration notes, Power).
+- Sign-off's extraction leaves the fill out, so its slacks are those without
+  fill. The fill's effect is measured with the router's extraction only, and
+  in the functional mode only. Revision B's corr outputs of the mainline
+  lose 0.040 ns of their +0.100 ns there, and the derivative's sensor inputs
+  0.029 ns of +0.195 ns (runs/55). The shift mode, with +3.6 ns, was not
+  timed with the fill.
+- The current density limits of the technology LEF hold, by the kit's
+  process specification, for eleven years at 105 °C; the block's slow corner
+  is 125 °C and the kit gives no derating. The check leaves out the process
+  specification's absolute limits for narrow wires, judges DC current on the
+  supply grid only (no AC current of signal and clock nets, no metal inside
+  the cells or SRAMs), and takes each segment's narrowest width under it,
+  which overstates the worst figures on cell pins (up to 0.45 of the limit) by up
+  to about 1.8 times.
+- The mission window's times hold for sign-off's own build of the workload
+  run. The bench has same-edge races, and the project's simulator ends the
+  stream 1.0 to 2.7 µs earlier, so the window's build runs in Verilator
+  (tools/README.rst). `make mission-window-check` fails when the times move.
 - The kit's extraction rules are nominal only, so the hand-off SPEF files of
   the three corners carry the same parasitics (sign-off scales them by 1.12
-  and 0.88 itself).
+  and 0.88 itself). The hand-off SPEF files include the fill; sign-off's do
+  not.
 - Dynamic drop is not checked.
-- The margins are thin in two places: the clock skew is 0.527 ns against
-  0.6 ns, because the SRAM clock pins are set 0.40 to 0.46 ns ahead of their
-  read registers for the read path, and revision B's corr outputs keep
-  +0.100 ns at 3.9 ns. The hold slack is +0.070 ns at the fast corner
-  (release 2.0: +0.115 ns). The flow's own timing reads about 0.1 to 0.3 ns
-  worse than sign-off's, so its figures are used for trends only (runs/35).
-- The power figure rests on the locked bench's workload run, most of which
-  is a table load over the ring, and leaves out glitches. A mode in which
-  the LMS unit and the interpolator run without pause opens the gates more
-  often (integration notes, Power).
+- The margins are thin in a few places: the mainline's clock skew is 0.541 ns
+  with the fill against 0.6 ns, because the SRAM clock pins are set 0.41 to
+  0.47 ns ahead of their read registers for the read path; revision B's corr
+  outputs keep +0.100 ns at 3.9 ns without the fill; the hold slack is
+  +0.070 ns at the fast corner (release 2.0: +0.115 ns); the derivative's
+  SRAM clock pins lead their read registers by 0.378 to 0.401 ns with the
+  fill against the least of 0.368 ns (0.373 to 0.398 ns without it, runs/50
+  and 55). The flow's own timing reads about 0.1 to 0.3 ns worse than
+  sign-off's, so its figures are used for trends and changes only (runs/35).
+- The workload power figure rests on the locked bench's workload run, most of
+  which is a table load over the ring, and leaves out glitches.
 - Sign-off's rtl check proves 15,534 of 16,209 compare points and runs
   random cycles on the other 675; the project's own proofs of the placed and
   final netlists are complete. The proof of the RTL against release 2.0's
@@ -290,39 +365,27 @@ finishing (fill, checks, extraction); `flow/` holds one script for each.
   wrapper's en_q stuck at 1 changes no output, only the macro's reads. Its
   test is the gate activity check, which fails on it; the locked bench
   cannot take one (verification note, Clock gating).
-- The floorplan and spare check now runs on both revisions of both
-  products: its edge rule plans wave_out in the north span for revision B
-  (`make revb-floorplan`, with a bad case). It was run on the mainline's
-  revision B in the clean-checkout run of runs/53, not on release 2.1 before.
 - The hand-off SDC files name each port budget's reference pin, picked on
   the router's extraction; sign-off picks its own at each corner, so the SDC
   files must come from the same run as the netlist (integration notes,
   Hand-off views).
 - The two VDD straps of release 2.0 are supply pins beside release 1.2's. A
-  chip made for release 1.2 connects to release 2.1 as it stands; the drop
-  figures assume via stacks at their 18 TopMetal2 crossings too (runs/38).
+  chip made for release 1.2 connects to releases 2.0 to 2.2 as they stand;
+  the drop figures assume via stacks at their 18 TopMetal2 crossings too
+  (runs/38).
 - Weaknesses of the bench are listed in the verification note: test mode
   before the first update is judged only in Verilator, test_mode raised part
   way through an update is not run, KERNEL_TERMS = 4 is not checked, and the
   counter saturation run is outside sign-off and CI.
-- tb/pending and signoff/pending are empty: no sign-off mutant bar was
-  missed, and no locked limit was found to misstate the requirements.
-- Release 3.0's margins are thin in one place: the SRAM clock pins lead
-  their read registers by 0.373 to 0.398 ns against the least of 0.368 ns,
-  which the tree meets only with delay buffers sized to a window of 30 to
-  40 ps (runs/50). Its clock insertion is 1.701 ns against the mainline's
-  1.456 ns.
-- Release 3.0 is not a drop-in for the mainline: its outline, pin positions
-  and the west ports' layer (Metal5) differ (integration notes, Compact
-  derivative). Its west-edge ports cross the table column as unbuffered
-  Metal5 wires of about 800 µm.
+- The derivative is not a drop-in for the mainline: its outline, pin
+  positions and the west ports' layer (Metal5) differ (integration notes,
+  Compact derivative). Its west-edge ports cross the table column as
+  unbuffered Metal5 wires of about 800 µm. Its clock insertion is 1.734 ns
+  with the fill against the mainline's 1.488 ns.
 - The derivative's global route leaves 126 gcells over capacity at the
   channel mouths of pairs 2 and 3, within the layer reserves; the detailed
   router ends with no violation. No reserve of the derivative's own was
   added (runs/49).
-- doc/spare_cells.rst lists the mainline's spare cells only. The
-  derivative's 72 groups are checked by the floorplan and spare check, but
-  no list of them is committed.
 - The derivative's power breakdown beside release 2.1's needs a sign-off
   folder of release 2.1 as its reference, so `make signoff-compact` runs it
   without one; runs/52 gives the comparison.
