@@ -351,10 +351,10 @@ SIGNOFF_STEPS := signoff-run mission-power current-density current-density-case 
   gate-activity-reference-check gate-activity-netlist \
   signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins \
   bench-saturation signoff-equivalence release-equivalence release-equivalence-case handoff-base \
-  check-handoff-sdc-cases
+  check-handoff-sdc-cases density-run
 SIGNOFF_GROUPS := signoff-base signoff-revb
 
-.PHONY: signoff $(SIGNOFF_GROUPS) signoff-run signoff-scan-shift signoff-floorplan signoff-equivalence handoff \
+.PHONY: signoff $(SIGNOFF_GROUPS) signoff-run density-run signoff-scan-shift signoff-floorplan signoff-equivalence handoff \
   handoff-base check-handoff-sdc-cases
 
 signoff: layout revb
@@ -375,11 +375,11 @@ signoff-revb:
 SIGNOFF_STEPS_compact := signoff-run mission-power current-density current-density-case power-breakdown \
   power-breakdown-case gate-activity-netlist signoff-scan-shift \
   clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case check-pin-plan \
-  check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases
+  check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases density-run
 REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-mission-power revb-current-density revb-power-breakdown \
   revb-gate-activity revb-scan-shift \
   revb-clock-figures revb-floorplan revb-floorplan-case check-revb-pins check-revb-pins-cases check-revb-pin-plan check-revb-sdc \
-  check-revb-sdc-case revb-equivalence mission-window-check mission-window-case
+  check-revb-sdc-case revb-equivalence mission-window-check mission-window-case revb-density-run
 
 .PHONY: signoff-compact
 
@@ -391,6 +391,14 @@ signoff-compact:
 signoff-run: $(PNR_DIR)/6_fill.gds
 	@mkdir -p build
 	flock build/.signoff_lock signoff run signoff/$(LEVEL).toml --out $(VARIANT_DIR)/signoff/$(LEVEL)
+
+# DENSITY DECK
+# The configuration of record leaves the kit's density deck out, since its global TopMetal2 rule judges the chip's
+# layer. The level's density configuration adds the deck, and only its drc runs, on the same GDS, with its own output
+# folder. It exits 0 only if every item that fails is on the pending list, where TM2.c alone stands for it.
+density-run: $(PNR_DIR)/6_fill.gds
+	@mkdir -p build
+	flock build/.signoff_lock signoff run signoff/$(LEVEL)_density.toml --only drc --out $(VARIANT_DIR)/signoff/$(LEVEL)_density
 
 signoff-scan-shift: $(PNR_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(PNR_DIR)/5_final.v

@@ -14,7 +14,7 @@ REVB_INPUTS := $(REVB_BASE)/5_final.odb $(REVB_BASE)/5_final.spef constraints/re
   $(SETTINGS) flow/rc.tcl flow/fill.tcl eco/revb.tcl
 
 .PHONY: revb-current-density
-.PHONY: revb revb-signoff revb-signoff-run revb-scan-shift revb-clock-figures revb-floorplan revb-floorplan-case revb-equivalence revb-power-breakdown \
+.PHONY: revb revb-signoff revb-signoff-run revb-density-run revb-scan-shift revb-clock-figures revb-floorplan revb-floorplan-case revb-equivalence revb-power-breakdown \
   revb-gate-activity check-revb-sdc \
   check-revb-sdc-case check-revb-pins check-revb-pins-cases handoff-revb
 
@@ -67,7 +67,7 @@ REVB_SIGNOFF_STEPS := revb-signoff-run revb-mission-power revb-current-density r
   revb-scan-shift revb-clock-figures \
   revb-floorplan revb-floorplan-case \
   check-revb-pins check-revb-pins-cases check-revb-pins-table check-revb-sdc check-revb-sdc-case revb-equivalence \
-  mission-window-check mission-window-case
+  mission-window-check mission-window-case revb-density-run
 
 revb-signoff: revb
 	$(call run_steps,$(REVB_SIGNOFF_STEPS))
@@ -75,6 +75,12 @@ revb-signoff: revb
 revb-signoff-run: $(REVB_DIR)/6_fill.gds $(REVB_BASE)/6_fill.def $(REVB_BASE)/5_final.v
 	@mkdir -p build
 	flock build/.signoff_lock signoff run signoff/$(LEVEL)_revb.toml -D base=$(REVB_BASE) -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)
+
+# Revision B's density configuration: only its drc, on the same GDS, with its own output folder (see density-run).
+revb-density-run: $(REVB_DIR)/6_fill.gds $(REVB_BASE)/6_fill.def $(REVB_BASE)/5_final.v
+	@mkdir -p build
+	flock build/.signoff_lock signoff run signoff/$(LEVEL)_revb_density.toml --only drc -D base=$(REVB_BASE) \
+	  -D revb=$(REVB_DIR) --out $(REVB_SIGNOFF_DIR)_density
 
 revb-scan-shift: $(REVB_DIR)/5_final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(REVB_DIR)/5_final.v CHAINS=$(REVB_BASE)/scan_chains.txt \

@@ -11,9 +11,11 @@ synth = "build/synth/gavdos_lin.v"
 def = "$pnr/6_fill.def"
 gds = "$pnr/6_fill.gds"
 
-# The layout carries metal fill up to TopMetal1, so the kit's density rules run too.
-[decks]
-density = true
+# The layout carries metal fill up to TopMetal1. The kit's density deck is left out of this configuration,
+# the sign-off of record: its global TopMetal2 rule (TM2.c, at least 25 %) judges the chip's layer, which the
+# block may not draw (specification, Metal fill). drc, lvs and routing still read the filled GDS and DEF.
+# signoff/gavdos_lin_170_density.toml adds the deck to this configuration,
+# and make signoff runs its drc on the same GDS.
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
