@@ -14,6 +14,7 @@ include scripts/pin_plan.mk
 include scripts/activity.mk
 include scripts/current_density.mk
 include scripts/mission_power.mk
+include scripts/release_1_2_power.mk
 include eco/eco.mk
 
 SHELL := /bin/bash
@@ -342,6 +343,36 @@ compact-ci-pins:
 	$(MAKE) --no-print-directory VARIANT=compact check-pin-plan check-pin-plan-cases \
 	  PINS_DEF=build/compact/pnr/2_place.def
 
+# LAYOUT IDENTITY
+# The filled DEF and GDS of the variant's base and revision B are held to the hashes of the release they belong to
+# (scripts/layout_hashes.py: a GDS is hashed with its write dates set to zero). A layout that changes fails here until
+# it is given a new release and list. The case: a copy of the base's GDS with new dates must pass, one with a
+# coordinate moved by one database unit must fail on that file alone.
+LAYOUT_HASHES := runs/layouts_2_2_3_1.sha256
+LAYOUT_CASES := $(VARIANT_DIR)/layout_cases
+
+.PHONY: layout-hashes-check layout-hashes-case
+
+layout-hashes-check: $(PNR_DIR)/6_fill.gds $(REVB_DIR)/6_fill.gds
+	python3 scripts/layout_hashes.py check $(LAYOUT_HASHES) . $(PNR_DIR)/ $(REVB_DIR)/
+
+layout-hashes-case: $(PNR_DIR)/6_fill.gds
+	@rm -rf $(LAYOUT_CASES) && mkdir -p $(LAYOUT_CASES)/dates/$(PNR_DIR) $(LAYOUT_CASES)/shape/$(PNR_DIR)
+	@for change in dates shape; do \
+	  cp $(PNR_DIR)/6_fill.def $(LAYOUT_CASES)/$$change/$(PNR_DIR)/ && \
+	  python3 scripts/layout_hashes.py copy $(PNR_DIR)/6_fill.gds $(LAYOUT_CASES)/$$change/$(PNR_DIR)/6_fill.gds $$change \
+	    || exit 1; \
+	  python3 scripts/layout_hashes.py check $(LAYOUT_HASHES) $(LAYOUT_CASES)/$$change $(PNR_DIR)/ \
+	    > $(LAYOUT_CASES)/$$change.log 2>&1; echo "exit $$?" >> $(LAYOUT_CASES)/$$change.log; \
+	done
+	@grep -qx 'exit 0' $(LAYOUT_CASES)/dates.log || { cat $(LAYOUT_CASES)/dates.log; echo "dates: refused"; exit 1; }
+	@echo "dates: a GDS with new dates passes"
+	@grep -qx 'exit 1' $(LAYOUT_CASES)/shape.log && grep -qx '$(PNR_DIR)/6_fill.gds: differs .*' $(LAYOUT_CASES)/shape.log \
+	  && grep -qx '$(PNR_DIR)/6_fill.def: equal' $(LAYOUT_CASES)/shape.log \
+	  || { cat $(LAYOUT_CASES)/shape.log; echo "shape: not refused on the GDS alone"; exit 1; }
+	@echo "shape: a GDS with one coordinate moved is refused"
+	@rm -rf $(LAYOUT_CASES)/dates $(LAYOUT_CASES)/shape
+
 # SIGN-OFF
 # make signoff builds the base and revision B through GDS from a clean checkout. It then runs the whole sign-off and
 # the own checks of each in two groups side by side, the steps of a group one after another. Each group prints its
@@ -351,7 +382,7 @@ SIGNOFF_STEPS := signoff-run mission-power current-density current-density-case 
   gate-activity-reference-check gate-activity-netlist \
   signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins \
   bench-saturation signoff-equivalence release-equivalence release-equivalence-case handoff-base \
-  check-handoff-sdc-cases density-run
+  check-handoff-sdc-cases layout-hashes-check layout-hashes-case density-run
 SIGNOFF_GROUPS := signoff-base signoff-revb
 
 .PHONY: signoff $(SIGNOFF_GROUPS) signoff-run density-run signoff-scan-shift signoff-floorplan signoff-equivalence handoff \
@@ -375,7 +406,8 @@ signoff-revb:
 SIGNOFF_STEPS_compact := signoff-run mission-power current-density current-density-case power-breakdown \
   power-breakdown-case gate-activity-netlist signoff-scan-shift \
   clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case check-pin-plan \
-  check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases density-run
+  check-pin-plan-cases signoff-equivalence handoff-base check-handoff-sdc-cases layout-hashes-check layout-hashes-case \
+  density-run
 REVB_SIGNOFF_STEPS_compact := revb-signoff-run revb-mission-power revb-current-density revb-power-breakdown \
   revb-gate-activity revb-scan-shift \
   revb-clock-figures revb-floorplan revb-floorplan-case check-revb-pins check-revb-pins-cases check-revb-pin-plan check-revb-sdc \
