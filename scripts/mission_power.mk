@@ -26,7 +26,7 @@ start=$$(date +%s); \
 signoff run $(MISSION_CONFIG_$(1)) --only power -D corner=$(2) $(MISSION_VARS_$(1)) --out $$out > $$out.log 2>&1; \
 status=$$?; echo "$$out: $$(( $$(date +%s) - start )) s"; \
 test $$status -eq 0 -a -s $$out/report.json || { tail -n 20 $$out.log; exit 1; }; \
-python3 scripts/mission_window.py figures $$out/report.json $(MISSION_CONFIG_$(1))
+python3 scripts/mission_window.py figures $$out/report.json $(MISSION_CONFIG_$(1)) --design design.json
 endef
 
 mission-power: $(MISSION_DEF_base)

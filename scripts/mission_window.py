@@ -82,6 +82,19 @@ def figures(arguments):
     for name in FIGURES:
         value = values.get(name)
         print(f"  {name:24} {'missing' if value is None else f'{value:.4f}'}")
+    if arguments.design:
+        # Energy per corrected sample: the power over the sample rate, which is the samples per clk cycle that the
+        # design claims over clk's period.
+        with open(arguments.design) as file:
+            design = json.load(file)
+        period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
+        samples = design["goal"]["claimed"] if design["goal"]["figure"] == "samples_per_cycle" else None
+        power = values.get("power_mw")
+        if samples is None or power is None:
+            print("  energy_per_sample_pj     missing")
+            return 1
+        print(f"  {'sample_rate_msps':24} {1000.0 * samples / period:.1f}")
+        print(f"  {'energy_per_sample_pj':24} {power * period / samples:.2f}")
     for item in report["checks"]["power"]["items"]:
         print(f"  {item['name']}: {item['text']}")
     return 0 if report["checks"]["power"]["status"] == "pass" else 1
@@ -97,6 +110,7 @@ def main():
     parser_figures = commands.add_parser("figures")
     parser_figures.add_argument("report")
     parser_figures.add_argument("config")
+    parser_figures.add_argument("--design", help="design.json, for the energy per corrected sample")
     arguments = parser.parse_args()
     return times(arguments) if arguments.command == "times" else figures(arguments)
 
