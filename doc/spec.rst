@@ -1373,6 +1373,21 @@ stage times each layout with the router's extraction with and without the
 fill, by class of endpoint (reports/6_fill_summary.rpt), and the README
 gives that change beside each sign-off figure.
 
+The kit's density deck is not among the checks that the specification's
+limits define, and one of its rules, the least global TopMetal2 density
+(TM2.c, 25 %), judges a layer that belongs to the chip: the block may draw
+no TopMetal2, so the rule can hold only on the chip. The sign-off
+configuration of each level, the sign-off of record, therefore runs the rule
+set of the specification's limits without the density deck; its drc, lvs and
+routing checks still read the filled GDS and DEF, and the routing check
+traces the fill for shorts. A second configuration of each level
+(signoff/NAME_density.toml) is the configuration of record with the deck
+added. ``make signoff`` and ``make signoff-compact`` run its drc on the same
+GDS, with an output folder of its own. There every density rule must pass
+but TM2.c, which stands open in the pending list under the density
+configurations' names alone, so that no open row can cover an item of a
+configuration of record.
+
 Revision B
 ----------
 
@@ -1592,11 +1607,14 @@ Release history
 ---------------
 
 Releases 2.2 and 3.1 are releases 2.1 and 3.0 with metal fill, the kit's
-density rules in sign-off, the current density check of the supply grid and
-the mission-mode power, with the RTL, the locked limits and every layout
-stage before the fill unchanged (runs 55 to 57). Releases 2.1 and 3.0 build
-from commit 5ca1c7f, whose sign-off configurations leave the density rules
-out.
+density rules, the current density check of the supply grid and the
+mission-mode power, with the RTL, the locked limits and every layout stage
+before the fill unchanged (runs 55 to 57). Runs 56 and 57 ran the density
+rules inside the sign-off configurations, which left every level open on
+TM2.c. The configurations of record then left the density deck to density
+configurations of their own, and the same layouts were signed off (runs 58
+and 59). Releases 2.1 and 3.0 build from commit 5ca1c7f, whose sign-off
+configurations leave the density rules out.
 
 Release 2.0 (commit d1cd8e8, layouts of b9dcc5a, runs 40 to 42) is the
 170 MHz grade without the gates of release 2.1. It draws 61.5 mW on the

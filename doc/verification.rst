@@ -378,6 +378,28 @@ residual wrappers' en_q stuck at 1 made every residual read gate fail the
 check (120,369 enabled cycles against 32 reads). The locked bench cannot take
 a test for it, and no tb/pending row is needed, since the bars are met.
 
+The control mutants that sign-off draws differ from run to run, and two
+more survived within the bars in the runs of releases 2.2 and 3.1 (runs 56
+to 59), each in some runs only; the mutant checks passed in every run:
+
+- Survivor 102, ``step <= 6'(SATURATE_STEP + 24)`` held at 1 in
+  ``u_interp.saturate_active`` (rtl/gavdos_interp.sv, line 303). The
+  coefficient gate would then also open at steps 44, 52 and 60 of an update,
+  but the request falls at step 41 (LAST_STEP + 1), so a granted update
+  never reaches them unless a new update starts in that very cycle. No
+  output changes in any run. The gate activity check, run on a copy of the
+  RTL with this mutant (``make gate-activity`` with that copy in RTL_FILES),
+  passed: 38 gates, no finding. The test it needs is a property that step
+  stays at most 42 while the interpolator is granted, proved or asserted in
+  a bench, or a directed run that starts an update in the cycle of step 41.
+  Neither was written; the locked bench cannot take one.
+- Survivor 103, ``u_interp.coef_en`` held at 1 (line 199): the coefficient
+  macros are then read in cycles without an update's read, which changes
+  no output. The gate activity check, run the same way on a copy with
+  coef_en held at 1, failed with 16 findings: each coefficient wrapper's
+  address and read gates enabled in 540 cycles in which release 2.0 loads
+  nothing. That check is its test.
+
 Scan shift through the gated registers was run on the final netlist (``make
 scan-shift``): scan_en opens every new gate, and all eight chains shifted at
 25 MHz. The four-state reset simulation of the gated RTL passed.
@@ -434,6 +456,23 @@ The bench has same-edge races, so the simulator's builds of the same
 sources end the stream 1.0 to 2.7 µs earlier (tools/README.rst). A change to
 the bench, the RTL or sign-off's build moves them, and the window check then
 fails.
+
+Two more own checks came with the sign-off of the filled layouts, each seen
+to fail on a bad input:
+
+- The layout identity check (``make layout-hashes-check``, in ``make
+  signoff`` and ``make signoff-compact``) holds the filled DEF and GDS of
+  each level to the hashes of the release in runs/layouts_2_2_3_1.sha256. A
+  GDS records the time at which it was written, so it is hashed with those
+  dates set to zero. Its case (``make layout-hashes-case``) passes a copy of
+  the base's GDS with new dates and refuses one with a single coordinate
+  moved by one database unit, on that file alone.
+- The window of release 1.2's mission-mode configuration (``make
+  release-1-2-mission-window-check``) is read as the grade's is, by the same
+  probe in sign-off's own activity run of release 1.2's base with M1 at
+  7.142 ns, and refused with its end moved by one clock period (``make
+  release-1-2-mission-window-case``). Release 1.2's M1 bench and model are
+  byte-equal to the locked ones, so both grades run the same workload test.
 
 Metal revision M1
 -----------------

@@ -594,6 +594,38 @@ fix stands beside each numbered run.
      - 0.0950 (derivative 0.0956)
      - 1 (TM2.c)
      - 1,299,163 (derivative 1,293,533)
+   * - 58
+     - sign-off of record without the density deck and a density
+       configuration per level (b6d9d43): make signoff and make
+       signoff-compact from clean checkouts, revision B's whole runs again
+       after the out-of-memory killer ended them
+     - sign-off, SIGNOFF PASS for all four; density configurations drc OPEN
+       on TM2.c alone; filled DEF and GDS equal to run 56's
+     - +0.100 (mainline revision B), +0.195 (derivative)
+     - 0.000
+     - +0.070 (derivative +0.121)
+     - 0.0950 (derivative 0.0956)
+     - 0
+     - 1,299,163 (derivative 1,293,533)
+   * - 59
+     - signoff run --release on all four configurations of record
+     - release, SIGNOFF PASS for all four, nothing open, nothing left unrun
+     - +0.100 (mainline revision B), +0.195 (derivative)
+     - 0.000
+     - +0.070 (derivative +0.121)
+     - 0.0950 (derivative 0.0956)
+     - 0
+     - 1,299,163 (derivative 1,293,533)
+   * - 60
+     - release 1.2's base with M1 (c582ee7) in the mission window at 7.142 ns
+     - sign-off power only: 54.1 mW, 96.6 pJ per corrected sample; window
+       check and its case passed
+     - not timed
+     - not timed
+     - not timed
+     - release 1.2's
+     - not run
+     - release 1.2's
 
 Trial synthesis
 ---------------

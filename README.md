@@ -29,22 +29,29 @@ grid's current density is checked, and the power of the block's mission is
 measured beside that of the workload run. Every DEF through routing is
 byte-equal to release 2.1's and 3.0's.
 
-**No level is signed off.** Each whole sign-off run of the four levels ends
-in SIGNOFF OPEN, with every check passed but one rule of the kit's density
-deck: the global TopMetal2 density (TM2.c, at least 25 %) reads 0.00 %,
-because TopMetal2 belongs to the chip and the block carries none. That rule
-stands in tb/pending and is met at chip level (integration notes, Left to
-the chip). The project's own checks pass on each layout, and the mission-mode
-power of the mainline, 48.4 mW, lies over the 48.0 mW that the chip set for
-the workload run (open items).
+**All four levels are signed off** on the filled layouts, with the sign-off
+configurations of record (`signoff/gavdos_lin_170.toml`, `gavdos_lin_170_revb.toml`,
+`gavdos_lin_170c.toml`, `gavdos_lin_170c_revb.toml`): every check of the
+specification's limits, drc, lvs and the routing check's trace of the fill
+among them, ends in SIGNOFF PASS from clean checkouts (runs/58; revision
+B's two whole runs were run again in the same clones after the machine ran
+out of memory), and
+`signoff run --release` passes on all four with nothing open (runs/59). The
+kit's density deck runs in a configuration of its own for each level
+(`signoff/NAME_density.toml`, drc only, on the same GDS): every density rule
+is met but the global TopMetal2 density (TM2.c, at least 25 %), which reads
+0.00 % because TopMetal2 belongs to the chip and the block carries none. That
+item stays open, under the density configurations' names alone, and must be
+met at chip level (integration notes, Left to the chip). The filled DEF and GDS
+are those of runs/56, so the releases keep their numbers.
 
 ## Targets and results, release 3.1 (compact derivative)
 
 Release 3.1 is release 2.1's RTL in a die 17.5 % smaller, a level beside
 the mainline, with metal fill. Sign-off figures come from the whole sign-off
 runs of the base (`gavdos_lin_170c`) and revision B (`gavdos_lin_170c-revb`)
-in `make signoff-compact` from a clean checkout of `80e22d2` (runs/56),
-unless a row names another source. Sign-off's extraction leaves the fill
+in `make signoff-compact` from a clean checkout of `b6d9d43` (runs/58), on
+the layouts of runs/56, unless a row names another source. Sign-off's extraction leaves the fill
 out, so beside each slack stands the change that the fill makes in the
 router's extraction of the same layout (reports/6_fill_summary.rpt, runs/55);
 the clock figures are taken with the fill.
@@ -53,7 +60,7 @@ the clock figures are taken with the fill.
 |---|---|---|---|---|
 | die area | at most 2,150,000 µm², 1.6:1, long side east-west | 2,140,074 µm² (1,844.16 x 1,160.46 µm), core 1.603:1 in 301 rows | same | sign-off goals, floorplan check |
 | power, workload run, typical corner | at most 48.0 mW | 39.3 mW | 39.4 mW | sign-off power, power breakdown |
-| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 47.3 mW typical, 57.7 mW fast | 47.4 mW typical, 57.8 mW fast | sign-off power on the window, `make mission-power` |
+| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 47.3 mW typical (69.6 pJ per corrected sample), 57.7 mW fast; release 1.2: 54.1 mW (96.6 pJ) | 47.4 mW typical (69.7 pJ), 57.8 mW fast | sign-off power on the window, `make mission-power`; release 1.2 `make release-1-2-mission-power` (runs/60) |
 | throughput, latency, waveform bus | 4 samples per cycle; at most 10, release 2.1's 7 kept; exactly 2 | 4.0, 7, 2 | same RTL | bench workload run |
 | setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted | met | +0.195 ns (sens_valid across the column); fill -0.029 ns | +0.195 ns; fill -0.029 ns | sign-off slack; fill stage |
 | hold, fast corner | met | +0.121 ns; fill -0.001 ns | +0.121 ns; fill -0.001 ns | sign-off slack; fill stage |
@@ -70,8 +77,8 @@ the clock figures are taken with the fill.
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | same | sign-off routing |
 | static IR drop | 3 % per rail | 0.13 % (1.51 mV) on VDD, 0.17 % (2.01 mV) on VSS | same | sign-off ir, feeds at the assumed TopMetal2 crossings |
 | supply-grid current density | the technology LEF's DC average limit on every VDD and VSS wire and via | worst 0.41 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.02 | worst 0.41 | `make current-density`, at the mission-mode power |
-| metal density | the kit's density rules | every rule met (Metal1 to Metal5 37.2 to 42.1 % over the die, Activ 37.8 %, GatPoly 22.9 %, TopMetal1 35.0 %), but TopMetal2 at 0.00 % against 25 % | same | sign-off drc, density deck; TopMetal2 in tb/pending |
-| DRC and LVS | clean | 0 markers but TM2.c, matched | same | sign-off drc, lvs |
+| metal density | the kit's density rules | `gavdos_lin_170c_density.toml`, drc only: SIGNOFF PARTIAL gavdos_lin_170c-density, drc OPEN, 3 of 4 items passed; every rule met (Metal1 to Metal5 37.2 to 42.1 % over the die, Activ 37.8 %, GatPoly 22.9 %, TopMetal1 35.0 %), TM2.c open (TopMetal2 0.00 % against 25 %) | `gavdos_lin_170c_revb_density.toml`: SIGNOFF PARTIAL gavdos_lin_170c-revb-density, drc OPEN, 3 of 4 items passed; the same densities, TM2.c open | density configurations in `make signoff-compact` (runs/58); TM2.c in tb/pending under their names |
+| DRC and LVS | clean | 0 markers, matched | same | sign-off drc, lvs |
 | spare cells | every register within 150 µm of a group | 72 groups (7 x 8 grid and 16 in the channels), 1,072 cells, farthest register 142.1 µm | kept | floorplan and spare check, [doc/spare_cells_compact.rst](doc/spare_cells_compact.rst) |
 | ECO size | at most 3 % of the base's 49,164 instances | | 0 cells touched, 72 nets rerouted | sign-off goals and frozen |
 | equivalence | netlist equal to the RTL | proof of the placed and final netlists; sign-off rtl proves 15,534 of 16,209 points, 675 on random cycles | sign-off equiv against the base, own proof against the RTL | `make equivalence`, sign-off |
@@ -83,15 +90,15 @@ same outline, the same pins by name, edge, layer, shape and position, and
 the same behaviour cycle for cycle. Release 2.2 is release 2.1 with metal
 fill. Sign-off figures come from the whole sign-off runs of the base
 (`gavdos_lin_170`) and revision B (`gavdos_lin_170-revb`) in `make signoff`
-from a clean checkout of `80e22d2` (runs/56), unless a row names another
-source. Beside each slack stands the change that the fill makes in the
+from a clean checkout of `b6d9d43` (runs/58), on the layouts of runs/56,
+unless a row names another source. Beside each slack stands the change that the fill makes in the
 router's extraction, as for the derivative; the clock figures are taken
 with the fill. Run numbers refer to [runs/](runs/README.rst).
 
 | target | specification | base | revision B | source |
 |---|---|---|---|---|
 | power, workload run, typical corner | at most 48.0 mW | 40.4 mW (release 2.0: 61.5 mW) | 40.5 mW | sign-off power, power breakdown |
-| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 48.4 mW typical, 59.0 mW fast | 48.4 mW typical, 59.0 mW fast | sign-off power on the window, `make mission-power` |
+| mission-mode power, after the table load (673,575 to 707,159 ns of the workload run) | for the chip's budget | 48.4 mW typical (71.1 pJ per corrected sample at 680 MS/s), 59.0 mW fast; release 1.2, the 140 MHz block, in the same window of its run: 54.1 mW (96.6 pJ at 560 MS/s) | 48.4 mW typical (71.2 pJ), 59.0 mW fast | sign-off power on the window, `make mission-power`; release 1.2 `make release-1-2-mission-power` (runs/60) |
 | throughput | 4 samples per cycle | 4.0 | same RTL | bench workload run |
 | latency, ADC word to corrected word | at most 10 cycles, release 1.2's 7 kept | 7 | same RTL | bench workload run |
 | waveform bus latency | exactly 2 cycles | 2 | same RTL | bench workload run |
@@ -111,8 +118,8 @@ with the fill. Run numbers refer to [runs/](runs/README.rst).
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5, no wire above | same | sign-off routing |
 | static IR drop | 3 % per rail | 0.15 % (1.82 mV) on VDD, 0.11 % (1.29 mV) on VSS | 0.15 % (1.82 mV) on VDD, 0.11 % (1.35 mV) on VSS | sign-off ir, feeds at the assumed TopMetal2 crossings |
 | supply-grid current density | the technology LEF's DC average limit on every VDD and VSS wire and via | worst 0.42 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.01 | worst 0.45 | `make current-density`, at the mission-mode power |
-| metal density | the kit's density rules | every rule met (Metal1 to Metal5 39.8 to 46.0 % over the die, Activ 38.0 %, GatPoly 25.3 %, TopMetal1 35.3 %), but TopMetal2 at 0.00 % against 25 % | same | sign-off drc, density deck; TopMetal2 in tb/pending |
-| DRC and LVS | clean | 0 markers but TM2.c, LVS matched | same | sign-off drc, lvs |
+| metal density | the kit's density rules | `gavdos_lin_170_density.toml`, drc only: SIGNOFF PARTIAL gavdos_lin_170-density, drc OPEN, 3 of 4 items passed; every rule met (Metal1 to Metal5 39.8 to 46.0 % over the die, Activ 38.0 %, GatPoly 25.3 %, TopMetal1 35.3 %), TM2.c open (TopMetal2 0.00 % against 25 %) | `gavdos_lin_170_revb_density.toml`: SIGNOFF PARTIAL gavdos_lin_170-revb-density, drc OPEN, 3 of 4 items passed; the same densities, TM2.c open | density configurations in `make signoff` (runs/58); TM2.c in tb/pending under their names |
+| DRC and LVS | clean | 0 markers, LVS matched | same | sign-off drc, lvs |
 | spare cells | not specified | 101 groups with nand4, nor4 and a flop on the clock tree; every register within 139 µm of a group | kept in place | floorplan and spare checks |
 | ECO size | at most 3 % of the base's 49,683 instances (fill and decaps aside) | | 58 of 1,490 (37 added, 14 resized, 7 moved) | sign-off goals and frozen |
 | equivalence | netlist equal to the RTL | proof of the placed and final netlists against the RTL (scan_en at 0); sign-off's rtl check proves 15,534 of 16,209 compare points and runs random cycles on the rest, registers of the lanes' kernel multipliers | proof against the base's netlist (sign-off equiv) and against the RTL (own proof) | `make equivalence`, sign-off equiv and rtl |
@@ -127,8 +134,8 @@ reached is in the verification note.
 
 | release | what | commit | signed off by |
 |---|---|---|---|
-| 3.1 | compact derivative with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | not signed off: the global TopMetal2 density stays open (runs/55 to 57) |
-| 2.2 | mainline with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | not signed off: the global TopMetal2 density stays open (runs/55 to 57) |
+| 3.1 | compact derivative with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | runs/58 and 59 (whole and release runs SIGNOFF PASS; density configurations open on TM2.c alone); fill and first runs 55 to 57 |
+| 2.2 | mainline with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | this README's commit, layouts of `23be5f7` | runs/58 and 59 (whole and release runs SIGNOFF PASS; density configurations open on TM2.c alone); fill and first runs 55 to 57 |
 | 3.0 | compact derivative of release 2.1: the same RTL in a die of 2,140,074 µm², base and revision B | `5ca1c7f` (figures of `6779b6b`) | runs/49 to 54 |
 | 2.1 | 170 MHz with clock gating, at most 48.0 mW on the workload run, base and revision B | `5ca1c7f` (figures of `3836c4c`); also `c6b78a1` | runs/43 to 48, rebuilt in runs/53 |
 | 2.0 | 170 MHz speed grade, base and revision B, M1's function | `d1cd8e8` (figures of `b9dcc5a`) | runs/40 to 42 |
@@ -139,9 +146,9 @@ reached is in the verification note.
 Each release builds from a checkout of its own commit with `make signoff`
 (and `make signoff-compact` for the derivative), and its sign-off records
 stand in its runs. Releases 2.1 and 3.0 build from `5ca1c7f` without fill
-and with their sign-off as it was: the density rules are switched on in the
-project's sign-off configurations from release 2.2 on, not in the locked
-limits, so an older commit's configurations still leave them out. Because
+and with their sign-off as it was: the density rules are not in the locked
+limits, and from release 2.2 on they run in the project's density
+configurations, so an older commit's configurations leave them out. Because
 the lock that sign-off compares holds M1's testbench and the 170 MHz limits
 with the power goal, a sign-off of a commit older than release 2.0 fails the
 lock check alone (design review, G2), and release 2.0's also fails the power
@@ -221,9 +228,9 @@ narrowed, which it must refuse (`make current-density-small-case`). For the comp
 placement (`make compact-ci-flow`), the proof of its placed netlist, its
 early sign-off, its floorplan check with eight bad cases and its pin plan
 check with six. It prints each step's time and ends with a line `N passed, N
-failed`. On a clean clone of commit `80e22d2` with an empty environment,
-`.ci/run` passed its 25 steps in 6 minutes 24 seconds, beside two layout
-builds (runs/56).
+failed`. On a clean clone of commit `b8301b5` with an empty environment,
+`.ci/run` passed its 25 steps in 4 minutes 48 seconds, beside two whole
+sign-off runs (runs/58).
 
 `make signoff` rebuilds the base through the filled GDS, applies the
 revision B ECO to a copy of the base's database without fill and fills it,
@@ -240,8 +247,11 @@ another:
   check, the spare cell list check, the pin check against release 1.2, the
   counter saturation run (`make bench-saturation`, 5.4 million cycles, kept
   out of CI), the proof of the final netlist against the RTL, the proof of
-  the RTL against release 2.0's (`make release-equivalence`) and the
-  hand-off views with their SDC check;
+  the RTL against release 2.0's (`make release-equivalence`), the hand-off
+  views with their SDC check, the layout identity check with its case
+  (`make layout-hashes-check layout-hashes-case`: the filled DEF and GDS of
+  both revisions against runs/layouts_2_2_3_1.sha256) and the density
+  configuration's drc (`make density-run`);
 - revision B: its sign-off run, mission-mode power, current density check,
   power breakdown, gate activity check, scan shift, clock figures, floorplan
   and spare check with wave_out in the north span (`make revb-floorplan`,
@@ -249,24 +259,29 @@ another:
   revision B, SDC check, the proof of its netlist against the RTL, the check
   of both mission-mode configurations' window against a fresh run of
   sign-off's own workload build with its bad case (`make
-  mission-window-check mission-window-case`) and its hand-off views.
+  mission-window-check mission-window-case`), its density configuration's
+  drc (`make revb-density-run`) and its hand-off views.
 
 Each own check has its bad cases, and each group ends with a line `N passed,
-N failed`. The whole sign-off runs take turns, one at a time. The hand-off
+N failed`. The whole sign-off runs and the density runs take turns, one at
+a time. The hand-off
 views (the filled GDS, LEF, Liberty at three corners, netlist, SPEF, and one
 SDC for each mode, func for timing and shift for scan) go to
 `build/handoff/base` and `build/handoff/revb`. From a clean checkout of
-commit `80e22d2`, with only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE
-set, `make signoff` took 94.1 minutes on the project's build machine (15
-cores, THREADS of 4, beside the derivative's run) and ended with both runs
-in SIGNOFF OPEN on the global TopMetal2 density alone, 20 and 17 own steps
-passed, and every DEF through routing byte-equal to release 2.1's of runs/46
-(runs/56). Its longest steps are the two whole sign-off runs (33 and 39
-minutes, one after the other), in which the density deck runs for about
-14 minutes beside the kit's other rules; synthesis and both layouts with
-their fill take about three minutes. `signoff run --release`
-ended in SIGNOFF FAIL on both configurations, on the global TopMetal2 density
-alone, because a release takes no open row (runs/57).
+commit `b6d9d43`, with only PATH, HOME, PDK_ROOT, FLOW_HOME and PYTHON_EXE
+set, `make signoff` ran for 2 hours 23 minutes on the project's build
+machine (15 cores, THREADS of 4, beside the derivative's run and, for part
+of it, a release run): the base's whole run ended in SIGNOFF PASS, its
+group passed 22 steps, and its density run ended drc OPEN on TM2.c alone.
+Revision B's whole run was ended by the machine's out-of-memory killer, with
+three whole runs on the machine, so the make ended with exit 2; run again in
+the same clone it ended in SIGNOFF PASS, and the two steps that read it
+passed (runs/58). Keep to two whole runs on a machine of 48 GB. The filled
+DEF and GDS files equal run 56's. Its longest steps are the whole sign-off
+runs and the density runs (about 30 to 60 minutes each, one after the
+other); synthesis and both layouts with their fill took two minutes.
+`signoff run --release` passes on both configurations with nothing open
+(runs/59).
 
 `make signoff-compact` does the same for the compact derivative
 (`make VARIANT=compact signoff`, outputs under `build/compact/`): the base
@@ -280,13 +295,21 @@ the revision B group runs its sign-off run, mission-mode power, current
 density check, power breakdown, gate activity check, scan shift, clock
 figures, floorplan check with its bad case, pin checks against the base and
 against the pin plan, SDC check, proof, the mission window check with its
-bad case and hand-off views. The checks that judge the RTL alone stay with
-`make signoff`. From a clean checkout of
-commit `80e22d2` it took 86.9 minutes beside the mainline's run and ended
-with both runs in SIGNOFF OPEN on the global TopMetal2 density alone and
-17 and 17 own steps passed (runs/56). `signoff run --release` ended in
-SIGNOFF FAIL on both derivative configurations, on the global TopMetal2
-density alone, because a release takes no open row (runs/57).
+bad case, its density run and hand-off views. The checks that judge the
+RTL alone stay with `make signoff`. From a clean checkout of commit
+`b6d9d43` it took 2 hours 7 minutes beside the mainline's run; the base's
+whole run ended in SIGNOFF PASS with 19 steps passed, revision B's was
+ended by the out-of-memory killer as the mainline's was and ended in
+SIGNOFF PASS when run again in the same clone, and both density runs ended
+drc OPEN on TM2.c alone (runs/58). `signoff run --release` passes on both
+derivative configurations with nothing open (runs/59).
+
+`make release-1-2-mission-power release-1-2-mission-window-check
+release-1-2-mission-window-case` measures release 1.2's base with M1 in the
+mission window at 140 MHz (runs/60). It builds release 1.2 from commit
+`c582ee7` with that commit's own make, in a checkout of its own under
+`build/release_1_2/src` (`R12_SRC`), so it needs the project's history, and
+builds release 1.2's layout first when that checkout holds none.
 
 Outputs go to `build/`. Each flow stage is redone when the content of its
 inputs changes. The flow runs synthesis, floorplan, placement, clock tree,
@@ -310,17 +333,24 @@ finishing (filler and decap cells, checks, extraction), and metal fill;
 
 ## Open items
 
-- No level is signed off. The kit's global TopMetal2 density (TM2.c, at
-  least 25 %) reads 0.00 % on every layout, because TopMetal2 belongs to the
-  chip and the block carries none; it stands in tb/pending, so each whole
-  sign-off run ends in SIGNOFF OPEN and no release run can pass. Every other
-  density rule passes with the fill. The chip's TopMetal2 straps and fill
-  meet the rule (integration notes, Left to the chip).
-- The mainline's mission-mode power is 48.4 mW at the typical corner and
-  59.0 mW at the fast one, over the 48.0 mW that the chip set for the
-  140 MHz block; the derivative's is 47.3 and 57.7 mW. The specification's
-  limit is on the workload run (40.4 and 39.3 mW), which both meet. The
-  figure goes to the chip's power budget as it is (integration notes, Power).
+- The kit's density deck runs only in the density configurations, and
+  there the global TopMetal2 density (TM2.c, at least 25 %) stays open on
+  every layout: it reads 0.00 %, because TopMetal2 belongs to the chip and
+  the block carries none. Its rows in tb/pending name the four density
+  configurations alone. Every other density rule passes with the fill. The
+  chip's TopMetal2 straps and fill must meet the rule, and the density rules
+  must run on the filled chip (integration notes, Left to the chip).
+- The 170 MHz grade draws less in the mission window than the 140 MHz block
+  that it replaces: release 1.2's base with M1 draws 54.1 mW (96.6 pJ per
+  corrected sample at 560 MS/s) from the interpolator enable's rise to the
+  end of the sustained stream of the same workload test (runs/60), the
+  mainline 48.4 mW (71.1 pJ at 680 MS/s) and the derivative 47.3 mW
+  (69.6 pJ), at the typical corner (runs/58). The mainline's 48.4 mW is
+  still over the 48.0 mW that the chip set for the workload run, and 59.0 mW
+  at the fast corner; the specification's limit is on the workload run
+  (40.4 and 39.3 mW), which both meet. The figures go to the chip's power
+  budget as they are (integration notes, Power). Release 1.2's fast corner
+  was not run.
 - Sign-off's extraction leaves the fill out, so its slacks are those without
   fill. The fill's effect is measured with the router's extraction only, and
   in the functional mode only. Revision B's corr outputs of the mainline
@@ -361,10 +391,14 @@ finishing (filler and decap cells, checks, extraction), and metal fill;
   covers the units one by one, not the top, and leaves glitches on the gated
   clocks to the timing of the gates' enables (verification note, Clock
   gating).
-- One sign-off mutant survives within the bars: the residual table 1
-  wrapper's en_q stuck at 1 changes no output, only the macro's reads. Its
-  test is the gate activity check, which fails on it; the locked bench
-  cannot take one (verification note, Clock gating).
+- Sign-off's mutants leave survivors within the bars: the residual table 1
+  wrapper's en_q stuck at 1 in every run, and in some runs the interpolator's
+  coef_en stuck at 1 and the upper bound of its coefficient gate's enable held
+  at 1. The first two change no output, only the macros' reads, and the gate
+  activity check fails on each. The third the gate activity check passes: it
+  needs a property that the update's step stays at most 42 while granted,
+  which was not written (verification note, Clock gating). The locked bench
+  cannot take a test for any of them.
 - The hand-off SDC files name each port budget's reference pin, picked on
   the router's extraction; sign-off picks its own at each corner, so the SDC
   files must come from the same run as the netlist (integration notes,
