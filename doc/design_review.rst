@@ -376,7 +376,10 @@ to L6 changed the bench, and L6 also the RTL.
      - Not changed in the block. Fill and density are left to the chip, and
        the README's open items and the integration notes (Metal fill) list
        density as unchecked.
-     - Not checked: the density rules can only run on the filled chip
+     - Not checked in releases 1.0 to 2.1. From releases 2.2 and 3.1 the
+       block is filled, and each level's density configuration runs the
+       density rules on its GDS: every rule is met but the global TopMetal2
+       density, which only the chip can meet (runs 55 and 58)
    * - L10
      - The checks that rest on the floorplan (SRAM input hold, clock
        insertion and skew, static IR drop, scan shift, four-state reset) were

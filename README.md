@@ -24,7 +24,7 @@ In each product the base has the waveform exit on the east edge. Revision B,
 an ECO on the routed base, moves it to the east end of the north edge and
 tightens the corrected-sample output delay to 3.9 ns. Releases 2.2 and 3.1
 are releases 2.1 and 3.0 made ready for tapeout: every layout carries metal
-fill up to TopMetal1, the kit's density rules run in sign-off, the supply
+fill up to TopMetal1, the kit's density rules run on it, the supply
 grid's current density is checked, and the power of the block's mission is
 measured beside that of the workload run. Every DEF through routing is
 byte-equal to release 2.1's and 3.0's.
