@@ -58,6 +58,20 @@ runs in the working build were the third whole run beside the two makes,
 as in run 57, and the release run gets the higher out-of-memory score from
 then on, so that it is the one ended first.
 
+To see revision B's groups whole, each clone then ran its revision B group
+again alone (``make signoff-revb``, ``make VARIANT=compact signoff-revb``,
+side by side, with no other whole run on the machine): every step passed,
+the whole run and the density run among them::
+
+   SIGNOFF PASS gavdos_lin_170-revb: 31 passed; not applicable: rebuilt, levels, faults
+   --- revb-signoff-run: 2166 s
+   OPEN  drc          3 of 4 items passed, 1498 s    (gavdos_lin_170-revb-density)
+   19 passed, 0 failed    (5,050 s)
+   SIGNOFF PASS gavdos_lin_170c-revb: 31 passed; not applicable: rebuilt, levels, faults
+   --- revb-signoff-run: 1884 s
+   OPEN  drc          3 of 4 items passed, 1337 s    (gavdos_lin_170c-revb-density)
+   19 passed, 0 failed    (4,542 s)
+
 The figures equal those of runs/signoff.csv, which the record check holds
 them to (18 of 18 and 19 of 19 items passed), so the file is unchanged:
 setup +0.198 ns (mainline base), +0.100 ns (revision B, corr at 3.9 ns),

@@ -597,8 +597,8 @@ fix stands beside each numbered run.
    * - 58
      - sign-off of record without the density deck and a density
        configuration per level (b6d9d43): make signoff and make
-       signoff-compact from clean checkouts, revision B's whole runs again
-       after the out-of-memory killer ended them
+       signoff-compact from clean checkouts, revision B's groups again
+       after the out-of-memory killer ended their whole runs
      - sign-off, SIGNOFF PASS for all four; density configurations drc OPEN
        on TM2.c alone; filled DEF and GDS equal to run 56's
      - +0.100 (mainline revision B), +0.195 (derivative)

@@ -34,8 +34,8 @@ configurations of record (`signoff/gavdos_lin_170.toml`, `gavdos_lin_170_revb.to
 `gavdos_lin_170c.toml`, `gavdos_lin_170c_revb.toml`): every check of the
 specification's limits, drc, lvs and the routing check's trace of the fill
 among them, ends in SIGNOFF PASS from clean checkouts (runs/58; revision
-B's two whole runs were run again in the same clones after the machine ran
-out of memory), and
+B's groups were run again whole in the same clones, all steps passed, after
+the machine ran out of memory in the first makes), and
 `signoff run --release` passes on all four with nothing open (runs/59). The
 kit's density deck runs in a configuration of its own for each level
 (`signoff/NAME_density.toml`, drc only, on the same GDS): every density rule
@@ -274,9 +274,9 @@ machine (15 cores, THREADS of 4, beside the derivative's run and, for part
 of it, a release run): the base's whole run ended in SIGNOFF PASS, its
 group passed 22 steps, and its density run ended drc OPEN on TM2.c alone.
 Revision B's whole run was ended by the machine's out-of-memory killer, with
-three whole runs on the machine, so the make ended with exit 2; run again in
-the same clone it ended in SIGNOFF PASS, and the two steps that read it
-passed (runs/58). Keep to two whole runs on a machine of 48 GB. The filled
+three whole runs on the machine, so the make ended with exit 2; `make
+signoff-revb` run again in the same clone passed all 19 steps, its whole run
+in SIGNOFF PASS (runs/58). Keep to two whole runs on a machine of 48 GB. The filled
 DEF and GDS files equal run 56's. Its longest steps are the whole sign-off
 runs and the density runs (about 30 to 60 minutes each, one after the
 other); synthesis and both layouts with their fill took two minutes.
@@ -299,9 +299,9 @@ bad case, its density run and hand-off views. The checks that judge the
 RTL alone stay with `make signoff`. From a clean checkout of commit
 `b6d9d43` it took 2 hours 7 minutes beside the mainline's run; the base's
 whole run ended in SIGNOFF PASS with 19 steps passed, revision B's was
-ended by the out-of-memory killer as the mainline's was and ended in
-SIGNOFF PASS when run again in the same clone, and both density runs ended
-drc OPEN on TM2.c alone (runs/58). `signoff run --release` passes on both
+ended by the out-of-memory killer as the mainline's was, and its group,
+run again in the same clone, passed all 19 steps with the whole run in
+SIGNOFF PASS; both density runs ended drc OPEN on TM2.c alone (runs/58). `signoff run --release` passes on both
 derivative configurations with nothing open (runs/59).
 
 `make release-1-2-mission-power release-1-2-mission-window-check
