@@ -151,3 +151,7 @@ CI
 the layout identity check and release 1.2's mission targets), with an empty
 environment, beside the mainline's revision B run: 25 passed, 0 failed,
 288 s.
+
+Again on clean clones of ``26dd8ca`` (25 passed, 0 failed, 346 s) and
+``e822112`` (25 passed, 0 failed, 315 s), which add only documents and run
+records.
