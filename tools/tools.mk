@@ -16,7 +16,9 @@ STA ?= laypnr -exit -no_splash -threads $(THREADS)
 SIM ?= poppy sim
 EQCHECK ?= eqcheck
 
-RTL_FILES := $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] files]]' | tclsh 2>/dev/null)
+# A product with RTL of its own names its design file (DESIGN_FILE) and synthesis folder before this file is read.
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open $(DESIGN_FILE)]]] files]]' | tclsh 2>/dev/null)
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
@@ -30,7 +32,7 @@ synth: $(SYNTH_NETLIST)
 # The stamp is rewritten only when its content changes, so the netlist follows the content of its inputs and not
 # their dates.
 $(SYNTH_DIR)/inputs.sha: synth-inputs
-	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files read from design.json" >&2; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "tools.mk: no RTL files read from $(DESIGN_FILE)" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@new=$@.$$$$.new; { sha256sum $(SYNTH_INPUTS) && echo "KERNEL_TERMS $(KERNEL_TERMS)" && $(GATESYN) --version; } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
