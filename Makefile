@@ -6,7 +6,14 @@ VARIANT_DIR := build$(if $(VARIANT),/$(VARIANT))
 SETTINGS := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT)/settings.tcl)
 export FLOW_VARIANT := $(VARIANT)
 LEVEL_compact := gavdos_lin_170c
+LEVEL_single := gavdos_lin_170m
 LEVEL := $(or $(LEVEL_$(VARIANT)),gavdos_lin_170)
+
+# VARIANT=single builds the derivative with one residual table, whose RTL differs from the mainline's in the units
+# around the residual table. Its design file names its own file set, and it is synthesized into its own folder.
+DESIGN_single := designs/gavdos_lin_170m.json
+DESIGN_FILE := $(or $(DESIGN_$(VARIANT)),design.json)
+SYNTH_DIR := $(if $(DESIGN_$(VARIANT)),$(VARIANT_DIR)/synth,build/synth)
 
 include tools/tools.mk
 include scripts/checks.mk
