@@ -3,7 +3,8 @@
 # mainline's, under build/compact/.
 VARIANT ?=
 VARIANT_DIR := build$(if $(VARIANT),/$(VARIANT))
-SETTINGS := flow/settings.tcl $(if $(VARIANT),flow/$(VARIANT)/settings.tcl)
+SETTINGS_single := flow/compact/settings.tcl
+SETTINGS := flow/settings.tcl $(SETTINGS_$(VARIANT)) $(if $(VARIANT),flow/$(VARIANT)/settings.tcl)
 export FLOW_VARIANT := $(VARIANT)
 LEVEL_compact := gavdos_lin_170c
 LEVEL_single := gavdos_lin_170m
@@ -33,6 +34,7 @@ PNR_DIR := $(VARIANT_DIR)/pnr
 # 3.2 ns. Its lanes are narrower, which leaves the output registers further from their pins, and revision B may only
 # touch 3 % of the base's cells.
 SDC_compact := constraints/revb/func.sdc
+SDC_single := constraints/revb/func.sdc
 SDC := $(or $(SDC_$(VARIANT)),constraints/func.sdc)
 
 export FLOW_RESULTS := $(abspath $(PNR_DIR))

@@ -1,10 +1,31 @@
+# Key of a table instance: coef or resid and its phase, or resid alone for a
+# residual table that holds every phase. Empty for any other instance.
+proc table_key {inst} {
+  global coef_master resid_master macro_phase_regex resid_table_pattern
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $coef_master $resid_master]} {
+    return ""
+  }
+  if {$resid_table_pattern ne "" && [regexp $resid_table_pattern [$inst getName]]} {
+    return resid
+  }
+  if {![regexp $macro_phase_regex [$inst getName] -> phase]} {
+    error "no phase in the name of table [$inst getName]"
+  }
+  return [expr {$master eq $coef_master ? "coef" : "resid"}]$phase
+}
+
 proc sram_plan {} {
-  global coef_master resid_master macro_phase_regex phase_top_to_bottom
+  global coef_master resid_master macro_phase_regex phase_top_to_bottom resid_table_pattern
   global wave_band_rows pin_channel channel_from_table_top south_strip macro_halo_y west_corridor
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  if {$resid_table_pattern ne ""} {
+    return [single_table_plan]
+  }
 
   # FIND THE TABLES
   set tables [dict create]
@@ -66,6 +87,84 @@ proc sram_plan {} {
   return $plan
 }
 
+# COLUMN WITH ONE RESIDUAL TABLE
+# The column stands on the core's south edge and is stacked upwards: two pairs
+# of coefficient tables, each facing its partner across one pin channel (the
+# lower table mirrored with its pins up, the upper one with its pins down),
+# then the residual table, mirrored with its pins up, and its own channel
+# above it. The rest of the west side, north of that channel, is the LMS
+# strip.
+proc single_table_plan {} {
+  global coef_pairs pin_channel macro_halo_y west_corridor resid_channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set tables [dict create]
+  foreach inst [$block getInsts] {
+    set key [table_key $inst]
+    if {$key eq ""} {
+      continue
+    }
+    if {[dict exists $tables $key]} {
+      error "two tables $key: [$inst getName], [[dict get $tables $key] getName]"
+    }
+    dict set tables $key $inst
+  }
+  if {[lsort [dict keys $tables]] ne {coef0 coef1 coef2 coef3 resid}} {
+    error "expected four coefficient tables and one residual table, found [dict keys $tables]"
+  }
+
+  set x [expr {[$core xMin] + round($west_corridor * $dbu)}]
+  set y0 [$core yMin]
+  set gap [expr {round($macro_halo_y * $dbu)}]
+  set plan [dict create]
+  set cursor $y0
+  set pairs {}
+  foreach {upper lower} $coef_pairs {
+    set pairs [linsert $pairs 0 [list $upper $lower]]
+  }
+  foreach pair $pairs {
+    lassign $pair upper lower
+    set lower_inst [dict get $tables coef$lower]
+    set upper_inst [dict get $tables coef$upper]
+    set y [row_above $cursor]
+    dict set plan [$lower_inst getName] [list $x $y MX]
+    set y [row_above [expr {$y + [[$lower_inst getMaster] getHeight] + round($pin_channel * $dbu)}]]
+    dict set plan [$upper_inst getName] [list $x $y R0]
+    set cursor [expr {$y + [[$upper_inst getMaster] getHeight] + $gap}]
+  }
+  set resid [dict get $tables resid]
+  set y [row_above $cursor]
+  dict set plan [$resid getName] [list $x $y MX]
+  set strip_floor [row_above [expr {$y + [[$resid getMaster] getHeight] + round($resid_channel * $dbu)}]]
+  if {$strip_floor >= [$core yMax]} {
+    error "the table column reaches [expr {$strip_floor / double($dbu)}] um, over the core's top"
+  }
+  return $plan
+}
+
+# First row boundary at or above a height.
+proc row_above {y} {
+  set block [ord::get_db_block]
+  set y0 [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  return [expr {$y0 + (($y - $y0 + $row_height - 1) / $row_height) * $row_height}]
+}
+
+# Floor of the LMS strip: the row boundary over the residual table's channel.
+proc strip_floor {} {
+  global resid_channel
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[table_key $inst] eq "resid"} {
+      return [row_above [expr {[[$inst getBBox] yMax] + round($resid_channel * $dbu)}]]
+    }
+  }
+  error "no residual table"
+}
+
 proc place_srams {} {
   set block [ord::get_db_block]
   dict for {name place} [sram_plan] {
@@ -123,11 +222,36 @@ proc check_srams {} {
 # middle: the upper part belongs to the coefficient table's wrapper, the lower
 # part to the residual table's.
 proc pin_channels {} {
-  global coef_master resid_master macro_phase_regex macro_halo_x
+  global coef_master resid_master macro_phase_regex macro_halo_x resid_table_pattern coef_pairs
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  if {$resid_table_pattern ne ""} {
+    # Each coefficient pair's channel is split as in the mainline, upper part
+    # to the upper table. The residual table has its channel to itself.
+    set tables [dict create]
+    foreach inst [$block getInsts] {
+      set key [table_key $inst]
+      if {$key ne ""} {
+        dict set tables $key [$inst getBBox]
+      }
+    }
+    set channels [dict create]
+    foreach {upper lower} $coef_pairs {
+      set upper_box [dict get $tables coef$upper]
+      set lower_box [dict get $tables coef$lower]
+      set middle [expr {([$upper_box yMin] + [$lower_box yMax]) / 2}]
+      set middle [expr {[$core yMin] + (($middle - [$core yMin]) / $row_height) * $row_height}]
+      set x1 [expr {[$upper_box xMax] + round($macro_halo_x * $dbu)}]
+      dict set channels coef$upper [list [$upper_box xMin] $middle $x1 [$upper_box yMin]]
+      dict set channels coef$lower [list [$lower_box xMin] [$lower_box yMax] $x1 $middle]
+    }
+    set resid_box [dict get $tables resid]
+    dict set channels resid [list [$resid_box xMin] [$resid_box yMax] \
+      [expr {[$resid_box xMax] + round($macro_halo_x * $dbu)}] [strip_floor]]
+    return $channels
+  }
   set tables [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

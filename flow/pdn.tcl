@@ -85,7 +85,7 @@ add_pdn_stripe -grid strap_grid -layer Metal5 -width $m5_strap_width -pitch $m5_
 add_pdn_connect -grid strap_grid -layers {Metal5 TopMetal1}
 
 # TABLE GRID
-define_pdn_grid -name table_grid -macro -cells [list $coef_master $resid_master] -grid_over_boundary
+define_pdn_grid -name table_grid -macro -cells [lsort -unique [list $coef_master $resid_master]] -grid_over_boundary
 add_pdn_stripe -grid table_grid -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
   -offset $macro_strap_offset
 add_pdn_connect -grid table_grid -layers {Metal4 Metal5}

@@ -122,7 +122,13 @@ if {$west_pin_layer eq $pin_layer_ew} {
   }
   set pitch [expr {round($wave_pin_pitch * $dbu)}]
   set free {}
-  for {set y [expr {[$core yMin] + $pitch}]} {$y < [$core yMax]} {incr y $pitch} {
+  # With an LMS strip over the column, the ports enter beside the strip and
+  # none crosses the tables.
+  set lowest [$core yMin]
+  if {$lms_strip} {
+    set lowest [strip_floor]
+  }
+  for {set y [expr {$lowest + $pitch}]} {$y < [$core yMax]} {incr y $pitch} {
     set clear 1
     foreach span $taken {
       if {$y > [lindex $span 0] && $y < [lindex $span 1]} {

@@ -33,13 +33,13 @@ set_effort $place_effort
 # Cells of the netlist are left alone, because a multiplexer drawn into a
 # channel brings all its inputs through the mouth.
 proc adopt_new_cells {} {
-  global coef_master resid_master macro_phase_regex netlist_cells
+  global netlist_cells
   set block [ord::get_db_block]
   set table_groups [dict create]
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master in [list $coef_master $resid_master] && [regexp $macro_phase_regex [$inst getName] -> phase]} {
-      dict set table_groups $inst [$block findGroup [expr {$master eq $coef_master ? "coef" : "resid"}]$phase]
+    set key [table_key $inst]
+    if {$key ne ""} {
+      dict set table_groups $inst [$block findGroup $key]
     }
   }
   set channels [lmap name [dict keys [pin_channels]] {$block findGroup $name}]

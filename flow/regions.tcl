@@ -54,12 +54,10 @@ dict for {inst region} $owner {
 set channels [pin_channels]
 set wrapper_members [dict create]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni [list $coef_master $resid_master]} {
+  set channel [table_key $inst]
+  if {$channel eq ""} {
     continue
   }
-  regexp $macro_phase_regex [$inst getName] -> phase
-  set channel [expr {[$master getName] eq $coef_master ? "coef" : "resid"}]$phase
   set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
   dict set wrapper_members $channel {}
   foreach member [$block getInsts] {
@@ -134,9 +132,27 @@ if {$south_strip > 0} {
   set interp_box [list $interp_x0 $south_y1 $interp_x1 [expr {min($column_y1, $wave_y0)}]]
 }
 
+# With an LMS strip over the column, the interpolator takes the full height
+# under the waveform box, which leaves the lanes more width.
+if {$lms_strip} {
+  set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$wave_y0 - $south_y1}]]}]
+  set south_y1 [expr {[$core yMin] + [box_width $area south [expr {$interp_x1 - $south_x0}]]}]
+  set south_box [list $south_x0 [$core yMin] $interp_x1 $south_y1]
+  set interp_box [list $interp_x0 $south_y1 $interp_x1 $wave_y0]
+}
+
+# With an LMS strip the unit sits over the table column, west of the free
+# strip, and the lanes start at the interpolator.
+set lms_box [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]]
+if {$lms_strip} {
+  set lms_box [list [$core xMin] [strip_floor] [expr {$column_x1 + $halo_x}] [$core yMax]]
+  set lms_x1 $interp_x1
+  set lane_width [expr {([$core xMax] - $lms_x1) / 4 / $site_width * $site_width}]
+}
+
 set boxes [dict create \
   interp $interp_box \
-  lms    [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]] \
+  lms    $lms_box \
   south  $south_box \
   wave1  [list $interp_x0 $wave_y0 [expr {$interp_x0 + [box_width $area wave1 $band_height]}] [$core yMax]] \
   wave2  [list $wave2_x0 $wave_y0 [$core xMax] [$core yMax]]]
@@ -179,9 +195,11 @@ puts [format "Free strip %.2f um wide for %.0f um2 of cells in no region" \
 # WAVE BAND OVER THE COLUMN
 # No cell is placed in the band over the column, so that its tracks stay free
 # for the wave_in bus from the west edge. Cells of no region crowded it out
-# once the channels were fenced.
-create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$column_y1 / double($dbu)}] \
-  [expr {($column_x1 + $halo_x) / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+# once the channels were fenced. An LMS strip takes that place instead.
+if {!$lms_strip} {
+  create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$column_y1 / double($dbu)}] \
+    [expr {($column_x1 + $halo_x) / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+}
 
 # WEST CORRIDOR
 create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {$column_y0 / double($dbu)}] \

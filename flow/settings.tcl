@@ -45,6 +45,8 @@ set tracks {
 set phase_top_to_bottom {0 1 2 3}
 set wave_band_rows 16                  ;# 60.48 um, room for the wave_in pins
 set macro_phase_regex {\[?([0-3])\]?[^0-9]*$}
+set resid_table_pattern {}             ;# a residual table of every phase, by instance name; none here
+set lms_strip 0                         ;# 1: the LMS unit takes the west side over the table column
 set pin_channel 90.0                   ;# shared by a pair, about 280 nets leave it on Metal3 and Metal5
 set channel_from_table_top 0           ;# 0: the channel's floor is a row boundary, the table stands under it
 set south_strip 60.0                   ;# ring node and its 111 west-edge ports

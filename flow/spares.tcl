@@ -192,7 +192,20 @@ puts [format "Spare cells: %d groups of %d cells on a %d x %d grid, pitch %.2f x
 # row. A band takes the fewest groups that keep every point of it within the
 # reach of a group centre.
 set bands {}
-dict for {name box} [pin_channels] {
+if {$resid_table_pattern ne ""} {
+  # One band for each coefficient pair's channel, on its split line, and one
+  # in the middle row of the residual table's channel.
+  set channels [pin_channels]
+  foreach {upper lower} $coef_pairs {
+    set upper_box [dict get $channels coef$upper]
+    set lower_box [dict get $channels coef$lower]
+    lappend bands channel$upper [list [lindex $upper_box 0] [lindex $lower_box 1] [lindex $upper_box 2] \
+      [lindex $upper_box 3]] [expr {[lindex $upper_box 1] + $row_height / 2}]
+  }
+  lassign [dict get $channels resid] x0 y0 x1 y1
+  lappend bands resid [list $x0 $y0 $x1 $y1] [expr {$y0 + (($y1 - $y0) / $row_height / 2) * $row_height + $row_height / 2}]
+}
+dict for {name box} [expr {$resid_table_pattern ne "" ? {} : [pin_channels]}] {
   if {[string match coef* $name]} {
     regexp {[0-9]+$} $name phase
     set resid [dict get [pin_channels] resid$phase]
@@ -206,8 +219,27 @@ if {$south_strip > 0} {
   lappend bands south [list [$core xMin] $south $west $strip_north] \
     [expr {$south + ($strip_rows / 2) * $row_height + $row_height / 2}]
 }
+# GRID OVER THE COLUMN
+# An LMS strip gets a grid of its own, in the groups of the west side.
 set west_cells 0
 set west_groups 0
+if {$lms_strip} {
+  set strip_south [strip_floor]
+  set strip_columns [expr {int(ceil(($west - [$core xMin]) / ($spare_pitch * $dbu)))}]
+  set strip_rows [expr {int(ceil(($north - $strip_south) / ($spare_pitch * $dbu)))}]
+  set strip_pitch_x [expr {($west - [$core xMin]) / double($strip_columns)}]
+  set strip_pitch_y [expr {($north - $strip_south) / double($strip_rows)}]
+  for {set column 0} {$column < $strip_columns} {incr column} {
+    for {set row 0} {$row < $strip_rows} {incr row} {
+      set centre_x [expr {round([$core xMin] + ($column + 0.5) * $strip_pitch_x)}]
+      set centre_y [expr {round($strip_south + ($row + 0.5) * $strip_pitch_y)}]
+      incr west_cells [spare_group ${spare_prefix}_strip${column}_${row} $spare_masters $centre_x $centre_y]
+      incr west_groups
+    }
+  }
+  puts [format "Spare cells: LMS strip, %d x %d groups at a pitch of %.2f x %.2f um" $strip_columns $strip_rows \
+    [expr {$strip_pitch_x / $dbu}] [expr {$strip_pitch_y / $dbu}]]
+}
 foreach {band box centre_y} $bands {
   lassign $box x0 y0 x1 y1
   set half_span [expr {$reach - max($y1 - $centre_y, $centre_y - $y0)}]

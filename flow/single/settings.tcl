@@ -1,0 +1,41 @@
+# The derivative with one residual table keeps the compact derivative's
+# practice, so its settings are read first.
+source [file join [file dirname [file dirname [file normalize [info script]]]] compact settings.tcl]
+
+# KIT
+# The residual table is a 256x64 SRAM like the coefficient tables.
+set resid_master $coef_master
+set macro_lefs [list $platform_lef/$coef_master.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${coef_master}_slow_1p08V_125C.lib]
+
+# FLOORPLAN
+# 290 rows of 3,654 sites: a core of 1,753.92 x 1,096.20 um (1.600:1), and a
+# die of 1,774.08 x 1,118.88 um (1,984,981 um2). A 291st row with its share
+# of width comes to 1,998,707 um2, too close to the specification's die area.
+set core_sites 3654
+set core_rows 290
+set target_utilization 0.60
+
+# MACROS
+# From the south edge up: the pairs of coefficient tables 2 and 3, then 0 and
+# 1, each coefficient table on the first row boundary 90 um above its
+# partner's top, then the residual table with its pins up and its channel.
+# The LMS strip takes the west side north of that channel.
+set resid_table_pattern {^u_resid\.}
+set coef_pairs {0 1 2 3}                ;# upper and lower table of each pair, north pair first
+set resid_channel 40.0                  ;# um, the residual wrapper's cells, about 25,000 um2
+set lms_strip 1
+
+# CLOCK TREE
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/${coef_master}_fast_1p32V_m55C.lib]
+
+# SPARE CELLS
+set spare_group_pattern "^${spare_prefix}_(\\d+_\\d+|channel\\d+_\\d+|resid_\\d+|strip\\d+_\\d+)_"
+
+# REGIONS
+# The LMS unit's reset copy stands with it in the strip.
+dict set region_patterns lms {^u_lms\.|^u_lms_reset\.}
