@@ -14,8 +14,8 @@ switch $corner {
   typ {
     set libs [list \
       $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-      $kit/sg13g2_sram/lib/${coef_master}_typ_1p20V_25C.lib \
-      $kit/sg13g2_sram/lib/${resid_master}_typ_1p20V_25C.lib]
+      {*}[lmap master [lsort -unique [list $coef_master $resid_master]] {
+        file join $kit sg13g2_sram lib ${master}_typ_1p20V_25C.lib}]]
   }
   fast {
     set libs $fast_libs

@@ -19,8 +19,8 @@ proc relative {path} {
 # not at one alone.
 set typ_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/${coef_master}_typ_1p20V_25C.lib \
-  $kit/sg13g2_sram/lib/${resid_master}_typ_1p20V_25C.lib]
+  {*}[lmap master [lsort -unique [list $coef_master $resid_master]] {
+    file join $kit sg13g2_sram lib ${master}_typ_1p20V_25C.lib}]]
 define_corners slow typ fast
 read_lef $tech_lef
 read_lef $cell_lef

@@ -130,8 +130,10 @@ foreach sram_pin [get_pins -hierarchical */A_CLK] {
       incr count
     }
   }
-  if {$count != 64} {
-    lappend failures "$wrapper has $count read registers, 64 expected"
+  # A residual table of every phase has its read register and three holding registers on A_DOUT.
+  set expected [expr {$resid_table_pattern ne "" && [regexp $resid_table_pattern "$wrapper."] ? 256 : 64}]
+  if {$count != $expected} {
+    lappend failures "$wrapper has $count read registers, $expected expected"
     continue
   }
   lappend advance_rows [list $wrapper [expr {$total / $count - $sram_arrival}]]

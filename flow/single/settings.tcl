@@ -25,16 +25,28 @@ set target_utilization 0.60
 # The LMS strip takes the west side north of that channel.
 set resid_table_pattern {^u_resid\.}
 set coef_pairs {0 1 2 3}                ;# upper and lower table of each pair, north pair first
-set resid_channel 40.0                  ;# um, the residual wrapper's cells, about 25,000 um2
+set resid_channel 56.0                  ;# um, the residual wrapper's cells (about 25,000 um2) and the tracks at its mouth
 set lms_strip 1
 
 # CLOCK TREE
+# The coefficient tables' clock pins came 0.50 to 0.53 ns ahead of their read
+# registers, and the read registers of the upper pair's channel 0.25 ns after
+# the median sink, which made 0.73 ns of skew. A delay buffer now holds each
+# SRAM clock pin to at most 0.47 ns of advance.
+set sram_advance_max 0.47
 set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${coef_master}_fast_1p32V_m55C.lib]
 
 # SPARE CELLS
 set spare_group_pattern "^${spare_prefix}_(\\d+_\\d+|channel\\d+_\\d+|resid_\\d+|strip\\d+_\\d+)_"
+
+# PINS
+# The clock pin stands under the sinks' centroid (x 878 um in the first
+# layout), which the LMS strip moved west, and the test ports make room east
+# of it.
+set clock_pin_fraction 0.495
+set test_pin_span {75.0 235.0}
 
 # REGIONS
 # The LMS unit's reset copy stands with it in the strip.
