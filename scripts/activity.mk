@@ -2,13 +2,21 @@
 # Release 2.0's RTL is read from git at ACTIVITY_RELEASE. Each row of scripts/gate_groups.csv names a gate, its
 # register group and the group's load condition in release 2.0, written in that RTL's names relative to the unit.
 ACTIVITY_DIR ?= $(VARIANT_DIR)/gate_activity
-ACTIVITY_TABLE := scripts/gate_groups.csv
+ACTIVITY_REFERENCE_TABLE := scripts/gate_groups.csv
 ACTIVITY_RELEASE := d1cd8e8
 # Release 2.0's run is kept in tests/cases, so that the check needs no git history. make gate-activity-reference
 # writes it again, and make gate-activity-reference-check, in make signoff, compares it with a run from git.
 ACTIVITY_REFERENCE := tests/cases/gate_activity_release_2_0
 ACTIVITY_BENCH := tb/gavdos_lin_model.sv tb/gavdos_lin_tb.sv
 ACTIVITY_PLUSARGS := +test=workload +period_ns=5.882
+
+# The derivative with one residual table holds its gates to groups of release 2.0's run. A gate of its residual
+# table may be enabled at most as often as its groups load together, and only in a cycle that follows one of their
+# loads by no more than the row's shift. The shift is 3 cycles for the read register and the address and p cycles
+# for phase p's holding register, because the interpolator and the LMS apply read phase p's word p cycles after
+# release 2.0 read all four tables. Writes keep their cycles.
+ACTIVITY_TABLE_single := scripts/gate_groups_170m.csv
+ACTIVITY_TABLE := $(or $(ACTIVITY_TABLE_$(VARIANT)),$(ACTIVITY_REFERENCE_TABLE))
 
 gate-activity-netlist: NETLIST = $(VARIANT_DIR)/pnr/5_final.v
 
@@ -17,7 +25,8 @@ gate-activity-netlist: NETLIST = $(VARIANT_DIR)/pnr/5_final.v
 # $(call activity_run,MODE,FILES,NAME[,OPTIONS]) runs the workload inside a monitor of MODE, into NAME.log and
 # NAME.trace, and prints the run time.
 define activity_run
-python3 scripts/gate_activity.py monitor $(1) $(ACTIVITY_TABLE) $(3).sv $(4) || exit 1; \
+python3 scripts/gate_activity.py monitor $(1) \
+  $(if $(filter reference,$(1)),$(ACTIVITY_REFERENCE_TABLE),$(ACTIVITY_TABLE)) $(3).sv $(4) || exit 1; \
 start=$$(date +%s%N); \
 timeout $(CHECK_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_TOP) gate_activity_monitor $(3).sv \
   $(ACTIVITY_BENCH) $(2) $(KIT_MODELS) $(ACTIVITY_PLUSARGS) +activity_trace=$(3).trace > $(3).log 2>&1 \
@@ -39,7 +48,7 @@ endef
 
 gate-activity:
 	@mkdir -p $(ACTIVITY_DIR)
-	@test -n "$(RTL_FILES)" || { echo "no RTL files read from design.json"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "no RTL files read from $(DESIGN_FILE)"; exit 1; }
 	@$(call activity_run,enables,$(RTL_FILES),$(ACTIVITY_DIR)/rtl)
 	@$(call activity_compare,$(ACTIVITY_DIR)/rtl,$(ACTIVITY_REFERENCE),the RTL); \
 	  status=$$?; cat $(ACTIVITY_DIR)/rtl.txt; exit $$status
@@ -53,20 +62,29 @@ gate-activity-netlist:
 	@$(call activity_compare,$(ACTIVITY_DIR)/netlist,$(ACTIVITY_REFERENCE),the netlist $(NETLIST)); \
 	  status=$$?; cat $(ACTIVITY_DIR)/netlist.txt; exit $$status
 
-# The bad RTL holds the LMS accumulator gate open, which must fail on its cycles without a release 2.0 load.
+# The bad RTL holds one gate open, which must fail on its cycles without a release 2.0 load. In the derivative it is
+# the residual table's read register gate, which changes no output when held open, so only this check can refuse it.
 ACTIVITY_CASE := $(ACTIVITY_DIR)/cases/gate_held_open
-ACTIVITY_CASE_FILES = $(filter-out rtl/gavdos_lms.sv,$(RTL_FILES)) $(ACTIVITY_CASE)_lms.sv
+ACTIVITY_CASE_GATE_single := u_resid.u_read_gate
+ACTIVITY_CASE_GATE := $(or $(ACTIVITY_CASE_GATE_$(VARIANT)),u_lms.u_acc_gate)
+ACTIVITY_CASE_SOURCE_single := rtl/single/gavdos_resid_table.sv
+ACTIVITY_CASE_SOURCE := $(or $(ACTIVITY_CASE_SOURCE_$(VARIANT)),rtl/gavdos_lms.sv)
+ACTIVITY_CASE_COPY_single := $(ACTIVITY_CASE)_resid_table.sv
+ACTIVITY_CASE_COPY := $(or $(ACTIVITY_CASE_COPY_$(VARIANT)),$(ACTIVITY_CASE)_lms.sv)
+ACTIVITY_CASE_FILES = $(filter-out $(ACTIVITY_CASE_SOURCE),$(RTL_FILES)) $(ACTIVITY_CASE_COPY)
+ACTIVITY_CASE_INSTANCE := $(lastword $(subst ., ,$(ACTIVITY_CASE_GATE)))
+ACTIVITY_CASE_PATTERN := $(subst .,\.,$(subst [,\[,$(subst ],\],$(ACTIVITY_CASE_GATE))))
 
 gate-activity-case:
 	@mkdir -p $(dir $(ACTIVITY_CASE))
-	@test -n "$(RTL_FILES)" || { echo "no RTL files read from design.json"; exit 1; }
-	@python3 tests/cases/gate_held_open.py u_acc_gate rtl/gavdos_lms.sv $(ACTIVITY_CASE)_lms.sv \
+	@test -n "$(RTL_FILES)" || { echo "no RTL files read from $(DESIGN_FILE)"; exit 1; }
+	@python3 tests/cases/gate_held_open.py $(ACTIVITY_CASE_INSTANCE) $(ACTIVITY_CASE_SOURCE) $(ACTIVITY_CASE_COPY) \
 	  || { echo "gate_held_open: no bad RTL made"; exit 1; }
 	@$(call activity_run,enables,$(ACTIVITY_CASE_FILES),$(ACTIVITY_CASE))
-	@if $(call activity_compare,$(ACTIVITY_CASE),$(ACTIVITY_REFERENCE),u_acc_gate held open); \
+	@if $(call activity_compare,$(ACTIVITY_CASE),$(ACTIVITY_REFERENCE),$(ACTIVITY_CASE_INSTANCE) held open); \
 	then echo "gate_held_open: the check passed a bad input"; exit 1; fi
-	@grep -E '^u_lms\.u_acc_gate: enabled in [0-9]+ cycles in which release 2\.0 loads nothing' $(ACTIVITY_CASE).txt \
-	  || { cat $(ACTIVITY_CASE).txt; echo "gate_held_open: failed, but not on u_lms.u_acc_gate"; exit 1; }
+	@grep -E '^$(ACTIVITY_CASE_PATTERN): enabled in [0-9]+ cycles in which release 2\.0 loads nothing' $(ACTIVITY_CASE).txt \
+	  || { cat $(ACTIVITY_CASE).txt; echo "gate_held_open: failed, but not on $(ACTIVITY_CASE_GATE)"; exit 1; }
 	@echo "gate_held_open: rejected"
 
 # RELEASE 2.0'S RUN

@@ -21,16 +21,26 @@ class Failure(Exception):
 
 
 # TABLE
+# A table either gives release 2.0's load condition of each group (release_2_0_load, lag), for the run of release
+# 2.0's RTL, or names the groups of that run that each gate is held to (release_2_0_gates, shift), for a product
+# whose gates have no single partner in release 2.0.
 def read_table(path):
     with open(path, newline="") as handle:
-        rows = list(csv.DictReader(handle))
+        reader = csv.DictReader(handle)
+        rows = list(reader)
+        columns = reader.fieldnames or []
     if not rows:
         raise Failure(f"{path}: no gates listed")
+    held = "release_2_0_gates" in columns
+    fields = ("gate", "group", "registers", "reference") + (
+        ("release_2_0_gates", "shift") if held else ("release_2_0_load", "lag"))
     for number, row in enumerate(rows, start=2):
-        if not all(row.get(key) for key in ("gate", "group", "registers", "release_2_0_load", "lag", "reference")):
+        if not all(row.get(key) for key in fields):
             raise Failure(f"{path}:{number}: a field is empty")
-        if row["lag"] not in ("0", "1"):
+        if not held and row["lag"] not in ("0", "1"):
             raise Failure(f"{path}:{number}: lag must be 0 or 1")
+        if held and not re.fullmatch(r"[0-7]", row["shift"]):
+            raise Failure(f"{path}:{number}: shift must be a number of cycles from 0 to 7")
         if row["reference"] != "load" and row["reference"] not in REFERENCE_NOTES:
             raise Failure(f"{path}:{number}: unknown reference kind {row['reference']}")
     gates = [row["gate"] for row in rows]
@@ -76,6 +86,11 @@ def scoped(expression, scope):
 
 def unit_scope(gate):
     return "bench.dut." + gate.rsplit(".", 1)[0] + "."
+
+
+# A register is named relative to its gate's unit, or from the top where the gate sits in a generate block.
+def register_path(gate, name):
+    return "bench.dut." + name if "." in name else unit_scope(gate) + name
 
 
 def condition(row, mode):
@@ -232,15 +247,17 @@ def fill(template, **fields):
 
 
 def write_monitor(rows, mode, path):
+    if mode == "reference" and any("release_2_0_load" not in row for row in rows):
+        raise Failure("the table gives no release 2.0 load conditions, so it cannot run on release 2.0's RTL")
     gates = len(rows)
     lagged = sum(1 << index for index, row in enumerate(rows) if mode == "reference" and row["lag"] == "1")
-    registers = [(index, unit_scope(row["gate"]) + name, f"{row['gate']} {name}")
+    registers = [(index, register_path(row["gate"], name), f"{row['gate']} {name}")
                  for index, row in enumerate(rows) for name in row["registers"].split()]
 
     bits = ""
     if mode != "netlist":
         bits = "\n".join(f"    bits[{index}] = " + " + ".join(
-            f"$bits({unit_scope(row['gate'])}{name})" for name in row["registers"].split()) + ";"
+            f"$bits({register_path(row['gate'], name)})" for name in row["registers"].split()) + ";"
             for index, row in enumerate(rows))
     conditions = "\n".join(f"    now[{index}] = ({condition(row, mode)}) ? 1'b1 : 1'b0;"
                            for index, row in enumerate(rows))
@@ -322,12 +339,19 @@ def divergence(enables, reference):
 
 
 # COMPARISON
+# A gate held to several groups of release 2.0 may be enabled at most as often as they load together, and only in a
+# cycle in which one of them loads or in the given number of cycles after such a load.
+def partners(row):
+    return (row.get("release_2_0_gates") or row["gate"]).split()
+
+
 def compare(rows, enables, reference, label):
     failures = []
     for run, name in ((enables, label), (reference, "release 2.0")):
         if not bench_passed(run):
             failures.append(f"{run['log']}: the bench did not pass on {name}")
-        missing = [row["gate"] for row in rows if row["gate"] not in run["gates"]]
+        wanted = [gate for row in rows for gate in ([row["gate"]] if run is enables else partners(row))]
+        missing = [gate for gate in wanted if gate not in run["gates"]]
         if missing:
             raise Failure(f"{run['log']}: no count for {', '.join(missing)}")
 
@@ -342,26 +366,40 @@ def compare(rows, enables, reference, label):
     cycles = enables["cycles"]
     release = min(enables["release"], reference["release"])
     possible = {cycle: mask | reference["unknown"].get(cycle, 0) for cycle, mask in reference["trace"].items()}
+
+    # Each run's trace has one bit per gate, in the order of its counts in the log.
+    enables_bit = {gate: index for index, gate in enumerate(enables["gates"])}
+    reference_bit = {gate: index for index, gate in enumerate(reference["gates"])}
     table = []
     notes = []
     early_unknown = 0
-    for index, row in enumerate(rows):
+    for row in rows:
         gate = row["gate"]
+        sources = partners(row)
+        shift = int(row.get("shift") or 0)
         open_cycles, unknown, last_unknown, bits = enables["gates"][gate]
-        loads, reference_unknown, reference_last, reference_bits = reference["gates"][gate]
-        bits = bits or reference_bits
+        counts = [reference["gates"][source] for source in sources]
+        loads = sum(count[0] for count in counts)
+        reference_unknown = sum(count[1] for count in counts)
+        reference_last = max(count[2] for count in counts)
+        bits = bits or (counts[0][3] if sources == [gate] else 0)
         share = open_cycles / cycles if cycles else 0.0
 
         problems = []
         if open_cycles > loads:
             problems.append(f"{open_cycles - loads} more cycles")
-            failures.append(f"{gate}: enabled in {open_cycles} cycles, release 2.0 loads in {loads}")
+            together = "" if len(sources) == 1 else f" its {len(sources)} groups"
+            failures.append(f"{gate}: enabled in {open_cycles} cycles, release 2.0 loads{together} in {loads}")
         if not diverged:
-            beyond = sorted(cycle for cycle, mask in enables["trace"].items()
-                            if mask >> index & 1 and not possible.get(cycle, 0) >> index & 1)
+            mask = sum(1 << reference_bit[source] for source in sources)
+            allowed = {cycle + later for cycle, bits_now in possible.items() if bits_now & mask
+                       for later in range(shift + 1)}
+            beyond = sorted(cycle for cycle, bits_now in enables["trace"].items()
+                            if bits_now >> enables_bit[gate] & 1 and cycle not in allowed)
             if beyond:
                 problems.append(f"{len(beyond)} cycles without a load")
-                failures.append(f"{gate}: enabled in {len(beyond)} cycles in which release 2.0 loads nothing "
+                before = {0: "", 1: ", nor in the cycle before"}.get(shift, f", nor in the {shift} cycles before")
+                failures.append(f"{gate}: enabled in {len(beyond)} cycles in which release 2.0 loads nothing{before} "
                                 f"(first at cycle {beyond[0]})")
         if problems:
             verdict = "FAIL, " + ", ".join(problems)
@@ -457,6 +495,14 @@ def main():
               "are these instead:")
         for kind in kinds:
             print(f"  ({kind}) {REFERENCE_NOTES[kind]}")
+    held = [row for row in rows if partners(row) != [row["gate"]] or int(row.get("shift") or 0)]
+    if held:
+        print("These gates have no group of their own in release 2.0. Each is held to the groups named, with the sum "
+              "of their counts above, and may be enabled in the cycles given after one of their loads:")
+        for row in held:
+            later = {"0": "the same cycle", "1": "0 or 1 cycle later"}.get(
+                row["shift"], f"0 to {row['shift']} cycles later")
+            print(f"  {row['gate']}: {', '.join(partners(row))}, {later}")
     for note in notes:
         print(note)
     for failure in failures:
