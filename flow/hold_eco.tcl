@@ -43,6 +43,76 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SRAM CLOCK TRIM
+# The tree stage sets each SRAM clock pin ahead of its read registers on the
+# placement estimate, which the routes move by 0.1 to 0.3 ns. On the
+# extracted routes, an SRAM clock pin that misses its window (the least
+# advance, and the skew target below the latest register, each with a margin
+# for the fill and the repairs that follow) has its delay buffer resized or
+# taken out, whichever leaves the pin the most room. Arrivals are taken as the
+# clock figures take them, midway between early and late, which with the
+# constraints' symmetric derates is the late arrival over 1.05.
+set trimmed {}
+set trim_nets {}
+if {$sram_clock_trim} {
+  source $flow_dir/sram_clock.tcl
+  proc trim_room {pin} {
+    global least earliest
+    lassign [dict get [sram_advances] $pin] advance arrival
+    return [list [expr {$advance / 1.05}] [expr {$arrival / 1.05}] \
+      [expr {min($advance / 1.05 - $least, $arrival / 1.05 - $earliest)}]]
+  }
+  set least [expr {$clock_sram_advance + $sram_trim_margin}]
+  set earliest [expr {[latest_register] / 1.05 - $clock_skew_target + $sram_trim_margin}]
+  set trim_report [open $reports/4_hold_sram_trim.rpt w]
+  foreach pin [dict keys [sram_advances]] {
+    lassign [trim_room $pin] advance arrival room
+    set iterm [$block findITerm $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$room >= 0 || $buffer eq "NULL" || ![string match sram_clock* [$buffer getName]]} {
+      puts $trim_report [format "%-40s advance %.3f ns, clock pin at %.3f ns, room %+.3f ns, kept" $pin $advance \
+        $arrival $room]
+      continue
+    }
+    set original [[$buffer getMaster] getName]
+    set best [list $original $room]
+    $buffer setDoNotTouch 0
+    foreach size $sram_clock_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set size_room [lindex [trim_room $pin] 2]
+      if {$size_room > [lindex $best 1]} {
+        set best [list $size $size_room]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $input_net
+    set bypass_room [lindex [trim_room $pin] 2]
+    if {$bypass_room > [lindex $best 1]} {
+      set best [list none $bypass_room]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      lappend trim_nets $input_net
+    } else {
+      $iterm disconnect
+      $iterm connect $output_net
+      $buffer setDoNotTouch 1
+      if {[lindex $best 0] ne $original} {
+        lappend trimmed $buffer
+      }
+    }
+    lassign [trim_room $pin] advance arrival room
+    puts $trim_report [format "%-40s advance %.3f ns, clock pin at %.3f ns, room %+.3f ns, delay %s (was %s)" $pin \
+      $advance $arrival $room [lindex $best 0] $original]
+  }
+  puts $trim_report [format "latest register %.3f ns, pins no earlier than %.3f ns, advance at least %.3f ns" \
+    [expr {[latest_register] / 1.05}] $earliest $least]
+  close $trim_report
+}
+
 # SLEW AND CAPACITANCE
 # A constant net of the reset ties left one pin 17 ps over its slew limit at
 # sign-off's slow corner, whose wires carry 12 % more capacitance than this
@@ -94,10 +164,13 @@ set touched [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || $inst in $trimmed)} {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $trim_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

@@ -161,12 +161,59 @@ foreach port [$block getBTerms] {
   $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [[$buffer getBBox] dy]}]
   $buffer setPlacementStatus PLACED
 }
+# PORT BUFFERS AT THE PINS
+# Where the ports enter far from their logic, each port buffer is moved to its
+# pin, so that the wire from the pin is short and repair buffers the rest of
+# the way. A buffer in a unit's region joins its group, since the legalizer
+# would push it out of the region otherwise. The net from the pin is kept from
+# repair, which once replaced such a buffer by one 800 um away.
+set pin_buffers {}
+if {[llength $pin_buffer_ports]} {
+  foreach port [$block getBTerms] {
+    set listed 0
+    foreach pattern $pin_buffer_ports {
+      if {[string match $pattern [$port getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set buffers [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]
+    if {[llength $buffers] != 1 || ![string match sg13g2_buf_* [[[lindex $buffers 0] getMaster] getName]]} {
+      continue
+    }
+    set buffer [lindex $buffers 0]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - [[$buffer getMaster] getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$port getNet] setDoNotTouch 1
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [$block findGroup [$region getName]] addInst $buffer
+        }
+      }
+    }
+    lappend pin_buffers $buffer
+  }
+  puts "Port buffers moved to their pins: [llength $pin_buffers]"
+}
 estimate_parasitics -placement
 repair_design -pre_placement
 repair_timing -setup -skip_size_down
 adopt_new_cells
 detailed_placement
 global_connect
+
+# Once legal, the buffers at the pins are fixed, because timing repair at the
+# clock tree moved them up to 470 um towards their loads.
+foreach buffer $pin_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # INPUT PORT NETS
 # Repair after the tree once took the buffer off rst_n and left the reset

@@ -47,6 +47,7 @@ set wave_band_rows 16                  ;# 60.48 um, room for the wave_in pins
 set macro_phase_regex {\[?([0-3])\]?[^0-9]*$}
 set resid_table_pattern {}             ;# a residual table of every phase, by instance name; none here
 set lms_strip 0                         ;# 1: the LMS unit takes the west side over the table column
+set pin_buffer_ports {}                 ;# ports whose buffers stand at their pins; none here
 set pin_channel 90.0                   ;# shared by a pair, about 280 nets leave it on Metal3 and Metal5
 set channel_from_table_top 0           ;# 0: the channel's floor is a row boundary, the table stands under it
 set south_strip 60.0                   ;# ring node and its 111 west-edge ports
@@ -156,6 +157,8 @@ set eco_hold_margin 0.05               ;# ns, on extracted routes
 set eco_slew_margin 20                 ;# percent, on extracted routes
 set eco_setup_margin 0.05              ;# ns, kept in hand by revision B's repair for the routes that follow it
 set eco_setup_repair 0                 ;# 1: the hold ECO also repairs setup on extracted routes
+set sram_clock_trim 0                  ;# 1: the hold ECO resizes SRAM clock delay buffers on extracted routes
+set sram_trim_margin 0.03              ;# ns, kept at the trim for the fill and the routes that follow
 
 # ROUTING
 # The detailed router takes seconds here, so the reserves that speed it up on

@@ -15,6 +15,7 @@ set slow_libs [list \
 # die of 1,774.08 x 1,118.88 um (1,984,981 um2). A 291st row with its share
 # of width comes to 1,998,707 um2, too close to the specification's die area.
 set core_sites 3654
+set die_area_limit 2000000.0            ;# um2, the specification's for this product
 set core_rows 290
 set target_utilization 0.60
 
@@ -34,6 +35,7 @@ set lms_strip 1
 # the median sink, which made 0.73 ns of skew. A delay buffer now holds each
 # SRAM clock pin to at most 0.47 ns of advance.
 set sram_advance_max 0.47
+
 set fast_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/${coef_master}_fast_1p32V_m55C.lib]
@@ -47,7 +49,17 @@ set spare_group_pattern "^${spare_prefix}_(\\d+_\\d+|channel\\d+_\\d+|resid_\\d+
 # of it.
 set clock_pin_fraction 0.495
 set test_pin_span {75.0 235.0}
+# The west-edge ports enter beside the LMS strip, up to 1.7 mm from the ring
+# node and 0.9 mm from the interpolator and waveform stage 1, so their
+# buffers stand at the pins.
+set pin_buffer_ports {wave_in* ring_* ref_* sens_*}
 
 # REGIONS
 # The LMS unit's reset copy stands with it in the strip.
 dict set region_patterns lms {^u_lms\.|^u_lms_reset\.}
+
+# TIMING REPAIR
+# The routes moved the SRAM clock pins against their read registers by up to
+# 0.1 ns and the upper channels' registers by up to 0.3 ns (run 62), so the
+# hold ECO trims the SRAM clock delay buffers on the extracted routes.
+set sram_clock_trim 1
