@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/../flow/settings.tcl
+source [file dirname [file normalize [info script]]]/../flow/macros.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -13,6 +14,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set faults {}
+
+# The derivative with one residual table stacks its column from the south
+# edge and puts the LMS unit in a strip over it.
+set shared_resid [expr {$resid_table_pattern ne "" || $lms_strip}]
 
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
@@ -58,21 +63,50 @@ if {abs($utilization - $target_utilization) > 0.05} {
   lappend faults [format "utilization %.1f%%, planned %.0f%%" [expr {100.0 * $utilization}] \
     [expr {100.0 * $target_utilization}]]
 }
+set site [[lindex [$block getRows] 0] getSite]
+if {[$core dy] != $core_rows * [$site getHeight] || [$core dx] != $core_sites * [$site getWidth]} {
+  lappend faults [format "core of %.2f rows of %.2f sites, planned %d rows of %d sites" \
+    [expr {[$core dy] / double([$site getHeight])}] [expr {[$core dx] / double([$site getWidth])}] $core_rows $core_sites]
+}
+if {$shared_resid} {
+  set die_limit $die_area_limit
+  set die_area [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]
+  puts [format "Die area %.0f um2, at most %.0f um2 (%.0f um2 to spare)" $die_area $die_limit \
+    [expr {$die_limit - $die_area}]]
+  if {$die_area > $die_limit} {
+    lappend faults [format "die area %.0f um2, over the limit of %.0f um2" $die_area $die_limit]
+  }
+}
 
 # TABLES AND KEEP-OUTS
 set halo_x [expr {round($macro_halo_x * $dbu)}]
 set halo_y [expr {round($macro_halo_y * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set orientations [dict create resid MX]
+foreach {upper lower} [expr {$shared_resid ? $coef_pairs : {}}] {
+  dict set orientations coef$upper R0
+  dict set orientations coef$lower MX
+}
 set tables [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni [list $coef_master $resid_master]} {
     continue
   }
-  set kind [expr {$master eq $coef_master ? "coef" : "resid"}]
-  set planned [expr {$kind eq "coef" ? "R0" : "MX"}]
+  if {$shared_resid} {
+    if {[catch {table_key $inst} key]} {
+      lappend faults $key
+      continue
+    }
+    set planned [expr {[dict exists $orientations $key] ? [dict get $orientations $key] : "none"}]
+    set facing [expr {$key eq "resid" ? "its channel" : "its pair"}]
+  } else {
+    set kind [expr {$master eq $coef_master ? "coef" : "resid"}]
+    set planned [expr {$kind eq "coef" ? "R0" : "MX"}]
+    set facing "its pair"
+  }
   if {[$inst getOrient] ne $planned} {
-    lappend faults "[plain_name $inst] has orientation [$inst getOrient], planned $planned (pins facing its pair)"
+    lappend faults "[plain_name $inst] has orientation [$inst getOrient], planned $planned (pins facing $facing)"
   }
   set box [$inst getBBox]
   if {[$box xMin] != [$core xMin] + round($west_corridor * $dbu)} {
@@ -86,34 +120,89 @@ foreach inst [$block getInsts] {
       lappend faults "row [$row getName] lies in the keep-out of [plain_name $inst]"
     }
   }
+  if {$shared_resid} {
+    if {[dict exists $tables $key]} {
+      lappend faults "two tables $key: [plain_name $inst], [plain_name [dict get $tables $key]]"
+    }
+    dict set tables $key $inst
+    continue
+  }
   if {![regexp $macro_phase_regex [$inst getName] -> phase]} {
     lappend faults "no phase in the name of [plain_name $inst]"
     continue
   }
   dict set tables $kind$phase $inst
 }
-if {[dict size $tables] != 8} {
-  lappend faults "[dict size $tables] tables, planned 8"
+set table_count [expr {$shared_resid ? [dict size $orientations] : 8}]
+if {[dict size $tables] != $table_count} {
+  lappend faults "[dict size $tables] tables, planned $table_count"
 }
 
 # COLUMN ORDER AND PIN CHANNELS
-set order [lmap entry [lsort -integer -decreasing -index 1 [lmap {name inst} $tables {
-  list $name [[$inst getBBox] yMin]}]] {lindex $entry 0}]
-set planned_order [concat {*}[lmap phase $phase_top_to_bottom {list coef$phase resid$phase}]]
-if {$order ne $planned_order} {
-  lappend faults "tables from the top: $order, planned $planned_order"
+# The derivative's column is read from the south edge up: each pair's lower
+# table, then its upper one, the south pair first, and the residual table last.
+if {$shared_resid} {
+  set order [lmap entry [lsort -integer -index 1 [lmap {name inst} $tables {
+    list $name [[$inst getBBox] yMin]}]] {lindex $entry 0}]
+  set pairs [lreverse [lmap {upper lower} $coef_pairs {list $lower $upper}]]
+  set planned_order [concat {*}[lmap pair $pairs {lmap phase $pair {string cat coef $phase}}] resid]
+  if {$order ne $planned_order} {
+    lappend faults "tables from the south edge: $order, planned $planned_order"
+  }
+} else {
+  set order [lmap entry [lsort -integer -decreasing -index 1 [lmap {name inst} $tables {
+    list $name [[$inst getBBox] yMin]}]] {lindex $entry 0}]
+  set planned_order [concat {*}[lmap phase $phase_top_to_bottom {list coef$phase resid$phase}]]
+  if {$order ne $planned_order} {
+    lappend faults "tables from the top: $order, planned $planned_order"
+  }
+}
+
+# Cells of a channel that are neither its tables' wrapper cells nor its own
+# spare groups.
+proc channel_others {x1 y0 y1 owners band {x0 0}} {
+  global block spare_group_pattern spare_prefix
+  set others {}
+  foreach cell [$block getInsts] {
+    lassign [$cell getLocation] x y
+    set master [$cell getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)_|^sg13g2_antennanp$} [$master getName]]} {
+      continue
+    }
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set group [$cell getGroup]
+      if {[regexp $spare_group_pattern [$cell getName] -> spare_group] && [string match ${band}_* $spare_group]} {
+        continue
+      }
+      if {$group eq "NULL" || [$group getName] ni $owners || [string match ${spare_prefix}_* [$cell getName]]} {
+        lappend others $cell
+      }
+    }
+  }
+  return $others
+}
+
+proc first_cell {cells} {
+  set cell [lindex $cells 0]
+  lassign [$cell getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "the first %s at %.2f %.2f um" [plain_name $cell] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
 # The placement regions are dropped at the clock tree, so what stands in a
 # channel can only be told apart on a placed layout that still has them.
 set fenced [expr {[llength [$block getGroups]] > 0}]
-if {!$fenced} {
+if {!$fenced && $shared_resid} {
+  puts "note: no placement regions in this layout, so channel contents and the LMS strip's cells are not checked"
+} elseif {!$fenced} {
   puts "note: no placement regions in this layout, so channel contents are not checked"
 }
 set channel_height [expr {round($pin_channel * $dbu)}]
 set floor [$core yMin]
 set band_boxes [dict create]
-if {[dict size $tables] == 8 && $order eq $planned_order} {
+set band_names [dict create south "south strip" resid "residual table's channel" strip "LMS strip"]
+set density_boxes {}
+if {!$shared_resid && [dict size $tables] == 8 && $order eq $planned_order} {
   set top [[[dict get $tables coef[lindex $phase_top_to_bottom 0]] getBBox] yMax]
   if {$top > [$core yMax] - $wave_band_rows * $row_height} {
     lappend faults "the first table reaches into the wave band"
@@ -132,26 +221,10 @@ if {[dict size $tables] == 8 && $order eq $planned_order} {
     set previous $lower
     set channel_x1 [expr {[$upper xMax] + $halo_x}]
     dict set band_boxes channel$phase [list [$core xMin] [$lower yMax] $channel_x1 [$upper yMin]]
-    set others 0
-    foreach cell [$block getInsts] {
-      lassign [$cell getLocation] x y
-      set master [$cell getMaster]
-      if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)_|^sg13g2_antennanp$} [$master getName]]} {
-        continue
-      }
-      if {$x < $channel_x1 && $y >= [$lower yMax] && $y < [$upper yMin]} {
-        set group [$cell getGroup]
-        if {[regexp $spare_group_pattern [$cell getName] -> spare_group] && [string match channel${phase}_* $spare_group]} {
-          continue
-        }
-        if {$group eq "NULL" || [$group getName] ni [list coef$phase resid$phase] ||
-            [string match ${spare_prefix}_* [$cell getName]]} {
-          incr others
-        }
-      }
-    }
-    if {$others && $fenced} {
-      lappend faults "$others cells of other logic in the pin channel of phase $phase"
+    dict set band_names channel$phase "pin channel of phase $phase"
+    set others [channel_others $channel_x1 [$lower yMax] [$upper yMin] [list coef$phase resid$phase] channel$phase]
+    if {[llength $others] && $fenced} {
+      lappend faults "[llength $others] cells of other logic in the pin channel of phase $phase"
     }
   }
   if {$south_strip > 0} {
@@ -163,6 +236,108 @@ if {[dict size $tables] == 8 && $order eq $planned_order} {
   }
 }
 
+# The channel of each coefficient pair is named after its upper table. The
+# residual table's channel ends at the LMS strip's floor: its region's on a
+# placed layout, the planned one on a later layout.
+set strip_south ""
+if {$shared_resid && [dict size $tables] == $table_count && $order eq $planned_order} {
+  set lowest [[dict get $tables [lindex $order 0]] getBBox]
+  if {[$lowest yMin] != [$core yMin]} {
+    lappend faults [format "the table column stands %.2f um above the core's south edge, planned on it" \
+      [expr {([$lowest yMin] - [$core yMin]) / double($dbu)}]]
+  }
+  set previous ""
+  foreach pair $pairs {
+    lassign $pair lower_phase upper_phase
+    set upper [[dict get $tables coef$upper_phase] getBBox]
+    set lower [[dict get $tables coef$lower_phase] getBBox]
+    set tables_name "coefficient tables $upper_phase and $lower_phase"
+    if {[$upper yMin] - [$lower yMax] < $channel_height} {
+      lappend faults [format "the channel of %s is %.2f um tall, planned %.2f um" $tables_name \
+        [expr {([$upper yMin] - [$lower yMax]) / double($dbu)}] $pin_channel]
+    }
+    if {$previous ne "" && [$lower yMin] - [$previous yMax] < $halo_y} {
+      lappend faults "the pair of $tables_name lies inside the keep-out of the pair below"
+    }
+    set previous $upper
+    set channel_x1 [expr {[$upper xMax] + $halo_x}]
+    dict set band_boxes channel$upper_phase [list [$core xMin] [$lower yMax] $channel_x1 [$upper yMin]]
+    dict set band_names channel$upper_phase "pin channel of $tables_name"
+    lappend density_boxes "channel of $tables_name" [list [$upper xMin] [$lower yMax] $channel_x1 [$upper yMin]]
+    set others [channel_others $channel_x1 [$lower yMax] [$upper yMin] [list coef$upper_phase coef$lower_phase] \
+      channel$upper_phase]
+    if {[llength $others] && $fenced} {
+      lappend faults "[llength $others] cells of other logic in the pin channel of $tables_name, [first_cell $others]"
+    }
+  }
+
+  set resid [[dict get $tables resid] getBBox]
+  if {[$resid yMin] - [$previous yMax] < $halo_y} {
+    lappend faults "the residual table lies inside the keep-out of the pair below"
+  }
+  set strip_box [list [$core xMin] [strip_floor] [expr {[$resid xMax] + $halo_x}] [$core yMax]]
+  set lms_region [$block findRegion lms]
+  if {$fenced && $lms_region ne "NULL"} {
+    set region_box [lindex [$lms_region getBoundaries] 0]
+    set found [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+    if {$found ne $strip_box} {
+      lappend faults "the LMS region is [lmap value $found {expr {$value / double($dbu)}}] um,\
+        planned [lmap value $strip_box {expr {$value / double($dbu)}}] um"
+    }
+    set strip_box $found
+  } elseif {$fenced} {
+    lappend faults "no LMS region in this placed layout"
+  }
+  lassign $strip_box strip_x0 strip_south strip_x1 strip_north
+  if {$strip_south - [$resid yMax] < round($resid_channel * $dbu)} {
+    lappend faults [format "the residual table's channel is %.2f um tall, planned %.2f um" \
+      [expr {($strip_south - [$resid yMax]) / double($dbu)}] $resid_channel]
+  }
+  if {$strip_south >= $strip_north} {
+    lappend faults "the residual table's channel reaches the core's north edge, which leaves no LMS strip"
+  }
+  dict set band_boxes resid [list [$core xMin] [$resid yMax] [expr {[$resid xMax] + $halo_x}] $strip_south]
+  dict set band_boxes strip $strip_box
+  lappend density_boxes "residual table's channel" [list [$resid xMin] [$resid yMax] [expr {[$resid xMax] + $halo_x}] \
+    $strip_south]
+  set density_boxes [linsert $density_boxes 0 "LMS strip" $strip_box]
+  # The west corridor ends at the top table, so the corner west of the
+  # residual table's channel is open ground and not part of the channel.
+  set others [channel_others [expr {[$resid xMax] + $halo_x}] [$resid yMax] $strip_south resid resid [$resid xMin]]
+  if {[llength $others] && $fenced} {
+    lappend faults "[llength $others] cells of other logic in the residual table's channel, [first_cell $others]"
+  }
+
+  # The LMS unit's own cells are matched by name, its region's members by group.
+  if {$fenced} {
+    set members 0
+    set outside {}
+    set strays {}
+    foreach inst [$block getInsts] {
+      set group [$inst getGroup]
+      if {$group ne "NULL" && [$group getName] eq "lms"} {
+        incr members
+        set box [$inst getBBox]
+        if {[$box xMin] < $strip_x0 || [$box yMin] < $strip_south || [$box xMax] > $strip_x1 ||
+            [$box yMax] > $strip_north} {
+          lappend outside [plain_name $inst]
+        }
+      } elseif {[regexp [dict get $region_patterns lms] [plain_name $inst]]} {
+        lappend strays [plain_name $inst]
+      }
+    }
+    puts [format "LMS strip: %.2f to %.2f um, %.2f to %.2f um, %d cells of its region" \
+      [expr {$strip_x0 / double($dbu)}] [expr {$strip_x1 / double($dbu)}] [expr {$strip_south / double($dbu)}] \
+      [expr {$strip_north / double($dbu)}] $members]
+    if {[llength $outside]} {
+      lappend faults "[lindex $outside 0] lies outside the LMS strip, [llength $outside] of its region's cells in all"
+    }
+    if {[llength $strays]} {
+      lappend faults "[lindex $strays 0] of the LMS unit is in no LMS region, [llength $strays] cells in all"
+    }
+  }
+}
+
 # PORTS
 # Revision B (CHECK_REVB=1) moves wave_out into its span at the east end of
 # the north edge.
@@ -170,6 +345,7 @@ set revision_b [expr {[info exists ::env(CHECK_REVB)] && $::env(CHECK_REVB)}]
 set edge_plan [list adc_* south corr_* north wave_in* west wave_out* [expr {$revision_b ? "north" : "east"}] \
   ref_* west sens_* west ring_* west clk south rst_n south scan_* south test_mode south]
 set pin_layers [lsort -unique [list $pin_layer_ns $pin_layer_ew $west_pin_layer Metal4]]
+set edge_layers [dict create south $pin_layer_ns north $pin_layer_ns east $pin_layer_ew west $west_pin_layer]
 
 # Where the table column reaches the south or north core edge, no pin of that
 # edge may stand over it.
@@ -234,6 +410,14 @@ foreach bterm [$block getBTerms] {
       }
       if {$layer ni $pin_layers} {
         lappend faults "$name is on $layer"
+      } elseif {$shared_resid && [dict exists $edge_layers $edge] && $layer ne [dict get $edge_layers $edge]} {
+        lappend faults "$name is on $layer, planned [dict get $edge_layers $edge] on the $edge edge"
+      }
+      # The derivative's west ports enter beside the LMS strip and none
+      # crosses the tables.
+      if {$edge eq "west" && $strip_south ne "" && [$box yMin] < $strip_south} {
+        lappend faults [format "%s stands on the west edge beside the table column at %.2f um, under the LMS\
+          strip's floor at %.2f um" $name [expr {[$box yMin] / double($dbu)}] [expr {$strip_south / double($dbu)}]]
       }
     }
   }
@@ -373,6 +557,7 @@ set spare_cells 0
 set spare_flops 0
 set centres {}
 set grid_groups 0
+set strip_groups 0
 dict for {group insts} $groups {
   set logic {}
   set x0 [$core xMax]
@@ -435,12 +620,19 @@ dict for {group insts} $groups {
   } else {
     set planned $west_spare_masters
     set band [regsub {_\d+$} $group {}]
+    if {[regexp {^strip\d+_\d+$} $group]} {
+      set planned $spare_masters
+      set band strip
+      incr strip_groups
+    }
     if {![dict exists $band_boxes $band]} {
-      lappend faults "spare group $group has no pin channel or south strip to lie in"
+      lappend faults "spare group $group has no [expr {$shared_resid ? "channel or LMS strip" : "pin channel or south strip"}]\
+        to lie in"
     } else {
       lassign [dict get $band_boxes $band] band_x0 band_y0 band_x1 band_y1
       if {$x0 < $band_x0 || $y0 < $band_y0 || $x1 > $band_x1 || $y1 > $band_y1} {
-        lappend faults "spare group $group lies outside its [expr {$band eq "south" ? "south strip" : "pin channel"}]"
+        lappend faults "spare group $group lies outside its\
+          [expr {[string match channel* $band] ? "pin channel" : [dict get $band_names $band]}]"
       }
     }
   }
@@ -450,15 +642,17 @@ dict for {group insts} $groups {
   lappend centres [list $group [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 foreach band [dict keys $band_boxes] {
-  if {![llength [lsearch -all -regexp [dict keys $groups] "^${band}_\\d+$"]]} {
-    regexp {\d*$} $band phase
-    lappend faults "no spare group in the [expr {$band eq "south" ? "south strip" : "pin channel of phase $phase"}]"
+  set pattern [expr {$band eq "strip" ? "^strip\\d+_\\d+$" : "^${band}_\\d+$"}]
+  if {![llength [lsearch -all -regexp [dict keys $groups] $pattern]]} {
+    lappend faults "no spare group in the [dict get $band_names $band]"
   }
 }
 
 # Every register must have a group within the reach: east of the SRAM column
 # (the lanes, LMS, interpolator and the cells at the channel mouths), in the
-# pin channels (table wrappers) and in the south strip (ring node).
+# pin channels (table wrappers) and in the south strip (ring node). The
+# derivative with one residual table has the residual table's channel and the
+# LMS strip in place of the south strip.
 set column_east [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -466,6 +660,10 @@ foreach inst [$block getInsts] {
   }
 }
 set areas [expr {$south_strip > 0 ? {east channels south} : {east channels}}]
+if {$shared_resid} {
+  set areas {east channels resid strip}
+}
+set beside {}
 foreach area $areas {
   dict set farthest $area 0
   dict set farthest_name $area ""
@@ -485,12 +683,16 @@ foreach inst [$block getInsts] {
   }
   set area east
   if {$x < $column_east} {
-    set area south
+    set area [expr {$shared_resid ? "column" : "south"}]
     dict for {band band_box} $band_boxes {
       if {$band ne "south" && $y >= [lindex $band_box 1] && $y < [lindex $band_box 3]} {
-        set area channels
+        set area [expr {$band in {resid strip} ? $band : "channels"}]
       }
     }
+  }
+  if {$area eq "column"} {
+    lappend beside [plain_name $inst]
+    set area channels
   }
   dict incr served $area
   if {$nearest > [dict get $farthest $area]} {
@@ -500,7 +702,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "Spare cells: %d in %d groups (%d east of the column, %d west of it), %d spare flops" \
   $spare_cells [dict size $groups] $grid_groups [expr {[dict size $groups] - $grid_groups}] $spare_flops]
-set labels {east "east of the column" channels "in the pin channels" south "in the south strip"}
+set labels {east "east of the column" channels "in the pin channels" south "in the south strip"
+  resid "in the residual table's channel" strip "in the LMS strip"}
 foreach area $areas {
   set label [dict get $labels $area]
   puts [format "Registers %s: %d, the farthest %.1f um from a group (%s)" $label [dict get $served $area] \
@@ -514,6 +717,50 @@ set served_width [expr {[$core xMax] - $column_east - round($macro_halo_x * $dbu
 set planned_groups [expr {int(ceil($served_width / ($spare_pitch * $dbu))) * int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
 if {$grid_groups != $planned_groups} {
   lappend faults "spare groups east of the column: $grid_groups, planned $planned_groups"
+}
+if {[llength $beside]} {
+  lappend faults "[llength $beside] registers stand beside the table column in no channel, the first [lindex $beside 0]"
+}
+if {[dict exists $band_boxes strip]} {
+  lassign [dict get $band_boxes strip] x0 y0 x1 y1
+  set planned_strip [expr {int(ceil(($x1 - $x0) / ($spare_pitch * $dbu))) * int(ceil(($y1 - $y0) / ($spare_pitch * $dbu)))}]
+  if {$strip_groups != $planned_strip} {
+    lappend faults "spare groups in the LMS strip: $strip_groups, planned $planned_strip"
+  }
+}
+
+# LOCAL DENSITY
+# For information only: standard cells without fill and decap over each part
+# of the derivative's logic area, parts of cells outside it left out.
+if {[llength $density_boxes]} {
+  set density_boxes [linsert $density_boxes 2 "east of the column" \
+    [list [expr {$column_east + round($macro_halo_x * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]]
+  set covered_area [dict create]
+  foreach {part box} $density_boxes {
+    dict set covered_area $part 0.0
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    foreach {part box} $density_boxes {
+      lassign $box x0 y0 x1 y1
+      set width [expr {min($x1, [$cell xMax]) - max($x0, [$cell xMin])}]
+      set height [expr {min($y1, [$cell yMax]) - max($y0, [$cell yMin])}]
+      if {$width > 0 && $height > 0} {
+        dict set covered_area $part [expr {[dict get $covered_area $part] + double($width) * $height}]
+      }
+    }
+  }
+  foreach {part box} $density_boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "Local density, %s: %.1f%% of %.0f um2 (%.2f %.2f %.2f %.2f um)" $part \
+      [expr {100.0 * [dict get $covered_area $part] / $area}] [expr {$area / ($dbu * $dbu)}] \
+      {*}[lmap value $box {expr {$value / double($dbu)}}]]
+  }
 }
 if {![dict size $groups]} {
   lappend faults "no spare cells"

@@ -29,8 +29,9 @@ proc flop_sizes {path} {
 
 # Die width and the x span of each lane's flip-flops, read from the DEF up to the end of its components. A lane's
 # span runs from the west side of its west-most flip-flop (g_lane[p].u_lane.*, master sg13g2_*df*) to the east side
-# of its east-most one, in um from the die's west edge.
-proc lane_spans {path sizes} {
+# of its east-most one, in um from the die's west edge. Given a table master and name pattern, it also returns the
+# height of every row and the placement of that table, in um from the die's south-west corner.
+proc lane_spans {path sizes {table_master ""} {table_pattern ""}} {
   set channel [open $path]
   set number 0
   set dbu ""
@@ -40,6 +41,8 @@ proc lane_spans {path sizes} {
   set statement {}
   set spans [dict create]
   set done 0
+  set rows {}
+  set table {}
   while {[gets $channel line] >= 0} {
     incr number
     if {$declared eq ""} {
@@ -52,6 +55,11 @@ proc lane_spans {path sizes} {
           error "$path line $number: the die area is not a rectangle"
         }
         set die [concat [def_point $tokens 1] [def_point $tokens 5]]
+      } elseif {[lindex $tokens 0] eq "ROW" && $table_master ne ""} {
+        if {[llength $tokens] < 6 || ![string is entier -strict [lindex $tokens 4]]} {
+          error "$path line $number: unread ROW line"
+        }
+        lappend rows [lindex $tokens 4]
       } elseif {[lindex $tokens 0] eq "COMPONENTS"} {
         if {[llength $tokens] != 3 || ![string is integer -strict [lindex $tokens 1]]} {
           error "$path line $number: unread COMPONENTS line"
@@ -88,6 +96,16 @@ proc lane_spans {path sizes} {
     set statement {}
     set name [lindex $tokens 1]
     set master [lindex $tokens 2]
+    if {$master eq $table_master && [regexp $table_pattern [string map {\\ {}} $name]]} {
+      set index [lsearch -regexp $tokens {^(PLACED|FIXED)$}]
+      if {$index < 0} {
+        error "$name is not placed"
+      }
+      if {[llength $table]} {
+        error "$name: a second component matches $table_pattern"
+      }
+      set table [list $master {*}[def_point $tokens [expr {$index + 1}]] [lindex $tokens [expr {$index + 5}]]]
+    }
     if {![regexp {^g_lane\\?\[(\d+)\\?\]\.u_lane\.} $name -> lane] || ![string match sg13g2_*df* $master]} {
       continue
     }
@@ -126,7 +144,33 @@ proc lane_spans {path sizes} {
   if {$count != $declared} {
     error "$path declares $declared components and holds $count"
   }
-  return [list [expr {double([lindex $die 2] - [lindex $die 0]) / $dbu}] $spans]
+  set rows [lmap y [lsort -integer -unique $rows] {expr {double($y - [lindex $die 1]) / $dbu}}]
+  if {[llength $table]} {
+    lassign $table master x y orientation
+    set table [list $master [expr {double($x - [lindex $die 0]) / $dbu}] [expr {double($y - [lindex $die 1]) / $dbu}] \
+      $orientation]
+  }
+  return [list [expr {double([lindex $die 2] - [lindex $die 0]) / $dbu}] $spans $rows $table]
+}
+
+# Height of a macro in um, from its LEF.
+proc macro_height {path name} {
+  set channel [open $path]
+  set master ""
+  set height ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> master]} {
+      continue
+    }
+    if {$master eq $name && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      break
+    }
+  }
+  close $channel
+  if {$height eq ""} {
+    error "$path holds no size of $name"
+  }
+  return $height
 }
 
 proc along {row axis} {
@@ -150,7 +194,31 @@ if {[catch {
   source [file dirname [file normalize [info script]]]/../flow/settings.tcl
 
   # LAYOUT
-  lassign [lane_spans $def_file [flop_sizes $cell_lef]] die_width spans
+  # With an LMS strip the west ports stand beside it. Its floor is the first row boundary at least the residual
+  # table's channel over the table's top.
+  set strip_floor ""
+  if {$lms_strip} {
+    lassign [lane_spans $def_file [flop_sizes $cell_lef] $resid_master $resid_table_pattern] die_width spans rows table
+    if {![llength $table]} {
+      error "$def_file holds no $resid_master matching $resid_table_pattern"
+    }
+    lassign $table master x y orientation
+    if {$orientation ni {N S FN FS}} {
+      error "the residual table stands turned ($orientation)"
+    }
+    set channel_top [expr {$y + [macro_height [file join $platform_lef $resid_master.lef] $resid_master] + $resid_channel}]
+    foreach row $rows {
+      if {$row >= $channel_top - 1e-6} {
+        set strip_floor $row
+        break
+      }
+    }
+    if {$strip_floor eq ""} {
+      error [format "no row over the residual table's channel, which ends at %.3f um" $channel_top]
+    }
+  } else {
+    lassign [lane_spans $def_file [flop_sizes $cell_lef]] die_width spans
+  }
   set pins [dict create]
   foreach line [def_pin_rows $def_file] {
     set row [dict create]
@@ -255,6 +323,21 @@ if {$revb} {
   }
 }
 
+# WEST EDGE
+# No west port stands beside the table column or its channels.
+set west_ports 0
+if {$strip_floor ne ""} {
+  dict for {name row} $signal_pins {
+    if {[on_edge $row west]} {
+      incr west_ports
+      if {[dict get $row y0_um] < $strip_floor} {
+        lappend faults [format "%s: beside the table column, y %.3f um on the west edge, under the LMS strip's floor\
+          at %.3f um" $name [dict get $row y0_um] $strip_floor]
+      }
+    }
+  }
+}
+
 # BIT ORDER
 # Along each edge the position grows with the bit index, x on the north and south edges and y on the others.
 set buses [dict create]
@@ -287,6 +370,9 @@ dict for {lane span} [lsort -stride 2 -integer $spans] {
   puts [format "lane %d: %d flip-flops, x %.3f to %.3f um" $lane $flops $west $east]
 }
 puts [format "reserve: north edge from x %.3f to %.3f um (%.3f um)" $reserve_west $die_width $revb_north_span]
+if {$strip_floor ne ""} {
+  puts [format "west edge: %d ports, the LMS strip from y %.3f um" $west_ports $strip_floor]
+}
 
 if {[llength $faults]} {
   puts [join $faults \n]

@@ -10,17 +10,20 @@ read_def $::env(SPARE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Grid groups come first, then the pin channels and the south strip, each in
-# numeric order.
+# Grid groups come first, then the LMS strip's grid, the pin channels, and
+# the residual table's channel or the south strip, each in numeric order.
 proc sort_key {group} {
   if {[regexp {^(\d+)_(\d+)$} $group -> column row]} {
     return [format "0 %03d %03d" $column $row]
   }
+  if {[regexp {^strip(\d+)_(\d+)$} $group -> column row]} {
+    return [format "1 %03d %03d" $column $row]
+  }
   if {[regexp {^channel(\d+)_(\d+)$} $group -> phase index]} {
-    return [format "1 %03d %03d" $phase $index]
+    return [format "2 %03d %03d" $phase $index]
   }
   regexp {(\d+)$} $group -> index
-  return [format "2 000 %03d" $index]
+  return [format "3 000 %03d" $index]
 }
 
 # CELLS
@@ -51,7 +54,7 @@ foreach inst [$block getInsts] {
     [format %.2f [expr {[$box xMin] / double($dbu)}]] [format %.2f [expr {[$box yMin] / double($dbu)}]] \
     [$inst getOrient] $use]
   set kind [regsub {_\d+$} [regsub {^\d+_\d+$} $group grid] {}]
-  dict lappend kinds [regsub {^channel\d+$} $kind channel] $group
+  dict lappend kinds [regsub {^(channel|strip)\d+$} $kind {\1}] $group
 }
 if {![llength $entries]} {
   error "no spare cells in $::env(SPARE_DEF)"
@@ -64,6 +67,9 @@ puts $out ""
 set title "Gavdos-LIN spare cells"
 if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "compact"} {
   set title "Gavdos-LIN spare cells, compact derivative"
+}
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "single"} {
+  set title "Gavdos-LIN spare cells, derivative with one residual table"
 }
 puts $out $title
 puts $out [string repeat = [string length $title]]
@@ -83,11 +89,16 @@ puts $out "   * - group names"
 puts $out "     - place"
 puts $out "     - groups"
 puts $out "     - cells"
-foreach {kind name place} {
-  grid    ``spare_COLUMN_ROW``     "grid east of the SRAM column, column 0 at the west and row 0 at the south"
-  channel ``spare_channelPHASE_N`` "split line of the pin channel of each phase, N from the west"
-  south   ``spare_south_N``        "middle row of the south strip, N from the west"
-} {
+set channel_place "split line of the pin channel of each phase, N from the west"
+if {$resid_table_pattern ne ""} {
+  set channel_place "split line of the pin channel of each coefficient pair, PHASE its upper table's, N from the west"
+}
+foreach {kind name place} [list \
+  grid    ``spare_COLUMN_ROW``       "grid east of the SRAM column, column 0 at the west and row 0 at the south" \
+  strip   ``spare_stripCOLUMN_ROW``  "grid of the LMS strip over the SRAM column, column 0 at the west and row 0 at the south" \
+  channel ``spare_channelPHASE_N``   $channel_place \
+  resid   ``spare_resid_N``          "middle row of the residual table's channel, N from the west" \
+  south   ``spare_south_N``          "middle row of the south strip, N from the west"] {
   if {![dict exists $kinds $kind]} {
     continue
   }

@@ -101,11 +101,11 @@ except = [
 reason = "revision B moves wave_out from the east edge to the east end of the north edge"
 
 # Cells added, resized and moved by the ECO, together at most 3 % of the
-# base's instances. The derivative's routed base has 49,165 instances without
+# base's instances. The derivative's routed base has 48,727 instances without
 # fill and decaps (the 1,220 spare cells and the 5 SRAMs among them), as
 # eco/revb.tcl counts them in reports/revb_summary.rpt. 3 % of that is
-# 1,474.95.
+# 1,461.81.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_resized + cells_moved"
-max = 1474
+max = 1461
