@@ -24,6 +24,7 @@ include scripts/current_density.mk
 include scripts/mission_power.mk
 include scripts/release_1_2_power.mk
 include eco/eco.mk
+include scripts/lockstep.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -86,9 +87,9 @@ $(PICTURES)placed.png: $(PNR_DIR)/2_place.def flow/picture.tcl $(SETTINGS)
 	@test -s $@
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) $(SETTINGS) flow/cts.tcl
+CTS_INPUTS := $(PNR_DIR)/2_place.odb $(SDC) $(SETTINGS) flow/cts.tcl flow/sram_clock.tcl
 ROUTE_INPUTS := $(PNR_DIR)/3_cts.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/route.tcl
-HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/hold_eco.tcl
+HOLD_INPUTS := $(PNR_DIR)/4_route.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/hold_eco.tcl flow/sram_clock.tcl
 FINISH_INPUTS := $(PNR_DIR)/4_hold.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill.tcl flow/finish.tcl
 FILL_INPUTS := $(PNR_DIR)/5_final.odb $(SDC) $(SETTINGS) flow/rc.tcl flow/fill_rules.tcl flow/density_fill.tcl
 
@@ -225,6 +226,8 @@ check-floorplan: $(CHECK_DEF)
 # Each bad case must make the check fail, and for its own reason (after the colon).
 # The derivative's table column reaches the south edge, where the mainline had its test ports.
 CASES_compact := test_pin_under_column:over_the_table_column
+CASES_single := test_pin_under_column:over_the_table_column west_pin_beside_column:beside_the_table_column \
+  resid_table_pins_down:facing_its_channel lms_cell_outside_strip:outside_the_LMS_strip
 CASES := pin_on_wrong_edge:wrong_edge table_unmirrored:orientation cell_in_channel:other_logic \
   spare_group_missing:spare_groups spare_group_moved:from_the_nearest_group \
   spare_flop_unclocked:not_on_the_clk_tree spare_channel_group_moved:outside_its_pin_channel $(CASES_$(VARIANT))
@@ -309,11 +312,14 @@ cell-counts-case: $(SYNTH_NETLIST)
 CI_STEPS := tools-check-case ci-signoff ci-flow ci-equivalence signoff-early check-floorplan check-floorplan-cases \
   ci-pins scan-shift scan-shift-case four-state four-state-case gate-activity gate-activity-case check-revb-sdc \
   check-revb-sdc-case decap-capacitance decap-capacitance-case current-density-small-case compact-ci-flow compact-ci-equivalence \
-  compact-signoff-early compact-check-floorplan compact-check-floorplan-cases compact-ci-pins
+  compact-signoff-early compact-check-floorplan compact-check-floorplan-cases compact-ci-pins single-ci-signoff \
+  single-ci-flow single-ci-equivalence single-signoff-early single-check-floorplan single-check-floorplan-cases \
+  single-ci-pins lockstep-short lockstep-cases
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-equivalence ci-pins compact-ci-flow compact-ci-equivalence compact-signoff-early \
-  compact-check-floorplan compact-check-floorplan-cases compact-ci-pins
+  compact-check-floorplan compact-check-floorplan-cases compact-ci-pins single-ci-signoff single-ci-flow \
+  single-ci-equivalence single-signoff-early single-check-floorplan single-check-floorplan-cases single-ci-pins
 
 # $(call run_steps,STEPS) runs each step, counts passes and failures, and fails if any step failed.
 define run_steps
@@ -351,6 +357,19 @@ compact-ci-flow compact-ci-equivalence compact-signoff-early compact-check-floor
 compact-ci-pins:
 	$(MAKE) --no-print-directory VARIANT=compact check-pin-plan check-pin-plan-cases \
 	  PINS_DEF=build/compact/pnr/2_place.def
+
+# The derivative with one residual table has RTL of its own, so sign-off's function checks run on it too. Then its
+# flow through global placement, the proof of its netlist, early sign-off, floorplan check and pin plan, as for the
+# compact derivative, and the short lockstep run against release 3.1's RTL.
+single-ci-signoff:
+	signoff run signoff/gavdos_lin_170m.toml --only $(SIGNOFF_CI_CHECKS) --out build/single/signoff_ci
+
+single-ci-flow single-ci-equivalence single-signoff-early single-check-floorplan single-check-floorplan-cases:
+	$(MAKE) --no-print-directory VARIANT=single $(patsubst single-%,%,$@)
+
+single-ci-pins:
+	$(MAKE) --no-print-directory VARIANT=single check-pin-plan check-pin-plan-cases \
+	  PINS_DEF=build/single/pnr/2_place.def
 
 # LAYOUT IDENTITY
 # The filled DEF and GDS of the variant's base and revision B are held to the hashes of the release they belong to
@@ -428,6 +447,25 @@ signoff-compact:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory VARIANT=compact signoff; \
 	status=$$?; echo "make signoff-compact: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+# DERIVATIVE WITH ONE RESIDUAL TABLE
+# make signoff-single is make signoff for the derivative with one residual table. Its RTL is its own, so the RTL's
+# own checks (four-state reset, counter saturation, gate activity on the RTL with its bad case) run here, and the long
+# lockstep run holds its ports to release 3.1's. The layout identity check belongs to releases 2.2 and 3.1 and stays
+# in their makes.
+SIGNOFF_STEPS_single := signoff-run mission-power current-density current-density-case power-breakdown \
+  power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation \
+  signoff-scan-shift clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case \
+  check-pin-plan check-pin-plan-cases signoff-equivalence lockstep-long lockstep-cases handoff-base \
+  check-handoff-sdc-cases density-run
+REVB_SIGNOFF_STEPS_single := $(REVB_SIGNOFF_STEPS_compact)
+
+.PHONY: signoff-single
+
+signoff-single:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory VARIANT=single signoff; \
+	status=$$?; echo "make signoff-single: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 signoff-run: $(PNR_DIR)/6_fill.gds
 	@mkdir -p build
