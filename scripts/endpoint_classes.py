@@ -11,6 +11,7 @@ UNITS = [
     (r"^u_arbiter\.", "table arbiter"),
     (r"^g_table\[([0-3])\]\.u_coef\.", "coefficient table"),
     (r"^g_table\[([0-3])\]\.u_resid\.", "residual table"),
+    (r"^u_resid\.", "residual table of every phase"),
     (r"^u_ring_core\.", "ring core"),
     (r"^u_ring_node\.", "ring node"),
     (r"^wave_stage", "waveform bus"),
