@@ -929,3 +929,91 @@ west-edge ports and some 80 write-bus feeds, crossing delays of 0.3 to
      - The floorplan check on both final layouts (301 rows, aspect 1.603,
        die 2,140,074 µm², utilization 62.3 %), and sign-off's die area goal
        in both whole runs (run 52)
+
+Release 4.0
+-----------
+
+The plan for the derivative with one residual table was reviewed by reading
+before the work began, by a reviewer with no part in it, against the
+specification's sections on tables, update, LMS unit, table access and clock
+gating, the RTL of the interpolator, the LMS unit, the residual wrapper, the
+ring core and the arbiter, and the SRAM Liberty files. Four faults were
+found, and all four held against the compact derivative's records and the
+RTL. Checked and holding by the reviewer's reading: the 256x64's
+clock-to-output, setup, hold and clock pin capacitance equal the 64x64's at
+the slow and fast corners; sat16(((v + 2048) >>> 12) + R) equals the
+accumulator's former result and neither sum overflows; the coefficient reads,
+the broadcast and the 44-edge complete do not change; the LMS apply's four
+reads fit at t to t+3, before its first write, with its release edge
+unchanged; a ring read is taken at t+4, before the next grant's first read
+lands; {phase, bin} is the ring address's bits 8 to 1. Not reached by the
+reviewer: the clock tree's SRAM advance in the smaller die, IR drop, hold
+cells and scan balance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The column stays about 810 µm wide, so on a core of about 1,744 x
+       1,090 µm the region east of it shrinks to about 934 x 1,090 µm. With
+       the compact derivative's order there it runs at about 63 % local
+       density, against the 55 % at which the compact derivative's first
+       global route already had 4.9 % of its gcells over capacity; the saved
+       area would land in a west strip holding only the ring node, and the
+       lanes shrink to about 136 µm.
+     - high
+     - The LMS unit takes the strip at the north end of the west side,
+       beside the residual table at the column's north end; the west-edge
+       ports enter beside it with their buffers at the pins; the lanes get
+       171 µm. The outline (290 rows, die 1,984,983 µm²) was judged at its
+       first global route before any closure run.
+     - Run 61: first global route 495 tracks over before repair and 331
+       after, 4.2 % of the die over 100 %, congestion picture
+       doc/images/single_congestion.png; local densities 55 % in the strip
+       and 45 % east of the column. Sign-off's die area goal and the
+       floorplan check in both whole runs (run 64)
+   * - T2
+     - With lanes of about 136 µm, lane 3 keeps about 16 µm of north edge
+       outside revision B's 120 µm reserve for its 16 corr pins, about 1 µm
+       of slack for the pin rule.
+     - medium
+     - Follows from T1: lanes of 171 µm. The pin plan keeps every corr pin
+       over its lane and the reserve free in the base.
+     - The pin plan check on both layouts with its seven bad cases (run 64);
+       revision B's corr outputs +0.301 ns at 3.9 ns in its whole sign-off
+       run, with no cell touched by the ECO (run 64)
+   * - T3
+     - The lockstep bench's planned bad case (one phase's residual a step
+       late) is invisible at the ports, since the interpolator first uses a
+       residual at step 12 and the apply's last word lands at t+6 and is
+       first used at t+15. Both RTL sets also define gavdos_lin and its
+       units, so they cannot be elaborated together.
+     - medium
+     - Bad cases that the ports see: a holding register that loads one edge
+       late and takes the next phase's word, and the LMS apply's reads one
+       cycle late. Two simulations on the same seeded stimulus, with their
+       port traces compared.
+     - ``make lockstep-short`` (CI), ``make lockstep-long`` (``make
+       signoff-single``) and ``make lockstep-cases``, each bad case refused
+       with a port difference (run 64)
+   * - T4
+     - The gate activity check maps each residual wrapper's read gate to
+       release 2.0's condition once per update; the single wrapper's read
+       gate opens on four cycles of an update and up to four of an apply,
+       the holding registers' gates have no row, and three listed gates no
+       longer exist.
+     - medium
+     - The derivative has its own table (scripts/gate_groups_170m.csv): the
+       single wrapper's read, address and data gates against the sums of the
+       four residual tables' gates in release 2.0's run, each holding
+       register's gate against its own table's read gate, each allowed to
+       open up to three cycles after release 2.0's load, and a bad case that
+       holds the read gate open.
+     - ``make VARIANT=single gate-activity gate-activity-case
+       gate-activity-netlist`` and ``revb-gate-activity`` (run 64)

@@ -38,6 +38,15 @@ Every port, register address and outcome in this note is that of release
 Its base and revision B, without M1, saturate to -32768 to 32767 and read
 0x4C494E01.
 
+The compact derivative (releases 3.0 and 3.1) is release 2.1's RTL in a
+smaller die. The derivative with one residual table (release 4.0) holds the
+four residual tables in one SRAM, and for every input sequence in the
+functional mode its ports equal release 3.1's at every edge, so this note
+holds for it unchanged, residual words at 0x2000 + 128 x phase + 2 x bin +
+half included. Only raising scan_en outside the shift mode while the tables
+are in use can make them differ (*Gavdos-LIN specification*, Derivative with
+one residual table).
+
 Ports
 -----
 

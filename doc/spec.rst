@@ -1603,6 +1603,173 @@ derivative's settings: wave_out on Metal2 in the 120 µm reserve, bit 0
 west-most, corr outputs at 3.9 ns, the tree frozen, at most 3 % of the
 derivative base's 49,164 instances touched (1,474).
 
+Derivative with one residual table
+----------------------------------
+
+The derivative with one residual table (release 4.0) is the compact
+derivative's function with the four 64x64 residual tables in one 256x64
+SRAM, in a die of at most 2,000,000 µm². A 64x64 table is mostly periphery
+(12.3 µm² a bit against 5.7 µm² in the 256x64), so the macro area falls from
+574,680 to 465,902 µm², with three macros, three wrappers and a pin channel
+fewer. It keeps every target of the compact derivative: 170 MHz and every
+timing budget in both modes at the three corners, at most 48.0 mW on the
+workload run, latency 7, throughput 4 and waveform bus 2, insertion at most
+2.7 ns and skew at most 0.6 ns with the SRAM advance, 3 % static drop per
+rail, signals on Metal1 to Metal5, 1.6:1 with the long side east-west, the
+pins by name, edge and bit order, spare cells within 150 µm of every register,
+metal fill and both floorplan variants. It is signed off as
+``gavdos_lin_170m`` and ``gavdos_lin_170m-revb`` against the specification's
+limits for it, and built with ``make VARIANT=single``.
+
+Behaviour. For every input sequence every port of the derivative equals
+release 3.1's at every edge. The register map, the ring's address map, the ID
+value, the update's 44 edges, the LMS apply's length and release edge, the
+arbiter's priority and a ring access's latency are those of the sections
+above. Its RTL is its own file set (designs/gavdos_lin_170m.json): the units
+that change stand in rtl/single/ under the mainline's module names, and every
+other unit is the mainline's file.
+
+Memory. The residual table is one RM_IHPSG13_1P_256x64_c2_bm_bist at address
+{phase, bin}, where phase and bin are bits 8 to 7 and 6 to 1 of a ring
+address. Its wrapper (gavdos_resid_table) registers the address, data and
+enables as every wrapper does, and has four registers on A_DOUT: the read
+register, which takes every word read and stands for phase 3, and a holding
+register for each of phases 0 to 2, which takes a word of its own phase only.
+All four load at the same edge, so a read presented in cycle t is in its
+phase's register after edge t+3, as in the compact derivative. The phase of
+each read travels with its read flag, because the address register may
+already hold the next access when the word returns. Each of the four
+registers, the address and the data registers has its own clock gate,
+enabled only when it loads. The four registers hold 256 bits, as the four
+read registers of release 3.1 did.
+
+Single port. The arbiter grants every table to one requester at a time, so
+no two readers ever meet on the port, and each requester issues at most one
+access per cycle. The readers use the port as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reader
+     - accesses
+     - word in its register
+     - used
+   * - interpolator update (step s of the grant)
+     - read of phase p, bin at step p, for p = 0 to 3
+     - after the edge that starts step 3 + p
+     - field k at the saturation step 12 + 8k (steps 12, 20, 28 and 36); the grant lasts to step 41
+   * - LMS apply (grant edge t)
+     - read of each learned phase p at t + p, for p = 0 to 3; write of phase p at t + 8 + 4p
+     - after edge t + 3 + p
+     - fields of phase p in cycles t + 3 + 4p to t + 6 + 4p; phase 0's word is taken by the first field at edge t + 4, with no cycle of slack
+   * - ring access (grant edge t)
+     - one read or one write of {phase, bin}
+     - after edge t + 3
+     - read half taken at edge t + 4
+
+The interpolator adds the residual at the saturation step instead of at the
+accumulator's start. Each field starts from 2048, and the coefficient is
+c = sat16(((v + 2048) >>> 12) + R), where v is the weighted sum of the four
+corners and R the residual field. This is the same number as release 3.1's
+sat16((R x 4096 + 2048 + v) >>> 12), because R x 4096 is a multiple of 4096,
+and neither sum overflows. With one port, phases 2 and 3 could not be in
+their registers by step 4, where release 3.1 starts the accumulator. Each
+reader reads phase 3 last, and no other read reaches the port before the
+reader's last use, so the read register still holds phase 3's word when its
+fields are taken. The apply's reads end at t + 3, before its first write at
+t + 8, and it releases the tables at the same edge as in release 3.1.
+
+Floorplan. The column stands on the west side and is stacked from the core's
+south edge: the pair of coefficient tables 2 (upper, R0, pins down) and 3
+(lower, mirrored, pins up), the pair of tables 0 and 1 in the same way, then
+the residual table mirrored with its pins up and its own channel above it.
+The LMS unit takes the strip north of that channel, beside the residual table
+that it writes, with the west-edge ports beside it. East of the column stand
+the free strip at the channel mouths, the interpolator and the arbiter at full
+height, the ring node in the south-west corner under them, and lanes 0 to 3.
+The outline was sized from the local densities rather than the utilization
+alone: a strip of about 810 x 250 µm holds the LMS unit at about 57 %, and the
+lanes then get about 170 µm each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core (290 rows of 3,654 sites)
+     - 1,753.92 x 1,096.20 µm, aspect 1.600
+   * - die, with the mainline's core margin
+     - 1,774.08 x 1,118.88 µm, 1,984,983 µm² (291 rows would give 1,998,707 µm², too close to the limit)
+   * - pair channel
+     - 92.90 µm: the upper table on the first row boundary 90 µm above the lower table's top
+   * - gap between the pairs and under the residual table
+     - 5.96 µm, the keep-out rounded up to a row
+   * - residual channel
+     - 58.88 µm (at least 56 µm, rounded up to a row)
+   * - column, from the south core edge to the strip's floor
+     - 850.50 µm
+   * - LMS strip
+     - 809.64 x 245.70 µm, 65 rows
+   * - free strip, interpolator, lanes
+     - 70, 190 and 170.88 µm wide (lane 3 171.64 µm)
+   * - utilization, cells without fill and SRAMs over the core
+     - about 60 %
+
+The residual channel was first 40 µm. The 256 holding and read register
+outputs leave it at its east end towards the interpolator and the ring core,
+and with the LMS write data and the sensor and ring wiring there the global
+route kept 629 tracks over capacity at the channel's mouth in one trial.
+At 56 µm the mouth has 40 % more horizontal tracks (run 62).
+
+Pins. Every pin keeps its mainline name, edge and bit order, with positions
+in the pin plan tables (tests/cases/pins_single_base.csv and
+pins_single_revb.csv).
+
+- The west-edge ports (wave_in, ring_clk, ring_rst_n, ring_in, ring_out, ref
+  and sens) stand on Metal5 beside the LMS strip, on every other track that
+  no supply strap covers: wave_in from the top of the edge down, the others
+  from the strip's floor up. None crosses the column, and their buffers stand
+  in the strip near the pins.
+- corr_samples of every lane stand over the lane itself, and the east-most
+  120 µm of the north edge is kept free for revision B's wave_out.
+- adc_samples stand under their lanes. clk and rst_n are at 0.495 of the die
+  width (x 878.4 µm), under the clock sinks' centroid, and the test ports
+  75 to 235 µm east of the column.
+
+Power grid, spare cells and clock tree. The mainline's grid script on the new
+outline, fed at the TopMetal1 straps' crossings with the chip's TopMetal2
+straps (signoff/power_sources_170m.toml). The spare grid east of the column
+is 7 x 8 groups, the LMS strip has a grid of 6 x 2 groups, and each pair
+channel and the residual channel has four groups on one row: 80 groups and
+1,220 cells. The tree builder keeps the compact derivative's settings, with
+each SRAM clock pin held between 0.418 and 0.47 ns ahead of its read
+registers on the placement estimate. At 0.55 ns, the compact derivative's
+bound, the coefficient tables' pins came 0.50 to 0.53 ns ahead and the skew
+over every register and SRAM clock pin reached 0.732 ns (run 62). The routes
+then move the pins against their read registers by up to 0.1 ns, and the
+upper channels' registers by up to 0.3 ns, where the builder's wires go
+round the tables, so the hold ECO trims the SRAM clock on the extracted
+routes: a pin that misses its window (the least advance and the skew target,
+each with 0.03 ns of margin) has its delay buffer resized or taken out
+(run 63).
+
+Closure. As in the compact derivative, the base is laid out against revision
+B's corr output delay of 3.9 ns, and the hold ECO also repairs setup. The
+west-edge ports' buffers are moved to their pins after port buffering, fixed
+there once legal, and their pin nets kept from repair.
+
+Scan enable. Raising scan_en makes every gate transparent. With it raised
+outside the shift mode while an update or an apply uses the tables, the
+holding registers take the last word read instead of keeping their phases'
+words, which release 3.1's four read registers kept, and later corrected
+samples can differ. No mode of this specification does so: the functional
+mode holds scan_en at 0, and in the shift mode the chains overwrite the
+registers.
+
+Revision B is the mainline's ECO script with these settings: wave_out on
+Metal2 in the 120 µm reserve, bit 0 west-most, corr outputs at 3.9 ns, the
+tree frozen, at most 3 % of the base's 48,727 instances touched (1,461).
+
 Release history
 ---------------
 
@@ -1615,6 +1782,317 @@ TM2.c. The configurations of record then left the density deck to density
 configurations of their own, and the same layouts were signed off (runs 58
 and 59). Releases 2.1 and 3.0 build from commit 5ca1c7f, whose sign-off
 configurations leave the density rules out.
+
+Release 4.0 (see Derivative with one residual table) is the third
+product beside releases 2.2 and 3.1, whose RTL, netlists and layouts it
+leaves as released (runs 61 to 66). The tables of targets against results of
+releases 3.1 and 2.2 follow, as their README gave them.
+
+Targets and results of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is release 2.1's RTL in a die 17.5 % smaller, a level beside
+the mainline, with metal fill. Sign-off figures come from the whole sign-off
+runs of the base (``gavdos_lin_170c``) and revision B (``gavdos_lin_170c-revb``)
+in ``make signoff-compact`` from a clean checkout of ``b6d9d43`` (runs/58), on
+the layouts of runs/56, unless a row names another source. Sign-off's extraction leaves the fill
+out, so beside each slack stands the change that the fill makes in the
+router's extraction of the same layout (reports/6_fill_summary.rpt, runs/55);
+the clock figures are taken with the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base
+     - revision B
+     - source
+   * - die area
+     - at most 2,150,000 µm², 1.6:1, long side east-west
+     - 2,140,074 µm² (1,844.16 x 1,160.46 µm), core 1.603:1 in 301 rows
+     - same
+     - sign-off goals, floorplan check
+   * - power, workload run, typical corner
+     - at most 48.0 mW
+     - 39.3 mW
+     - 39.4 mW
+     - sign-off power, power breakdown
+   * - mission-mode power, after the table load (673,575 to 707,159 ns of the workload run)
+     - for the chip's budget
+     - 47.3 mW typical (69.6 pJ per corrected sample), 57.7 mW fast; release 1.2: 54.1 mW (96.6 pJ)
+     - 47.4 mW typical (69.7 pJ), 57.8 mW fast
+     - sign-off power on the window, ``make mission-power``; release 1.2 ``make release-1-2-mission-power`` (runs/60)
+   * - throughput, latency, waveform bus
+     - 4 samples per cycle; at most 10, release 2.1's 7 kept; exactly 2
+     - 4.0, 7, 2
+     - same RTL
+     - bench workload run
+   * - setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted
+     - met
+     - +0.195 ns (sens_valid across the column); fill -0.029 ns
+     - +0.195 ns; fill -0.029 ns
+     - sign-off slack; fill stage
+   * - hold, fast corner
+     - met
+     - +0.121 ns; fill -0.001 ns
+     - +0.121 ns; fill -0.001 ns
+     - sign-off slack; fill stage
+   * - SRAM read paths
+     - met
+     - +0.240 ns; fill +0.004 ns
+     - +0.240 ns; fill +0.004 ns
+     - sign-off timing table; fill stage
+   * - corr_samples output delay
+     - 3.2 ns (revision B 3.9 ns)
+     - +1.165 ns at 3.2 ns; fill -0.054 ns
+     - +0.465 ns at 3.9 ns; fill -0.054 ns
+     - sign-off timing table, ``make check-revb-sdc``; fill stage
+   * - west-edge inputs across the column
+     - ref_*, sens_* 2.9 ns; wave_in 3.6 ns
+     - +0.195 ns (sens), +0.903 ns (wave_in); fill at most -0.029 ns
+     - same
+     - sign-off timing table; fill stage
+   * - scan shift at 25 MHz
+     - met
+     - +3.616 ns setup; fill not timed in shift mode
+     - +3.616 ns setup
+     - sign-off slack, mode shift
+   * - clock insertion delay, every register and SRAM clock pin, with the fill
+     - at most 2.7 ns
+     - 1.734 ns (without fill 1.701 ns)
+     - the base's tree, 1.734 ns
+     - own clock figures script
+   * - clock skew, same pins, with the fill
+     - at most 0.6 ns
+     - 0.506 ns (without fill 0.497 ns)
+     - 0.506 ns
+     - own clock figures script
+   * - SRAM clock advance over its read registers, with the fill
+     - at least 0.368 ns
+     - 0.378 to 0.401 ns (without fill 0.373 to 0.398 ns)
+     - 0.378 to 0.401 ns
+     - own clock figures script
+   * - clock gates
+     - enabled no more often than release 2.0 loads the group
+     - 38 gates, each enabled in at most 2.2 % of the cycles
+     - same
+     - gate activity check
+   * - utilization
+     - about 62 %
+     - 62.3 %
+     - 62.3 %
+     - floorplan check
+   * - pins
+     - the mainline's names, edges and bit order
+     - 391 pins as the pin plan, every corr pin over its lane, 120 µm reserve free
+     - wave_out in the reserve, bit 0 west-most
+     - ``make check-pin-plan``, ``make check-revb-pin-plan``
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5
+     - same
+     - sign-off routing
+   * - static IR drop
+     - 3 % per rail
+     - 0.13 % (1.51 mV) on VDD, 0.17 % (2.01 mV) on VSS
+     - same
+     - sign-off ir, feeds at the assumed TopMetal2 crossings
+   * - supply-grid current density
+     - the technology LEF's DC average limit on every VDD and VSS wire and via
+     - worst 0.41 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.02
+     - worst 0.41
+     - ``make current-density``, at the mission-mode power
+   * - metal density
+     - the kit's density rules
+     - ``gavdos_lin_170c_density.toml``, drc only: SIGNOFF PARTIAL gavdos_lin_170c-density, drc OPEN, 3 of 4 items passed; every rule met (Metal1 to Metal5 37.2 to 42.1 % over the die, Activ 37.8 %, GatPoly 22.9 %, TopMetal1 35.0 %), TM2.c open (TopMetal2 0.00 % against 25 %)
+     - ``gavdos_lin_170c_revb_density.toml``: SIGNOFF PARTIAL gavdos_lin_170c-revb-density, drc OPEN, 3 of 4 items passed; the same densities, TM2.c open
+     - density configurations in ``make signoff-compact`` (runs/58); TM2.c in tb/pending under their names
+   * - DRC and LVS
+     - clean
+     - 0 markers, matched
+     - same
+     - sign-off drc, lvs
+   * - spare cells
+     - every register within 150 µm of a group
+     - 72 groups (7 x 8 grid and 16 in the channels), 1,072 cells, farthest register 142.1 µm
+     - kept
+     - floorplan and spare check, doc/spare_cells_compact.rst (doc/spare_cells_compact.rst)
+   * - ECO size
+     - at most 3 % of the base's 49,164 instances
+     - 
+     - 0 cells touched, 72 nets rerouted
+     - sign-off goals and frozen
+   * - equivalence
+     - netlist equal to the RTL
+     - proof of the placed and final netlists; sign-off rtl proves 15,534 of 16,209 points, 675 on random cycles
+     - sign-off equiv against the base, own proof against the RTL
+     - ``make equivalence``, sign-off
+
+
+
+Targets and results of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mainline drops into the place of the 140 MHz block of release 1.2: the
+same outline, the same pins by name, edge, layer, shape and position, and
+the same behaviour cycle for cycle. Release 2.2 is release 2.1 with metal
+fill. Sign-off figures come from the whole sign-off runs of the base
+(``gavdos_lin_170``) and revision B (``gavdos_lin_170-revb``) in ``make signoff``
+from a clean checkout of ``b6d9d43`` (runs/58), on the layouts of runs/56,
+unless a row names another source. Beside each slack stands the change that the fill makes in the
+router's extraction, as for the derivative; the clock figures are taken
+with the fill. Run numbers refer to runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base
+     - revision B
+     - source
+   * - power, workload run, typical corner
+     - at most 48.0 mW
+     - 40.4 mW (release 2.0: 61.5 mW)
+     - 40.5 mW
+     - sign-off power, power breakdown
+   * - mission-mode power, after the table load (673,575 to 707,159 ns of the workload run)
+     - for the chip's budget
+     - 48.4 mW typical (71.1 pJ per corrected sample at 680 MS/s), 59.0 mW fast; release 1.2, the 140 MHz block, in the same window of its run: 54.1 mW (96.6 pJ at 560 MS/s)
+     - 48.4 mW typical (71.2 pJ), 59.0 mW fast
+     - sign-off power on the window, ``make mission-power``; release 1.2 ``make release-1-2-mission-power`` (runs/60)
+   * - throughput
+     - 4 samples per cycle
+     - 4.0
+     - same RTL
+     - bench workload run
+   * - latency, ADC word to corrected word
+     - at most 10 cycles, release 1.2's 7 kept
+     - 7
+     - same RTL
+     - bench workload run
+   * - waveform bus latency
+     - exactly 2 cycles
+     - 2
+     - same RTL
+     - bench workload run
+   * - setup at 170 MHz (5.882 ns), slow corner, 5 % OCV, 210 ps uncertainty, extracted
+     - met
+     - +0.198 ns (ring core register path); fill 0.000 ns
+     - +0.100 ns (corr_samples at 3.9 ns); fill -0.040 ns
+     - sign-off slack; fill stage
+   * - hold, fast corner
+     - met
+     - +0.070 ns; fill +0.008 ns
+     - +0.119 ns; fill -0.004 ns
+     - sign-off slack; fill stage
+   * - SRAM read paths
+     - met
+     - +0.261 ns; fill +0.006 ns
+     - +0.261 ns; fill +0.006 ns
+     - sign-off slack, endpoint sorter; fill stage
+   * - corr_samples output delay
+     - 3.2 ns (revision B 3.9 ns)
+     - +0.653 ns at 3.2 ns; fill -0.123 ns
+     - +0.100 ns at 3.9 ns; fill -0.040 ns
+     - sign-off slack, endpoint sorter, ``make check-revb-sdc``; fill stage
+   * - scan shift at 25 MHz
+     - met
+     - +3.910 ns setup; fill not timed in shift mode
+     - +3.910 ns setup
+     - sign-off slack, mode shift
+   * - clock insertion delay, every register and SRAM clock pin, with the fill
+     - at most 2.7 ns
+     - 1.488 ns (without fill 1.456 ns)
+     - 1.488 ns
+     - own clock figures script
+   * - clock skew, same pins, with the fill
+     - at most 0.6 ns
+     - 0.541 ns (without fill 0.527 ns)
+     - 0.541 ns
+     - own clock figures script
+   * - SRAM clock advance over its read registers, with the fill
+     - at least release 1.2's 0.368 ns
+     - 0.410 to 0.467 ns (without fill 0.403 to 0.459 ns)
+     - 0.410 to 0.467 ns
+     - own clock figures script
+   * - clock gates
+     - enabled no more often than release 2.0 loads the group
+     - 38 gates, each enabled in at most 2.2 % of the cycles
+     - same
+     - gate activity check
+   * - cells
+     - 31,000 planned, 62,000 ceiling
+     - 40,956 synthesized, 38,515 without buffers and ties; 49,675 placed, 1,516 spare cells among them, fill and decaps aside
+     - 37 hold buffers added, 14 cells resized, 7 moved
+     - sign-off size and placement, revision B summary
+   * - outline
+     - release 1.2's: core 2,014.08 x 1,258.74 µm
+     - same, die 2,606,716 µm²
+     - same
+     - sign-off placement, floorplan check
+   * - utilization
+     - 50 %, at most 52 % with the spares
+     - 51.2 %
+     - the base's cells and 37 hold buffers
+     - floorplan check
+   * - pins
+     - release 1.2's by name, edge, layer, shape and position
+     - 391 pins equal, 6 VDD strap shapes added
+     - 391 equal to release 1.2's revision B
+     - ``make check-pins``, ``make check-revb-pins-table``
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5, no wire above
+     - same
+     - sign-off routing
+   * - static IR drop
+     - 3 % per rail
+     - 0.15 % (1.82 mV) on VDD, 0.11 % (1.29 mV) on VSS
+     - 0.15 % (1.82 mV) on VDD, 0.11 % (1.35 mV) on VSS
+     - sign-off ir, feeds at the assumed TopMetal2 crossings
+   * - supply-grid current density
+     - the technology LEF's DC average limit on every VDD and VSS wire and via
+     - worst 0.42 of the limit, on a 0.25 µm Metal1 supply pin of a buffer; rails 0.31, vias 0.04, TopMetal1 straps 0.01
+     - worst 0.45
+     - ``make current-density``, at the mission-mode power
+   * - metal density
+     - the kit's density rules
+     - ``gavdos_lin_170_density.toml``, drc only: SIGNOFF PARTIAL gavdos_lin_170-density, drc OPEN, 3 of 4 items passed; every rule met (Metal1 to Metal5 39.8 to 46.0 % over the die, Activ 38.0 %, GatPoly 25.3 %, TopMetal1 35.3 %), TM2.c open (TopMetal2 0.00 % against 25 %)
+     - ``gavdos_lin_170_revb_density.toml``: SIGNOFF PARTIAL gavdos_lin_170-revb-density, drc OPEN, 3 of 4 items passed; the same densities, TM2.c open
+     - density configurations in ``make signoff`` (runs/58); TM2.c in tb/pending under their names
+   * - DRC and LVS
+     - clean
+     - 0 markers, LVS matched
+     - same
+     - sign-off drc, lvs
+   * - spare cells
+     - not specified
+     - 101 groups with nand4, nor4 and a flop on the clock tree; every register within 139 µm of a group
+     - kept in place
+     - floorplan and spare checks
+   * - ECO size
+     - at most 3 % of the base's 49,683 instances (fill and decaps aside)
+     - 
+     - 58 of 1,490 (37 added, 14 resized, 7 moved)
+     - sign-off goals and frozen
+   * - equivalence
+     - netlist equal to the RTL
+     - proof of the placed and final netlists against the RTL (scan_en at 0); sign-off's rtl check proves 15,534 of 16,209 compare points and runs random cycles on the rest, registers of the lanes' kernel multipliers
+     - proof against the base's netlist (sign-off equiv) and against the RTL (own proof)
+     - ``make equivalence``, sign-off equiv and rtl
+   * - RTL against release 2.0
+     - every register as in release 2.0, but the table wrappers'
+     - LMS unit, interpolator and ring core proved equal with the gates as enables; the table wrappers differ only in their address, write data and read registers
+     - same RTL
+     - ``make release-equivalence``
+
+The design is one flat level, so there is no flat timing across a hierarchy.
+The RTL of release 2.1 is release 2.0's (metal revision M1's function) with
+the clock gates, frozen at commit ``c4a9b86``. How each equivalence figure was
+reached is in the verification note.
+
 
 Release 2.0 (commit d1cd8e8, layouts of b9dcc5a, runs 40 to 42) is the
 170 MHz grade without the gates of release 2.1. It draws 61.5 mW on the

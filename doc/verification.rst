@@ -474,6 +474,110 @@ to fail on a bad input:
   release-1-2-mission-window-case``). Release 1.2's M1 bench and model are
   byte-equal to the locked ones, so both grades run the same workload test.
 
+Derivative with one residual table
+----------------------------------
+
+Release 4.0 has RTL of its own (designs/gavdos_lin_170m.json): the residual
+wrapper of every phase, the table arbiter, the interpolator, the LMS unit and
+the top differ from release 3.1's, and every other unit is the same file. Its
+ports must equal release 3.1's at every edge, so the locked bench and model
+apply unchanged, and two checks stand beside them.
+
+Sign-off's function checks were run on the derivative's RTL and netlists in
+both whole runs of run 64: the bench (twelve runs, throughput 4, latency 7,
+waveform 2), coverage (97.3 % of lines, 93.1 % of branches), mutants (30 of
+30 and 20 of 20, with four drawn mutants proved to change no output and
+redrawn, and u_interp.coef_en stuck at 1 set aside by sign-off's rule as in
+release 3.1, whose test stays the gate activity check), gate-level
+simulation of the synthesized and final netlists, and the equiv and rtl
+checks (692 of 14,737 compare points on random cycles, the lanes' product
+registers as in the mainline). The four-state reset simulation and the
+counter saturation run judge the RTL alone, so ``make signoff-single`` runs
+them on the derivative's RTL (run 65). The proofs of the placed netlist (CI)
+and of both final netlists against the derivative's RTL are complete with
+scan_en at 0.
+
+Lockstep comparison (``make lockstep-short``, ``lockstep-long``,
+``lockstep-cases``, scripts/lockstep.mk). One stimulus bench
+(tb/lockstep_tb.sv) runs on release 3.1's file set and on the derivative's,
+in two simulations with the same seed, and each run writes a trace line at
+every edge of clk and ring_clk with every output port and a digest of the
+inputs. scripts/lockstep_compare.py compares the two traces and fails on the
+first differing port, on differing inputs (a bench fault), and on a trace
+that is empty, cut short or without the bench's last line. The bench reacts
+to the ports' handshakes only, so equal outputs give equal stimulus. It loads
+every table word over the ring with residuals that differ by phase and bin,
+reads words back, sends sensor codes across every bin and supply point,
+frame markers at every spacing from back-to-back, answers the reference
+converter with hits, misses and dropped samples under LMS with small
+averaging, and raises each reset alone and both together at random points,
+including during updates and applies, and test mode and scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - what it reached
+     - result
+   * - short, seed 1 (CI)
+     - 4,000,000 clk
+     - 5,735 updates (3,079 with a learned residual), 661 LMS applies writing
+       2,209 words, 653 core resets (288 during an update, 47 during an
+       apply with learned phases), 217 ring resets, 4,093 table read-backs,
+       53 scan episodes
+     - equal at every edge
+   * - long, seeds 2 to 7 (``make signoff-single``)
+     - 6 x 20,000,000 clk
+     - 181,958 updates, 19,225 applies writing 64,861 words, 20,058 core
+       resets, 6,351 ring resets, 149,197 read-backs
+     - equal at every edge
+   * - hold late: phase 0's holding register loads one edge late
+     - 1,000,000 clk
+     - refused at clk edge 107,070: corr_samples differs
+     - refused
+   * - LMS read late: the apply's reads one cycle late
+     - 1,000,000 clk
+     - refused at ring_clk edge 35,297: ring_out_data differs
+     - refused
+
+Weaknesses of the comparison, none of which a run has shown to hide a fault:
+
+- It is an equivalence check only: a fault that both RTL sets share passes.
+- Scan shift is run with the tables idle, at the functional clocks, and
+  scan_out is checked as a constant, since the RTL has no chains.
+- With scan_en raised while an update uses the tables (the bench's
+  ``+scan_busy=1``, outside every mode of the specification), the two sets
+  differ: scan_en opens every gate, the derivative's holding registers then
+  take the last word read, and release 3.1's read registers keep their own
+  tables' words (seed 1, first difference at clk edge 325,886 on
+  corr_samples). In a netlist the scan chains overwrite these registers in
+  shift anyway. The default runs hold scan shift off the tables, and this
+  difference is listed in the integration notes.
+- The clock ratio is fixed, only the phase of ring_clk moves with the seed,
+  resets are never shorter than their minimum, and only KERNEL_TERMS 3 is
+  run.
+- A ring write to the word that an apply is updating, and a ring access at
+  the grant edge of an update, happen only by chance and were not counted.
+- The bad cases rely on seed 1 reaching the fault within a million cycles
+  (it takes 107,000 and 120,000).
+
+Gate activity. The derivative's table (scripts/gate_groups_170m.csv) holds
+the 26 unchanged gates to their own rows, and the single wrapper's gates to
+release 2.0's kept run: the read, address and data gates to the sums of the
+four residual tables' read, access and write cycles, and each holding
+register's gate to its own table's read cycles. A gate may open only in a
+cycle 0 to 3 cycles after such a load (the phase offset of the spread reads),
+and no more often than the loads it is held to. On the RTL and both final
+netlists every gate passes with exactly release 2.0's counts: 420 address,
+294 data and 126 read cycles, and 32, 32 and 31 loads of the three holding
+registers. Each shift is the least that passes; one cycle less fails every
+shifted row. Where release 2.0 reads several phases in one cycle, the
+per-cycle part cannot tell which phase a holding register served, and the
+counts and the ring's single-phase reads carry that. The bad case holds the
+read gate open and is refused (120,309 cycles in which release 2.0 loads
+nothing).
+
 Metal revision M1
 -----------------
 

@@ -10,7 +10,7 @@ eight SRAMs), with the FLOW-040 estimate at 5.61 ns against the 5.882 ns
 clock.
 
 Outline. 290 rows of 3,654 sites give a core of 1,753.92 x 1,096.20 µm
-(1.600:1) and a die of 1,984,981 µm² against the specification's
+(1.600:1) and a die of 1,984,983 µm² against the specification's
 2,000,000 µm². The column is stacked from the south edge (pairs 2 and 3, then
 0 and 1, each channel 92.90 µm, then the residual table with a 40 µm
 channel) and reaches 835.38 µm, which leaves the LMS strip 260.82 µm of

@@ -626,6 +626,44 @@ fix stands beside each numbered run.
      - release 1.2's
      - not run
      - release 1.2's
+   * - 61
+     - derivative with one residual table: first floorplan (290 rows, die
+       1,984,983 µm²), LMS strip over the column, first global route and
+       local densities
+     - whole sign-off, all checks passed but record (no row yet), 40.5 mW;
+       own clock figures fail (skew 0.732 ns); global route 495 and 331
+       tracks over
+     - -0.944
+     - -110.12
+     - +0.077 (flow, fast)
+     - 0.0961
+     - 0
+     - 1,128,436
+   * - 62
+     - derivative: SRAM advance at most 0.47 ns at the tree, clock pin under
+       the sinks' centroid, 56 µm residual channel
+     - whole sign-off of both levels with --record, SIGNOFF PASS (29 and 30
+       checks), setup +0.179 ns; skew 0.541 ns; west-edge port buffers found
+       far from their pins
+     - +0.179 (sign-off)
+     - 0.000 (sign-off)
+     - +0.097 (sign-off)
+     - not kept
+     - 0
+     - 1,171,989 (sign-off)
+   * - 63
+     - derivative: west-edge port buffers at their pins, SRAM clock trim in
+       the hold ECO; corridor extension, LMS pick multiplexers outside the
+       strip, buffers at the mouths, global-route estimate and a 0.30 ns
+       tree bound tried and dropped
+     - routed; own clock figures pass (skew 0.589 ns, SRAM advance 0.410 to
+       0.448 ns); global route 208 tracks over after repair
+     - -0.707
+     - -79.99
+     - +0.105 (flow, fast)
+     - 0.0949
+     - 0
+     - 1,128,320
 
 Trial synthesis
 ---------------

@@ -12,7 +12,7 @@ set slow_libs [list \
 
 # FLOORPLAN
 # 290 rows of 3,654 sites: a core of 1,753.92 x 1,096.20 um (1.600:1), and a
-# die of 1,774.08 x 1,118.88 um (1,984,981 um2). A 291st row with its share
+# die of 1,774.08 x 1,118.88 um (1,984,983 um2). A 291st row with its share
 # of width comes to 1,998,707 um2, too close to the specification's die area.
 set core_sites 3654
 set die_area_limit 2000000.0            ;# um2, the specification's for this product
