@@ -29,7 +29,7 @@ KINDS = ["flip-flops", "clock gates", LEAF, "other clock buffers and inverters",
 UNITS = [
     ("lanes", r"g_lane\[\d+\]\."),
     ("LMS unit", r"u_lms\."),
-    ("table wrappers", r"g_table\[\d+\]\."),
+    ("table wrappers", r"(g_table\[\d+\]|u_resid)\."),
     ("interpolator", r"u_interp\."),
     ("ring core", r"u_ring_core\."),
     ("ring node", r"u_ring_node\."),
