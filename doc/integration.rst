@@ -514,6 +514,127 @@ The hand-off views of the derivative come from ``make VARIANT=compact
 handoff`` (in ``make signoff-compact``) into build/compact/handoff/base and
 build/compact/handoff/revb, made and checked as those of the mainline.
 
+Derivative with one residual table (release 4.0)
+------------------------------------------------
+
+Release 4.0, ``gavdos_lin_170m``, is the compact derivative's block with the
+four residual tables in one SRAM, for a chip that wants the block smaller
+still. Its ports, clocks, budgets, test modes and cycle behaviour are release
+3.1's: every output equals release 3.1's at every edge for the same inputs in
+the functional mode, so a chip model or testbench made for release 3.1
+serves. Its revision B is the same ECO on its own routed base. It is not a
+drop-in for either earlier product: the outline and the pin positions
+differ, and the west-edge ports stand beside the north end of the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact derivative (release 3.1)
+     - derivative with one residual table (release 4.0)
+   * - die
+     - 1,844.16 x 1,160.46 µm, 2,140,074 µm²
+     - 1,774.08 x 1,118.88 µm, 1,984,983 µm²
+   * - core
+     - 1,824.00 x 1,137.78 µm
+     - 1,753.92 x 1,096.20 µm
+   * - SRAMs
+     - four 256x64, four 64x64
+     - five 256x64
+   * - utilization
+     - 62.3 %
+     - 60.8 %
+   * - power, workload run, typical corner
+     - 39.3 mW
+     - 40.8 mW (revision B 40.8 mW)
+   * - mission-mode power, typical and fast corners
+     - 47.3 mW, 57.7 mW
+     - 49.6 mW, 60.2 mW
+   * - clock insertion, skew (every register and SRAM pin, with the fill)
+     - 1.734 ns, 0.506 ns
+     - 1.764 ns, 0.589 ns
+   * - sign-off configurations
+     - ``gavdos_lin_170c``, ``gavdos_lin_170c-revb``
+     - ``gavdos_lin_170m``, ``gavdos_lin_170m-revb``
+
+The core margins, signal layers, supply straps and TopMetal2 rules are those
+of the compact derivative. The supply pins are the TopMetal1 straps at
+75.6 µm pitch, and the drop figures assume the chip's TopMetal2 straps of the
+section Power with via stacks at their crossings (200 VDD and 168 VSS points,
+signoff/power_sources_170m.toml).
+
+Pins, centres in die coordinates (µm). The full tables are
+tests/cases/pins_single_base.csv and tests/cases/pins_single_revb.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - base
+     - revision B
+   * - south
+     - adc_samples[47:0] and adc_frame, under lanes 0 to 3
+     - Metal2
+     - x 1,096.80 to 1,746.72
+     - same
+   * - south
+     - clk at x 878.40, rst_n at x 883.20
+     - Metal2
+     - as listed
+     - same
+   * - south
+     - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - Metal2
+     - x 894.72 to 1,054.56
+     - same
+   * - north
+     - corr_samples[63:0] and corr_frame, each lane over itself
+     - Metal2
+     - x 1,088.16 to 1,646.40
+     - same
+   * - north
+     - wave_out[71:0], bit 0 west-most
+     - Metal2
+     - none (the east-most 120 µm kept free)
+     - x 1,690.56 to 1,758.72
+   * - east
+     - wave_out[71:0], bit 0 lowest
+     - Metal3
+     - y 1,047.90 to 1,107.54
+     - none
+   * - west
+     - wave_in[71:0], bit 0 lowest, off the supply straps
+     - Metal5
+     - y 1,040.76 to 1,107.12
+     - same
+   * - west
+     - ring_clk, ring_rst_n, ref_*, ring_*, sens_*
+     - Metal5
+     - y 862.68 to 961.80
+     - same
+
+Every west-edge port enters beside the LMS strip, north of the table column,
+and none crosses the tables. Each input and output buffer of these ports
+stands at its pin, within 25 µm, and the wires to the ring node in the
+south-west corner of the logic area (about 1.7 mm), the interpolator and
+waveform stage 1 run buffered inside the block. Their budgets hold with
+margin: the sensor inputs at 2.9 ns keep +0.358 ns, wave_in +0.571 ns at
+3.6 ns, the reference inputs +1.303 ns. The corr outputs keep +1.001 ns at
+3.2 ns in the base and +0.301 ns at 3.9 ns in revision B.
+
+Only functional mode is behaviour-equal to release 3.1. Raising scan_en
+without test_mode while an update or an LMS apply uses the tables, which no
+mode of the specification does, makes the derivative's holding registers
+load the last word read, where release 3.1's read registers kept their own
+tables' words, so the corrected samples can differ afterwards (verification
+note, Derivative with one residual table).
+
+The hand-off views come from ``make VARIANT=single handoff`` (in ``make
+signoff-single``) into build/single/handoff/base and build/single/handoff/revb,
+made and checked as those of the mainline.
+
 Metal fill and density
 ----------------------
 

@@ -664,6 +664,38 @@ fix stands beside each numbered run.
      - 0.0949
      - 0
      - 1,128,320
+   * - 64
+     - whole sign-off of gavdos_lin_170m and gavdos_lin_170m-revb with
+       --record, layouts of c0cde12
+     - sign-off, SIGNOFF PASS for both (29 and 30 checks), 40.78 and
+       40.82 mW
+     - +0.126
+     - 0.000
+     - +0.131
+     - 0.0949
+     - 0
+     - 1,169,551 (sign-off)
+   * - 65
+     - make signoff-single, releases 2.2 and 3.1 rebuilt and CI, each from a
+       clean clone of 02429c6
+     - sign-off, SIGNOFF PASS for both, 41 of 44 own steps (power breakdown
+       mended in 5bf2268 and passed); 2.2 and 3.1 byte-equal; CI 34 of 34
+       (560 s)
+     - +0.126
+     - 0.000
+     - +0.131
+     - 0.0949
+     - 0
+     - 1,169,551 (sign-off)
+   * - 66
+     - signoff run --release on both derivative configurations
+     - sign-off, SIGNOFF PASS for both, release true, nothing unrun
+     - +0.126
+     - 0.000
+     - +0.131
+     - 0.0949
+     - 0
+     - 1,169,551 (sign-off)
 
 Trial synthesis
 ---------------
