@@ -455,7 +455,7 @@ signoff-compact:
 # in their makes.
 SIGNOFF_STEPS_single := signoff-run mission-power current-density current-density-case power-breakdown \
   power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation \
-  signoff-scan-shift clock-figures signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case \
+  signoff-scan-shift clock-figures clock-figures-case signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case \
   check-pin-plan check-pin-plan-cases signoff-equivalence lockstep-long lockstep-cases handoff-base \
   check-handoff-sdc-cases density-run
 REVB_SIGNOFF_STEPS_single := $(REVB_SIGNOFF_STEPS_compact)
