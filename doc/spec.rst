@@ -1627,7 +1627,9 @@ value, the update's 44 edges, the LMS apply's length and release edge, the
 arbiter's priority and a ring access's latency are those of the sections
 above. Its RTL is its own file set (designs/gavdos_lin_170m.json): the units
 that change stand in rtl/single/ under the mainline's module names, and every
-other unit is the mainline's file.
+other unit is the mainline's file. The derivative's RTL is frozen at commit
+592d901, on which its first full pass ran; no report, review or test has
+asked for a change since.
 
 Memory. The residual table is one RM_IHPSG13_1P_256x64_c2_bm_bist at address
 {phase, bin}, where phase and bin are bits 8 to 7 and 6 to 1 of a ring
