@@ -150,9 +150,10 @@ floorplan check and the pin check with their bad cases; for the mainline also
 scan shift, four-state reset, gate activity, revision B's SDC, decap
 capacitance and the current density check's small case, each with its bad
 case; and the short lockstep run against release 3.1's RTL with its two bad
-cases. It ends with a line `N passed, N failed`. On a clean clone of
-`02429c6` with an empty environment, `.ci/run` passed its 34 steps in 9
-minutes 20 seconds, beside a whole sign-off run (runs/65).
+cases. It ends with a line `N passed, N failed`. On clean clones with an
+empty environment, `.ci/run` passed its 34 steps in 9 minutes 20 seconds at
+`02429c6`, beside a whole sign-off run (runs/65), and in 6 minutes 57
+seconds at `71752b8`.
 
 `make signoff`, `make signoff-compact` and `make signoff-single` each
 rebuild their product through the filled GDS, apply revision B and fill it,
