@@ -307,7 +307,9 @@ replaces a set that was not the identity, each phase p with count[p] = N gets
 
 for every field k, in its residual table, at the temperature bin of the
 replaced set's code. Phases with fewer pairs are left alone. All accumulators
-and counts then clear. The step is the mean correction over N pairs times
+and counts then clear. A swap that applies no phase (the identity set replaced,
+or no phase at N) starts no apply. A pick may start at the edge of a swap, also
+one that makes an apply pending, and its pair belongs to the new set. The step is the mean correction over N pairs times
 2^-STEP_SHIFT, so it stays stable for any chirp length, and the 40-bit
 accumulators keep the mean's resolution below one LSB of the residual.
 Because an apply first reaches the output with the set after next, the loop
@@ -318,6 +320,10 @@ values are allowed but can oscillate.
 The apply is a read, modify and write of one word in each applied residual
 table. The unit holds the tables from its read to its last write, and the next
 update starts after it, so the new shadow set contains the updated residual.
+The apply shifts the 16 accumulators out one per cycle, so a pair accumulated
+while it runs has its four adds made after the last shift. A swap that applies
+nothing clears the accumulators and counts at its own edge and drops the adds
+still running for the replaced set.
 
 Table access
 ------------
@@ -438,7 +444,7 @@ Every gate follows these rules:
    * - LMS unit
      - u_acc_gate
      - accumulators (640)
-     - apply shift, or an add in any phase, or reset
+     - apply shift, an add in any phase, a swap that applies nothing, or reset
    * -
      - u_pick_gate
      - picked terms and sample (80)

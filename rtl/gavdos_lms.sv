@@ -98,7 +98,7 @@ module gavdos_lms #(
   logic [8:0] open_age;
 
   assign quiet      = quiet_left != '0;
-  assign start_now  = lms_en && pick_state == PICK_IDLE && apply_state == APPLY_IDLE && !quiet && start_gap == 4'd15;
+  assign start_now  = lms_en && pick_state == PICK_IDLE && !apply_pending && !quiet && start_gap == 4'd15;
   assign terms_age  = {1'b0, ref_delay} + 9'd3;
   assign open_age   = {1'b0, ref_delay} + 9'd6;
   assign take_terms = pick_state == PICK_WAIT && pick_age == terms_age;
@@ -228,19 +228,37 @@ module gavdos_lms #(
       product <= error * $signed(pick_terms[15:0]);
   end
 
+  // A pair accumulated while an apply empties the accumulators waits with its
+  // error until the last shift, since its adds belong to the new set. A swap
+  // that applies nothing clears the accumulators at once and drops the adds
+  // still running for the replaced set.
+  logic clear_now;
+  logic acc_busy;
+  logic multiply_wait;
+  logic multiply_start;
+
+  assign acc_busy       = apply_state inside {APPLY_FLUSH, APPLY_REQUEST, APPLY_WAIT, APPLY_SHIFT};
+  assign multiply_start = (accumulate || multiply_wait) && !acc_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_left <= '0;
+      multiply_wait <= 1'b0;
       add_valid     <= 1'b0;
       mac_phase     <= '0;
+    end else if (clear_now) begin
+      multiply_left <= '0;
+      multiply_wait <= 1'b0;
+      add_valid     <= 1'b0;
     end else begin
-      add_valid <= multiply_left != '0;
-      if (accumulate) begin
+      add_valid     <= multiply_left != '0;
+      multiply_wait <= (accumulate || multiply_wait) && acc_busy;
+      if (accumulate)
+        mac_phase <= ref_phase;
+      if (multiply_start)
         multiply_left <= 3'd4;
-        mac_phase     <= ref_phase;
-      end else if (multiply_left != '0) begin
+      else if (multiply_left != '0)
         multiply_left <= multiply_left - 3'd1;
-      end
     end
   end
 
@@ -250,7 +268,7 @@ module gavdos_lms #(
   logic               acc_clk;
 
   assign acc_sum  = acc[4 * mac_phase] + 40'(product);
-  assign acc_load = clear_shift || add_valid || !rst_n;
+  assign acc_load = clear_shift || clear_now || add_valid || !rst_n;
 
   // One gate serves all 16 accumulators. Each phase keeps its own hold
   // condition, because an add loads one phase alone. The gate is open in
@@ -266,6 +284,9 @@ module gavdos_lms #(
 
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int i = 0; i < 16; i++)
+        acc[i] <= '0;
+    end else if (clear_now) begin
       for (int i = 0; i < 16; i++)
         acc[i] <= '0;
     end else begin
@@ -314,38 +335,40 @@ module gavdos_lms #(
   end
 
   // APPLY SEQUENCE
-  // Every swap empties the accumulators by shifting all 16 of them out through
-  // acc[0], in phase and field order. Only a swap that replaces a learned set
-  // also reads, updates and writes the residual words on the way.
+  // A swap that replaces a learned set with a phase at N empties the
+  // accumulators by shifting all 16 of them out through acc[0], in phase and
+  // field order, and reads, updates and writes the residual words on the way.
+  logic apply_now;
   logic multiply_busy;
   logic read_issue;
 
+  assign apply_now     = swap && apply_state == APPLY_IDLE && !active_identity && full_mask != '0;
+  assign clear_now     = swap && !apply_now;
   assign multiply_busy = multiply_left != '0 || add_valid;
   assign clear_shift   = apply_state == APPLY_SHIFT;
   assign read_issue    = apply_state == APPLY_REQUEST && grant;
-  assign req           = apply_state == APPLY_REQUEST || apply_state == APPLY_WAIT || (apply_pending && (apply_state == APPLY_SHIFT || apply_state == APPLY_DRAIN));
+  assign req           = apply_pending && apply_state != APPLY_FLUSH;
+  assign apply_pending = apply_state != APPLY_IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       apply_state   <= APPLY_IDLE;
-      apply_pending <= 1'b0;
       apply_mask    <= '0;
       apply_bin     <= '0;
       shift_index   <= '0;
     end else begin
       unique case (apply_state)
         APPLY_IDLE: begin
-          if (swap) begin
-            apply_state   <= APPLY_FLUSH;
-            apply_pending <= !active_identity && full_mask != '0;
-            apply_mask    <= full_mask;
-            apply_bin     <= active_bin;
+          if (apply_now) begin
+            apply_state <= APPLY_FLUSH;
+            apply_mask  <= full_mask;
+            apply_bin   <= active_bin;
           end
         end
         APPLY_FLUSH: begin
           shift_index <= '0;
           if (!multiply_busy)
-            apply_state <= apply_pending ? APPLY_REQUEST : APPLY_SHIFT;
+            apply_state <= APPLY_REQUEST;
         end
         APPLY_REQUEST: begin
           if (grant)
@@ -360,10 +383,8 @@ module gavdos_lms #(
             apply_state <= APPLY_DRAIN;
         end
         APPLY_DRAIN: begin
-          if (!stage1_valid && !stage2_valid) begin
-            apply_state   <= APPLY_IDLE;
-            apply_pending <= 1'b0;
-          end
+          if (!stage1_valid && !stage2_valid)
+            apply_state <= APPLY_IDLE;
         end
         default: apply_state <= APPLY_IDLE;
       endcase
@@ -400,7 +421,7 @@ module gavdos_lms #(
       stage2_valid <= 1'b0;
       write_enable <= '0;
     end else begin
-      stage1_valid <= clear_shift && apply_pending;
+      stage1_valid <= clear_shift;
       stage2_valid <= stage1_valid;
       write_enable <= '0;
       if (stage2_valid && stage2_index[1:0] == 2'd3)
@@ -444,6 +465,6 @@ module gavdos_lms #(
   assign resid_addr  = apply_bin;
   assign resid_wdata = {4{write_word}};
 
-  assign lms_busy = pick_state != PICK_IDLE || apply_state != APPLY_IDLE;
+  assign lms_busy = pick_state != PICK_IDLE || apply_pending;
 
 endmodule
