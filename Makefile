@@ -25,6 +25,7 @@ include scripts/mission_power.mk
 include scripts/release_1_2_power.mk
 include eco/eco.mk
 include scripts/lockstep.mk
+include scripts/lms_swap.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -314,7 +315,7 @@ CI_STEPS := tools-check-case ci-signoff ci-flow ci-equivalence signoff-early che
   check-revb-sdc-case decap-capacitance decap-capacitance-case current-density-small-case compact-ci-flow compact-ci-equivalence \
   compact-signoff-early compact-check-floorplan compact-check-floorplan-cases compact-ci-pins single-ci-signoff \
   single-ci-flow single-ci-equivalence single-signoff-early single-check-floorplan single-check-floorplan-cases \
-  single-ci-pins lockstep-short lockstep-cases
+  single-ci-pins lockstep-short lockstep-cases lms-swap lms-swap-cases
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-equivalence ci-pins compact-ci-flow compact-ci-equivalence compact-signoff-early \
@@ -409,7 +410,7 @@ layout-hashes-case: $(PNR_DIR)/6_fill.gds
 SIGNOFF_STEPS := signoff-run mission-power current-density current-density-case power-breakdown power-breakdown-case \
   gate-activity-reference-check gate-activity-netlist \
   signoff-scan-shift four-state clock-figures signoff-floorplan spare-cells-check spare-cells-case check-pins \
-  bench-saturation signoff-equivalence release-equivalence release-equivalence-case handoff-base \
+  bench-saturation lms-swap lms-swap-cases signoff-equivalence release-equivalence release-equivalence-case handoff-base \
   check-handoff-sdc-cases layout-hashes-check layout-hashes-case density-run
 SIGNOFF_GROUPS := signoff-base signoff-revb
 
@@ -454,8 +455,8 @@ signoff-compact:
 # lockstep run holds its ports to release 3.1's. The layout identity check belongs to releases 2.2 and 3.1 and stays
 # in their makes.
 SIGNOFF_STEPS_single := signoff-run mission-power current-density current-density-case power-breakdown \
-  power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation \
-  signoff-scan-shift clock-figures clock-figures-case signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case \
+  power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation lms-swap \
+  lms-swap-cases signoff-scan-shift clock-figures clock-figures-case signoff-floorplan check-floorplan-cases spare-cells-check spare-cells-case \
   check-pin-plan check-pin-plan-cases signoff-equivalence lockstep-long lockstep-cases handoff-base \
   check-handoff-sdc-cases density-run
 REVB_SIGNOFF_STEPS_single := $(REVB_SIGNOFF_STEPS_compact)
