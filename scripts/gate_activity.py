@@ -51,7 +51,7 @@ def read_table(path):
 
 
 # RELEASE 2.0 RTL
-def extract_release(commit, folder):
+def extract_release(commit, folder, patch=None):
     if shutil.which("git") is None:
         raise Failure("git is not installed, so release 2.0's RTL cannot be read")
 
@@ -72,6 +72,13 @@ def extract_release(commit, folder):
         target = folder / Path(name).name
         target.write_text(show(name))
         paths.append(str(target))
+    if patch is not None:
+        if shutil.which("patch") is None:
+            raise Failure("patch is not installed, so release 2.0's RTL cannot be changed")
+        result = subprocess.run(["patch", "-p1", "-d", str(folder), "-i", str(Path(patch).resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Failure(f"{patch} does not apply to release 2.0's RTL: {result.stdout.strip()} {result.stderr.strip()}")
     return paths
 
 
@@ -453,6 +460,7 @@ def main():
     release = commands.add_parser("release", help="write release 2.0's RTL files and print their paths")
     release.add_argument("commit")
     release.add_argument("folder", type=Path)
+    release.add_argument("--patch", help="patch applied to the files, one folder level stripped")
 
     monitor = commands.add_parser("monitor", help="write a monitor around the bench")
     monitor.add_argument("mode", choices=["enables", "netlist", "reference"])
@@ -470,7 +478,7 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.command == "release":
-        print(" ".join(extract_release(arguments.commit, arguments.folder)))
+        print(" ".join(extract_release(arguments.commit, arguments.folder, arguments.patch)))
         return
 
     rows = read_table(arguments.table)
