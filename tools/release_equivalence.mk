@@ -14,9 +14,10 @@ release_dir = $(RELEASE_EQUIVALENCE_DIR)/release_2.0
 release_case_dir = $(RELEASE_EQUIVALENCE_DIR)/case
 # The top is left out. Its eight read_q registers have no partner in release 2.0, so the checker cannot pair the
 # registers one to one and ends without an answer (exit 2); under load it also left 7,306 points undecided. The
-# units hold every register that changed, and the top's own change is the scan_en wiring to them.
-release_units = gavdos_lms gavdos_interp gavdos_ring_core gavdos_coef_ram gavdos_resid_ram
-release_parameters_gavdos_lms = KERNEL_TERMS=$(KERNEL_TERMS)
+# units hold every register that changed, and the top's own change is the scan_en wiring to them. The LMS unit is
+# left out too, because its handling of a swap differs from release 2.0's by design (specification, LMS unit,
+# Apply): the directed LMS tests and the locked bench judge it.
+release_units = gavdos_interp gavdos_ring_core gavdos_coef_ram gavdos_resid_ram
 
 # EXPECTED RESULTS
 # A unit either proves equal or may differ only in the names listed: registers, registers without a partner, and
@@ -24,7 +25,6 @@ release_parameters_gavdos_lms = KERNEL_TERMS=$(KERNEL_TERMS)
 # new in release 2.1 and has no partner.
 release_table_names = addr_q wdata_q rdata read_q
 release_table_points = u_sram.A_ADDR u_sram.A_DIN
-release_expected_gavdos_lms = equal
 release_expected_gavdos_interp = equal
 release_expected_gavdos_ring_core = equal
 release_expected_gavdos_coef_ram = $(release_table_names) $(addprefix point:,$(release_table_points) rdata)
@@ -103,10 +103,10 @@ release-equivalence: release-rtl
 	else echo "release-equivalence: FAILED, a unit is not as expected ($$summary)" >&2; exit 1; fi
 
 # BAD CASE
-# The count gate of the LMS unit loses accumulate from its enable, so the counts miss every pair. The proof has to
-# find the difference (exit 1) and name the four pair counts alone.
+# The code gate of the interpolator loses swap from its enable, so the active code misses every swap. The proof has
+# to find the difference (exit 1) and name the active code and identity flag alone.
 release_case_files = $(addprefix $(release_case_dir)/,$(RELEASE_CANDIDATE_FILES))
-release_case_expected = count[0] count[1] count[2] count[3]
+release_case_expected = active_code active_identity
 
 release-equivalence-case: release-rtl
 	@test -n "$(RELEASE_CANDIDATE_FILES)" || { echo "release-equivalence-case: no candidate RTL files" >&2; exit 1; }
@@ -114,12 +114,12 @@ release-equivalence-case: release-rtl
 	@for file in $(RELEASE_CANDIDATE_FILES); do \
 	  mkdir -p $(release_case_dir)/$$(dirname $$file) && cp $$file $(release_case_dir)/$$file || exit 1; \
 	done
-	@sed -i 's/^\(  assign count_load = swap || \)accumulate || \(!rst_n;\)$$/\1\2/' $(release_case_dir)/rtl/gavdos_lms.sv
-	@grep -qx '  assign count_load = swap || !rst_n;' $(release_case_dir)/rtl/gavdos_lms.sv \
-	  || { echo "release-equivalence-case: the enable of u_count_gate was not found in gavdos_lms.sv" >&2; exit 1; }
+	@sed -i 's/^\(  assign code_load = start || \)swap || \(!rst_n;\)$$/\1\2/' $(release_case_dir)/rtl/gavdos_interp.sv
+	@grep -qx '  assign code_load = start || !rst_n;' $(release_case_dir)/rtl/gavdos_interp.sv \
+	  || { echo "release-equivalence-case: the enable of u_code_gate was not found in gavdos_interp.sv" >&2; exit 1; }
 	@summary=$(release_case_dir)/summary.txt; rm -f $$summary; failed=0; \
-	$(call release_run,gavdos_lms,$(release_case_dir)/gavdos_lms,$(release_case_files),$(release_case_expected)); \
+	$(call release_run,gavdos_interp,$(release_case_dir)/gavdos_interp,$(release_case_files),$(release_case_expected)); \
 	if [ $$code -eq 1 ] && [ $$failed -eq 0 ]; then echo "release-equivalence-case: passed, the changed enable is found"; \
-	else echo "release-equivalence-case: FAILED, exit 1 on the pair counts alone is expected" >&2; exit 1; fi
+	else echo "release-equivalence-case: FAILED, exit 1 on the swap's registers alone is expected" >&2; exit 1; fi
 
 .DEFAULT_GOAL := $(release_saved_goal)
