@@ -35,7 +35,6 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db $results/6_fill.odb
-set ::clock_tree_built 1
 
 # The SDC's driving cells name the slow library, so the views are timed from a
 # copy without them, as the chip top brings its own drivers. The copy is kept
@@ -52,9 +51,15 @@ close $copy
 read_sdc $view_sdc
 file delete $view_sdc
 
+# The hand-off SDC leaves the tree to the chip, so the views are timed with
+# the block's own tree propagated and its extracted wires read back, the way
+# the chip sees the pins.
+set_propagated_clock [all_clocks]
+
 # PARASITICS
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $handoff/gavdos_lin_$corner.spef
+read_spef $handoff/gavdos_lin_$corner.spef
 
 # TIMING VIEW
 write_timing_model -library_name gavdos_lin_$corner $handoff/gavdos_lin_$corner.lib
