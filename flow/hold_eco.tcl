@@ -47,32 +47,39 @@ global_route -start_incremental
 # The tree stage sets each SRAM clock pin ahead of its read registers on the
 # placement estimate, which the routes move by 0.1 to 0.3 ns. On the
 # extracted routes, an SRAM clock pin that misses its window (the least
-# advance, and the skew target below the latest register, each with a margin
+# advance, and the skew target against the latest register, each with a margin
 # for the fill and the repairs that follow) has its delay buffer resized or
-# taken out, whichever leaves the pin the most room. Arrivals are taken as the
-# clock figures take them, midway between early and late, which with the
-# constraints' symmetric derates is the late arrival over 1.05.
+# taken out, whichever leaves the pin the most room. The window is set on the
+# clock figures: the advance midway between early and late arrival, which with
+# the constraints' symmetric derates is the late arrival over 1.05, and the
+# skew as the late arrival at the latest register less the pin's early
+# arrival at the slow corner (0.95 / 1.05 of its late one), less the credit
+# of the path that the two share. The advance protects the read path, so a
+# size that leaves it short counts below every size that keeps it.
 set trimmed {}
 set trim_nets {}
 if {$sram_clock_trim} {
   source $flow_dir/sram_clock.tcl
   proc trim_room {pin} {
-    global least earliest
-    lassign [dict get [sram_advances] $pin] advance arrival
-    return [list [expr {$advance / 1.05}] [expr {$arrival / 1.05}] \
-      [expr {min($advance / 1.05 - $least, $arrival / 1.05 - $earliest)}]]
+    global least clock_skew_target sram_trim_margin
+    set advance [expr {[lindex [dict get [sram_advances] $pin] 0] / 1.05}]
+    set skew [sram_skew $pin]
+    set room [expr {min($advance - $least, $clock_skew_target - $sram_trim_margin - $skew)}]
+    if {$advance < $least} {
+      set room [expr {$advance - $least - 1.0}]
+    }
+    return [list $advance $skew $room]
   }
   set least [expr {$clock_sram_advance + $sram_trim_margin}]
-  set earliest [expr {[latest_register] / 1.05 - $clock_skew_target + $sram_trim_margin}]
   set trim_report [open $reports/4_hold_sram_trim.rpt w]
   foreach pin [dict keys [sram_advances]] {
-    lassign [trim_room $pin] advance arrival room
+    lassign [trim_room $pin] advance skew room
     set iterm [$block findITerm $pin]
     set driver [[$iterm getNet] getFirstOutput]
     set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
     if {$room >= 0 || $buffer eq "NULL" || ![string match sram_clock* [$buffer getName]]} {
-      puts $trim_report [format "%-40s advance %.3f ns, clock pin at %.3f ns, room %+.3f ns, kept" $pin $advance \
-        $arrival $room]
+      puts $trim_report [format "%-40s advance %.3f ns, skew %.3f ns, room %+.3f ns, kept" $pin $advance \
+        $skew $room]
       continue
     }
     set original [[$buffer getMaster] getName]
@@ -104,12 +111,12 @@ if {$sram_clock_trim} {
         lappend trimmed $buffer
       }
     }
-    lassign [trim_room $pin] advance arrival room
-    puts $trim_report [format "%-40s advance %.3f ns, clock pin at %.3f ns, room %+.3f ns, delay %s (was %s)" $pin \
-      $advance $arrival $room [lindex $best 0] $original]
+    lassign [trim_room $pin] advance skew room
+    puts $trim_report [format "%-40s advance %.3f ns, skew %.3f ns, room %+.3f ns, delay %s (was %s)" $pin \
+      $advance $skew $room [lindex $best 0] $original]
   }
-  puts $trim_report [format "latest register %.3f ns, pins no earlier than %.3f ns, advance at least %.3f ns" \
-    [expr {[latest_register] / 1.05}] $earliest $least]
+  puts $trim_report [format "latest register %.3f ns late, skew at most %.3f ns, advance at least %.3f ns" \
+    [lindex [latest_register_pin] 1] [expr {$clock_skew_target - $sram_trim_margin}] $least]
   close $trim_report
 }
 

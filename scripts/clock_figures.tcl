@@ -47,20 +47,38 @@ if {$routed} {
 }
 
 # SINKS
-# Each sink counts at the midpoint of its early and late arrival, so the
-# derates of the constraints do not widen the figures. Clock gates are no sinks.
+# Insertion is the late arrival at the latest sink. Skew is the largest late
+# arrival at one sink less the early arrival at another, each pair credited
+# with the late less the early arrival at the last driver pin that the two
+# share, as at the slow corner with the constraints' derates. Clock gates are
+# no sinks.
+source $flow_dir/sram_clock.tcl
 set macro_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr macro_count
   }
 }
+
+# Keeps the two entries of a node with the latest late arrivals and the two
+# with the earliest early arrivals, each entry being a sink or a branch.
+proc keep_entry {node late late_pin early early_pin} {
+  global tops bottoms
+  set entry [list $late $late_pin $early $early_pin]
+  lappend tops($node) [list $late $late_pin $entry]
+  set tops($node) [lrange [lsort -real -decreasing -index 0 $tops($node)] 0 1]
+  lappend bottoms($node) [list $early $early_pin $entry]
+  set bottoms($node) [lrange [lsort -real -increasing -index 0 $bottoms($node)] 0 1]
+}
+
 set rows {}
 set sram_rows {}
 set failures {}
 foreach clock {clk ring_clk} {
+  array unset tops
+  array unset bottoms
+  set nodes {}
   set latest -1e9
-  set earliest 1e9
   set sinks 0
   set sram_sinks 0
   set sram_arrivals {}
@@ -80,26 +98,71 @@ foreach clock {clk ring_clk} {
     if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6} {
       error "no clock arrival at [get_full_name $pin]"
     }
-    set arrival [expr {($early + $late) / 2.0}]
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {$late > $latest} {
+      set latest $late
+      set latest_pin $name
     }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
+    set path [clock_path $pin]
+    set node [expr {[llength $path] ? [get_full_name [lindex $path 0]] : ""}]
+    keep_entry $node $late $name $early $name
+    foreach driver $path {
+      set driver_name [get_full_name $driver]
+      if {[dict exists $nodes $driver_name]} {
+        break
+      }
+      dict set nodes $driver_name $driver
     }
     incr sinks
     if {[get_property $cell ref_name] in [list $coef_master $resid_master]} {
       incr sram_sinks
-      lappend sram_arrivals $arrival
+      lappend sram_arrivals [expr {($early + $late) / 2.0}]
     }
   }
   if {$sinks == 0} {
     error "clock $clock reaches no register"
   }
-  set skew [expr {$latest - $earliest}]
-  lappend rows [list $clock $sinks $sram_sinks $latest $skew $latest_pin $earliest_pin]
+
+  # Each branch passes its latest and earliest sink up to the node above it,
+  # the deepest branches first.
+  set order [lsort -integer -decreasing -index 1 [lmap {name driver} $nodes {
+    list $name [llength [clock_path $driver]] $driver}]]
+  set skew -1e9
+  foreach item [concat $order [list [list "" 0 ""]]] {
+    lassign $item name depth driver
+    if {![info exists tops($name)]} {
+      continue
+    }
+    set credit 0.0
+    set parent ""
+    if {$name ne ""} {
+      set credit [expr {[get_property $driver arrival_max_rise] - [get_property $driver arrival_min_rise]}]
+      set path [clock_path $driver]
+      set parent [expr {[llength $path] > 1 ? [get_full_name [lindex $path 1]] : ""}]
+    }
+    foreach top $tops($name) {
+      foreach bottom $bottoms($name) {
+        if {[lindex $top 2] eq [lindex $bottom 2]} {
+          continue
+        }
+        set pair_skew [expr {[lindex $top 0] - [lindex $bottom 0] - $credit}]
+        if {$pair_skew > $skew} {
+          set skew $pair_skew
+          set skew_pins [list [lindex $top 1] [lindex $bottom 1] $credit]
+        }
+      }
+    }
+    if {$name ne ""} {
+      lassign [lindex $tops($name) 0] late late_pin
+      lassign [lindex $bottoms($name) 0] early early_pin
+      keep_entry $parent $late $late_pin $early $early_pin
+    }
+  }
+  if {$sinks == 1} {
+    set skew 0.0
+    set skew_pins [list $latest_pin $latest_pin 0.0]
+  }
+  lappend rows [list $clock $sinks $sram_sinks $latest $skew {*}$skew_pins]
   if {[llength $sram_arrivals]} {
     lappend sram_rows [list $clock [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
   }
@@ -117,7 +180,8 @@ foreach clock {clk ring_clk} {
 # SRAM ADVANCE
 # Each SRAM is clocked ahead of the registers that take its read data, which
 # buys time on the read path. The advance is the mean arrival at those
-# registers less the arrival at the SRAM's own clock pin.
+# registers less the arrival at the SRAM's own clock pin, each midway between
+# early and late.
 set advance_rows {}
 foreach sram_pin [get_pins -hierarchical */A_CLK] {
   set wrapper [regsub {\.u_sram/A_CLK$} [get_full_name $sram_pin] {}]
@@ -149,15 +213,16 @@ if {[llength $advances] != $macro_count} {
 set lines [list "Clock figures at the slow corner, $parasitics, [file tail $database]"]
 lappend lines [format "limits: insertion delay %.3f ns, skew %.3f ns, SRAM advance at least %.3f ns" \
   $clock_insertion_target $clock_skew_target $clock_sram_advance] ""
-lappend lines [format "%-9s %6s %6s %10s %9s  %s" clock sinks SRAMs insertion skew "latest and earliest sink"]
+lappend lines "insertion: late arrival at the latest sink; skew: late arrival at one sink less early arrival at another, less the common path's credit"
+lappend lines [format "%-9s %6s %6s %10s %9s %7s  %s" clock sinks SRAMs insertion skew credit "sink pair (late, early)"]
 foreach row $rows {
-  lassign $row clock sinks sram_sinks latest skew latest_pin earliest_pin
-  lappend lines [format "%-9s %6d %6d %10.3f %9.3f  %s" $clock $sinks $sram_sinks $latest $skew $latest_pin]
-  lappend lines [format "%-9s %6s %6s %10s %9s  %s" "" "" "" "" "" $earliest_pin]
+  lassign $row clock sinks sram_sinks latest skew late_pin early_pin credit
+  lappend lines [format "%-9s %6d %6d %10.3f %9.3f %7.3f  %s" $clock $sinks $sram_sinks $latest $skew $credit $late_pin]
+  lappend lines [format "%-9s %6s %6s %10s %9s %7s  %s" "" "" "" "" "" "" $early_pin]
 }
 foreach row $sram_rows {
   lassign $row clock earliest latest
-  lappend lines [format "%s SRAM clock pins arrive from %.3f to %.3f ns" $clock $earliest $latest]
+  lappend lines [format "%s SRAM clock pins arrive from %.3f to %.3f ns, midway between early and late" $clock $earliest $latest]
 }
 foreach row [lsort -index 0 $advance_rows] {
   lappend lines [format "SRAM advance %.3f ns, %s" [lindex $row 1] [lindex $row 0]]
