@@ -126,6 +126,12 @@ report_check_types -recovery -removal -digits 3
 # repairs, whose buffers move the registers' arrivals by up to 0.2 ns.
 source $flow_dir/sram_clock.tcl
 
+# A net keeps to the Liberty fanout limit, so a pin is not moved onto a full
+# net.
+proc net_loads {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 source $rc_file
 set leaf_cells {}
 foreach pin [get_pins -hierarchical */A_CLK] {
@@ -133,6 +139,10 @@ foreach pin [get_pins -hierarchical */A_CLK] {
   set leaf_cell [get_cells -of_objects $leaf]
   set leaf_input [lindex [get_pins -of_objects $leaf_cell -filter "direction == input"] 0]
   set parent_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
+  if {[net_loads $parent_net] >= $clock_cluster_size} {
+    puts "SRAM clock [get_full_name $pin]: left on its leaf, the net above has [net_loads $parent_net] loads"
+    continue
+  }
   set iterm [$block findITerm [get_full_name $pin]]
   $iterm disconnect
   $iterm connect $parent_net
@@ -167,7 +177,8 @@ dict for {name figures} [sram_advances] {
     continue
   }
   set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL" || \
+      [net_loads [[lindex $inputs 0] getNet]] >= $clock_cluster_size} {
     continue
   }
   $iterm disconnect
