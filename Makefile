@@ -377,7 +377,7 @@ single-ci-pins:
 # (scripts/layout_hashes.py: a GDS is hashed with its write dates set to zero). A layout that changes fails here until
 # it is given a new release and list. The case: a copy of the base's GDS with new dates must pass, one with a
 # coordinate moved by one database unit must fail on that file alone.
-LAYOUT_HASHES := runs/layouts_2_2_3_1.sha256
+LAYOUT_HASHES := runs/layouts_2_3_3_2.sha256
 LAYOUT_CASES := $(VARIANT_DIR)/layout_cases
 
 .PHONY: layout-hashes-check layout-hashes-case
@@ -452,7 +452,7 @@ signoff-compact:
 # DERIVATIVE WITH ONE RESIDUAL TABLE
 # make signoff-single is make signoff for the derivative with one residual table. Its RTL is its own, so the RTL's
 # own checks (four-state reset, counter saturation, gate activity on the RTL with its bad case) run here, and the long
-# lockstep run holds its ports to release 3.1's. The layout identity check belongs to releases 2.2 and 3.1 and stays
+# lockstep run holds its ports to release 3.1's. The layout identity check belongs to releases 2.3 and 3.2 and stays
 # in their makes.
 SIGNOFF_STEPS_single := signoff-run mission-power current-density current-density-case power-breakdown \
   power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation lms-swap \
