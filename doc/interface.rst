@@ -153,7 +153,7 @@ registers.
      - west
      - clk
      - 2.9
-     - 1 whenever the core is out of reset
+     - 1 from the edge after the core leaves reset
    * - sens_valid
      - in
      - west
@@ -265,6 +265,9 @@ ring_clk cycle with ring_in_valid = 1. Idle cycles may stand between the two.
      - [31]
      - the request's write flag
    * -
+     - [30:18]
+     - 0
+   * -
      - [17:16]
      - status: 0 done, 1 core in reset, 2 no such address
    * -
@@ -286,7 +289,9 @@ Requests to RING_STATUS are answered by the ring node itself in every state of
 the core. Every other request goes to the core across the clock crossing.
 While the ring node's copy of the core reset is set, such a request is
 answered at once with status 1, and a request already sent to the core is
-withdrawn and answered with status 1.
+withdrawn and answered with status 1. A response given at once has its header
+launched at the first ring_clk edge after the one that takes the request's
+last word.
 
 A table word is written in two halves. A write to the low half (address bit
 0 = 0) stores the data in the core's staging register and touches no table. A
@@ -396,13 +401,17 @@ any value. A write and an increment in the same cycle leave the counter at 0.
    * - 0xFF00
      - RING_STATUS
      - read, write clears
-     - 0x2
+     - 0x2 with the core in reset, 0x0 after a ring reset alone
      - [0] OVERRUN, [1] CORE_IN_RESET (read only)
 
 COMPLETE is the central copy of the complete flag. ACTIVE_IDENTITY is 1 until
 the first swap after reset. UPDATE_BUSY is 1 while an update runs. LMS_BUSY is
 1 while a pick waits for its word or is open, and while an apply is pending or
 running.
+
+Write REF_DELAY, REF_TIMEOUT, REF_QUIET and LMS_CFG only while LMS_BUSY reads 0
+with LMS_EN at 0. An apply that meets a write of LMS_CFG may use either value
+in each field.
 
 Test mode
 ---------
@@ -431,8 +440,9 @@ well, the coefficient registers of every lane load at each clk edge:
 At the ports, the word that enters R3 at the first clk edge with test_mode
 high (the word captured three edges before it) is corrected with the shadow
 set. Every later word is corrected with the bus word as c1, c3 and c4 (and c2
-with four terms) in all four lanes. No swap is counted, and ACTIVE_CODE and
-SWAP_COUNT keep their values. COMPLETE changes only through a clear or an
+with four terms) in all four lanes. A marker acts on COMPLETE, SWAP_COUNT,
+SKIP_COUNT, ACTIVE_CODE and the LMS unit as in func, while the lanes'
+coefficient registers load as the table gives. COMPLETE changes only through a clear or an
 update, as in func. The captured coefficients stay active when test_mode
 falls. A core reset must therefore follow test mode before the corrected
 samples are used again.
@@ -483,12 +493,13 @@ word or resource.
        the new shadow set contains the updated residual.
    * - marker and the end of an update
      - The flag is set at the same edge as the last shadow write. A marker
-       whose word enters R3 at that edge or later swaps in the whole set. One
-       that enters earlier finds the flag clear and is counted in SKIP_COUNT.
+       whose word enters R3 at the next edge or later swaps in the whole set.
+       One that enters at that edge or earlier finds the flag clear and is
+       counted in SKIP_COUNT.
    * - marker and a clear of the flag
-     - A clear lands two cycles after its cause. A marker that enters R3 before
-       it lands swaps in the complete set it finds, which holds only contents
-       from before the cause.
+     - A clear lands two cycles after its cause. A marker that enters R3 at the
+       edge where the clear lands, or earlier, swaps in the complete set it
+       finds, which holds only contents from before the cause.
    * - two markers in consecutive words
      - The first may swap. The second finds the flag clear and is counted in
        SKIP_COUNT.

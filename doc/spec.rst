@@ -201,17 +201,17 @@ An update starts when all of these hold:
 - INTERP_EN is 1 (it resets to 0);
 - at least one sensor code has been accepted since reset;
 - the complete flag is clear;
-- no LMS apply is pending or running (see *LMS*);
-- no other requester holds the tables (see *Table access*).
+- no LMS apply is pending or running (see *LMS*).
 
 The update raises its table request at the edge after these hold, and takes
 as the set's code the last accepted sensor code, including one accepted at
 that same edge. The grant follows one edge later when no other requester holds
-the tables. From the request edge, the sixteen coefficients go out on the
+the tables, and otherwise at the edge after the holder releases them. From the
+request edge, the sixteen coefficients go out on the
 broadcast bus in four bursts of four, and the complete flag is set 44 edges
 after the request edge when the grant comes at once. The update counts as
-running, and holds the tables, from its request edge until its flag is set,
-so a second update cannot start while the first one's words are still on the
+running from its request edge, and holds the tables from its grant, until its
+flag is set, so a second update cannot start while the first one's words are still on the
 bus. An update that has started always finishes, even if INTERP_EN is
 cleared.
 
@@ -227,8 +227,8 @@ so it reaches the central flag and the lanes at the same edge, two cycles after
 the write or the accepted code.
 
 The active set loads from the shadow set at the edge that moves the marker word
-(the word captured with adc_frame = 1) into R3, if the complete flag is set
-at that edge. The flag clears at the same edge, and the set's code becomes the
+(the word captured with adc_frame = 1) into R3, if the complete flag is
+already set before that edge. The flag clears at the same edge, and the set's code becomes the
 active code. The marker word is thus the first word on the new set in all four
 lanes, and no word mixes two sets. A marker that finds the flag clear leaves
 the active set as it is and increments SKIP_COUNT. A swap increments
@@ -243,8 +243,8 @@ Sensor codes
 ------------
 
 Codes arrive with sens_valid and are accepted at an edge where sens_valid and
-sens_ready are both 1. sens_ready is 1 whenever the core is out of reset, no
-update is running (from its request edge until its flag is set) and no clear
+sens_ready are both 1. sens_ready is 1 from the edge after the core leaves
+reset, while no update is running (from its request edge until its flag is set) and no clear
 is on its way to the flag. An accepted code that differs from the set's code
 sends a clear even when the flag is already clear, so sens_ready is 0 for the
 two cycles after it. Codes are thus accepted
@@ -274,30 +274,36 @@ the port. For a picked word captured at edge n, the pick is open for
 references taken at edges n+7 to n+6+REF_TIMEOUT, both included
 (REF_TIMEOUT = 0 acts as 1).
 
-Pairing. ref_ready is 1 whenever the core is out of reset. A reference is
-taken at an edge where ref_valid is 1. If a pick is open, the reference closes
-it as a pair: PAIR_COUNT increments and the phase advances. A reference that
-arrives while no pick is open is dropped and DROP_COUNT increments. A pick
-that receives no reference in its window ends unpaired,
-MISS_COUNT increments, and the phase stays. The unit then stays quiet for
-REF_QUIET cycles, raising no ref_start and dropping every reference, so a late
-reference cannot be paired with a later pick. Counted from the last edge E of
-the missed window, the next ref_start rises at edge E + REF_QUIET + 2, or later
-where the 16-cycle spacing or LMS_EN holds it back. After a core reset the unit is
-quiet for REF_QUIET's reset value (256 cycles) for the same reason.
+Pairing. ref_ready is 1 from the edge after the core leaves reset. A reference
+is taken at an edge where ref_valid and ref_ready are both 1. If a pick is
+open, the reference closes it as a pair: PAIR_COUNT increments and the phase
+advances. When the reference is taken at edge t, the next ref_start rises at
+edge t + 2 at the earliest. A reference that arrives while no pick is open is
+dropped and DROP_COUNT increments. A pick that receives no reference in its
+window ends unpaired, MISS_COUNT increments, and the phase stays. The unit then
+stays quiet for REF_QUIET cycles, raising no ref_start and dropping every
+reference, so a late reference cannot be paired with a later pick. Counted from
+the last edge E of the missed window, the next ref_start rises at edge E +
+REF_QUIET + 2, or later where the 16-cycle spacing or LMS_EN holds it back.
+After a core reset the unit is quiet for REF_QUIET's reset value (256 cycles)
+for the same reason, counted from the edge at which ref_ready rises, so the
+first ref_start rises 256 edges after it at the earliest.
 
-Accumulation. For each completed pair of phase p, with err = ref_sample - y
-(17 bits, both in Q1.15), the unit adds ``err * t_k`` to a 40-bit accumulator acc[p][k] for
-each field k, and increments count[p]. A pair is not accumulated when the
-active set is the identity set, when count[p] has already reached
-N = 2^AVG_LOG2, or when a swap happened at an edge after the one that raised
-its ref_start, up to and including the edge after its reference was taken. It still
-counts as a pair and advances the phase. With KERNEL_TERMS = 3 the square
-field is neither accumulated nor changed, since c2 does not reach the output.
+Accumulation. For each completed pair of phase p, with err = ref_sample - y (17
+bits, both in Q1.15), the unit adds ``err * t_k`` to a 40-bit accumulator
+acc[p][k] for each field k, and increments count[p]. A pair is not accumulated
+when the active set is the identity set that a reset loads
+(ACTIVE_IDENTITY = 1), when count[p] has already reached N = 2^AVG_LOG2, or
+when a swap happened at an edge after the one that raised its ref_start, up to
+and including the edge after its reference was taken. It still counts in
+PAIR_COUNT and advances the phase, and leaves count[p] as it is. With
+KERNEL_TERMS = 3 the square field is neither accumulated nor changed, since c2
+does not reach the output.
 
 Apply. Corrections are applied once per active set, at the swap that replaces
 it, so that every pair of a set measures the same coefficients. When a swap
-replaces a set that was not the identity, each phase p with count[p] = N gets
+replaces a set that was not the identity set that a reset loads
+(ACTIVE_IDENTITY = 1), each phase p with count[p] = N gets
 
 ::
 
@@ -309,13 +315,13 @@ for every field k, in its residual table, at the temperature bin of the
 replaced set's code. Phases with fewer pairs are left alone. All accumulators
 and counts then clear. A swap that applies no phase (the identity set replaced,
 or no phase at N) starts no apply. A pick may start at the edge of a swap, also
-one that makes an apply pending, and its pair belongs to the new set. The step is the mean correction over N pairs times
-2^-STEP_SHIFT, so it stays stable for any chirp length, and the 40-bit
-accumulators keep the mean's resolution below one LSB of the residual.
-Because an apply first reaches the output with the set after next, the loop
-has one set of delay, and four full-scale terms can give it a gain of up to
-four. STEP_SHIFT must therefore be 3 or more for the loop to settle. Smaller
-values are allowed but can oscillate.
+one that makes an apply pending, and its pair belongs to the new set. The step
+is the mean correction over N pairs times 2^-STEP_SHIFT, so it stays stable for
+any chirp length, and the 40-bit accumulators keep the mean's resolution below
+one LSB of the residual. Because an apply first reaches the output with the set
+after next, the loop has one set of delay, and four full-scale terms can give
+it a gain of up to four. STEP_SHIFT must therefore be 3 or more for the loop to
+settle. Smaller values are allowed but can oscillate.
 
 The apply is a read, modify and write of one word in each applied residual
 table. The unit holds the tables from its read to its last write, and the next
@@ -344,9 +350,8 @@ The register ring runs on ring_clk (50 MHz, asynchronous to clk). Its request
 and response words, the status codes and the rule for a request that arrives
 too early are given in *Gavdos-LIN interface*, section Register ring.
 
-The ring node keeps a synchronized copy of the core's reset, which a ring reset
-sets (core taken as in reset) until the synchronizer has passed the core's
-real state. While it is set, every request to a core address is answered at
+The ring node keeps a synchronized copy of the core's reset, which restarts
+as out of reset after a ring reset (see *Resets*). While it is set, every request to a core address is answered at
 once with status 1, and an open request to the core is withdrawn and answered
 with status 1. Status 1 means that the access met a core reset, so a write
 answered with it may or may not have been done. RING_STATUS is held in the
@@ -624,7 +629,8 @@ synchronizer's setup window). The lane registers reset synchronously, so they,
 and with them corr_samples and corr_frame, follow one edge later. The ring
 domain has no copies and enters and leaves reset at the second rising edge of
 ring_clk. A domain's logic acts first at the edge after it leaves reset. So
-sens_ready and ref_ready rise after the third clk edge, and a ring word
+sens_ready and ref_ready rise at the fourth clk edge, and the first code or
+reference is taken at the fifth, and a ring word
 sampled at the third rising edge of ring_clk after ring_rst_n rises is taken,
 while earlier words are ignored, because the ring has no ready. In reset, every output of the domain holds its reset value, and
 no ready is 1. A sensor code or reference taken at the edge that enters
@@ -646,8 +652,9 @@ again after a core reset.
      - 0
 
 A core reset clears the control registers, the register file, the complete
-flag, the LMS accumulators and counts, the sensor code and the marker pipeline
-(from adc_frame in R0 on),
+flag, the LMS accumulators and counts, the sensor code, the shadow set's code,
+which is then 0, so the first code accepted after the reset sends a clear
+unless it is 0, and the marker pipeline (from adc_frame in R0 on),
 and loads the identity into every active set. It does not clear the tables, the
 shadow sets or the data path registers R0 to R5, which keep running. The six
 words that leave R6 after the release are the words captured during the last
@@ -666,7 +673,7 @@ the acknowledge copy first shows the core. An access to a core that is in
 reset is therefore still answered with status 1, and an access to a running
 core in the first cycle after a ring reset is served normally.
 
-Minimum lengths. rst_n must stay low for at least 16 clk cycles (114 ns).
+Minimum lengths. rst_n must stay low for at least 16 clk cycles (94 ns).
 Four cycles reach every register, and the rest let the ring node's copy (three
 ring_clk cycles, 60 ns) withdraw an open request before the core leaves reset.
 ring_rst_n must stay low for at least 4 ring_clk cycles (80 ns): two to enter
@@ -713,8 +720,9 @@ interpolator sent, which after a whole update is the cross coefficient (c4) of
 phase 3. Before the first update it is undefined, since the interpolator's
 coefficient registers have no reset. The word that enters R3 at the first edge
 with test_mode high is thus corrected with the shadow set, and every later word
-with the bus word in every coefficient register of every lane. No swap takes
-place, so SWAP_COUNT and ACTIVE_CODE keep their values. An update in test mode
+with the bus word in every coefficient register of every lane. A marker acts
+on COMPLETE, SWAP_COUNT, SKIP_COUNT, ACTIVE_CODE and the LMS unit as in func,
+while the lanes' coefficient registers load as the table gives. An update in test mode
 runs as in func and sets the complete flag, while its words pass through every
 coefficient register (see *Gavdos-LIN interface*, Test mode). The
 lanes keep the captured coefficients when test_mode falls. A core reset must
