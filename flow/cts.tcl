@@ -126,10 +126,21 @@ report_check_types -recovery -removal -digits 3
 # repairs, whose buffers move the registers' arrivals by up to 0.2 ns.
 source $flow_dir/sram_clock.tcl
 
-# A net keeps to the Liberty fanout limit, so a pin is not moved onto a full
-# net.
 proc net_loads {net} {
   llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# The net that feeds a tree buffer's net, or NULL above a gate or the root.
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    return NULL
+  }
+  set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
+  if {[llength $inputs] != 1} {
+    return NULL
+  }
+  return [[lindex $inputs 0] getNet]
 }
 
 source $rc_file
@@ -139,10 +150,6 @@ foreach pin [get_pins -hierarchical */A_CLK] {
   set leaf_cell [get_cells -of_objects $leaf]
   set leaf_input [lindex [get_pins -of_objects $leaf_cell -filter "direction == input"] 0]
   set parent_net [$block findNet [get_full_name [get_nets -of_objects $leaf_input]]]
-  if {[net_loads $parent_net] >= $clock_cluster_size} {
-    puts "SRAM clock [get_full_name $pin]: left on its leaf, the net above has [net_loads $parent_net] loads"
-    continue
-  }
   set iterm [$block findITerm [get_full_name $pin]]
   $iterm disconnect
   $iterm connect $parent_net
@@ -161,28 +168,40 @@ foreach name [lsort -unique $leaf_cells] {
     odb::dbNet_destroy $output_net
   }
 }
+
+# A net keeps to the Liberty fanout limit, which binds the tree too. An SRAM
+# clock pin on a net over the limit moves up once more, where that net has
+# room, and its delay buffers below take the advance back.
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  set net [$iterm getNet]
+  set above [net_above $net]
+  if {[net_loads $net] > $clock_cluster_size && $above ne "NULL" && [net_loads $above] < $clock_cluster_size} {
+    $iterm disconnect
+    $iterm connect $above
+    puts "SRAM clock [get_full_name $pin]: moved up once more, its net had [expr {[net_loads $net] + 1}] loads"
+  }
+}
 estimate_parasitics -placement
 
 # A pin that this leaves short of the least advance, with a margin for the
 # repairs and routes that follow, moves up one more level, through a clock
-# buffer only.
+# buffer only, or two where the net one level up is full.
 set raised 0
 dict for {name figures} [sram_advances] {
   if {[lindex $figures 0] >= $clock_sram_advance + $sram_advance_margin} {
     continue
   }
   set iterm [$block findITerm $name]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
+  set above [net_above [$iterm getNet]]
+  if {$above ne "NULL" && [net_loads $above] >= $clock_cluster_size} {
+    set above [net_above $above]
   }
-  set inputs [lmap input [[$driver getInst] getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]
-  if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL" || \
-      [net_loads [[lindex $inputs 0] getNet]] >= $clock_cluster_size} {
+  if {$above eq "NULL" || [net_loads $above] >= $clock_cluster_size} {
     continue
   }
   $iterm disconnect
-  $iterm connect [[lindex $inputs 0] getNet]
+  $iterm connect $above
   puts [format "SRAM clock %s: advance %.3f ns, raised one more level" $name [lindex $figures 0]]
   incr raised
 }
