@@ -112,9 +112,16 @@ if {$wave_region_rows} {
   set band_height [expr {$wave_region_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 }
 
+# The lanes start at lane_x0, so that a synthesis that moves a unit's area by
+# a few percent does not move every lane, and the pins over them, by a region
+# step. The interpolator takes the width its area needs, and the LMS unit, or
+# with an LMS strip a free strip, the rest up to the lanes.
 set interp_x0 [expr {$column_x1 + $halo_x + [box_width $area free $core_height]}]
 set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$column_y1 - $column_y0}]]}]
-set lms_x1 [expr {$interp_x1 + [box_width $area lms $core_height]}]
+set lms_x1 [expr {round($lane_x0 * $dbu)}]
+if {!$lms_strip && $lms_x1 < $interp_x1 + $step} {
+  error "lanes at x $lane_x0 um leave no room for the LMS unit"
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set lane_width [expr {([$core xMax] - $lms_x1) / 4 / $site_width * $site_width}]
 set wave2_x0 [expr {[$core xMax] - [box_width $area wave2 $band_height]}]
@@ -136,18 +143,19 @@ if {$south_strip > 0} {
 # under the waveform box, which leaves the lanes more width.
 if {$lms_strip} {
   set interp_x1 [expr {$interp_x0 + [box_width $area interp [expr {$wave_y0 - $south_y1}]]}]
+  if {$interp_x1 > $lms_x1} {
+    error "lanes at x $lane_x0 um leave no room for the interpolator"
+  }
   set south_y1 [expr {[$core yMin] + [box_width $area south [expr {$interp_x1 - $south_x0}]]}]
   set south_box [list $south_x0 [$core yMin] $interp_x1 $south_y1]
   set interp_box [list $interp_x0 $south_y1 $interp_x1 $wave_y0]
 }
 
 # With an LMS strip the unit sits over the table column, west of the free
-# strip, and the lanes start at the interpolator.
+# strip.
 set lms_box [list $interp_x1 [$core yMin] $lms_x1 [$core yMax]]
 if {$lms_strip} {
   set lms_box [list [$core xMin] [strip_floor] [expr {$column_x1 + $halo_x}] [$core yMax]]
-  set lms_x1 $interp_x1
-  set lane_width [expr {([$core xMax] - $lms_x1) / 4 / $site_width * $site_width}]
 }
 
 set boxes [dict create \

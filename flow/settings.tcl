@@ -81,6 +81,7 @@ set macro_strap_offset 4.0
 # REGIONS
 set region_density 0.55
 set region_step 10.0
+set lane_x0 1189.72                     ;# um, where the lanes start, so that the pins over them keep their places
 set region_patterns {
   lane0  {^g_lane\[0\]\.}
   lane1  {^g_lane\[1\]\.}

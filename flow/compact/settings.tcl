@@ -14,6 +14,7 @@ set target_utilization 0.62            ;# cells and SRAMs over the core
 # from a row boundary, the channel would be 94.40 um and each pair 74 rows.
 set wave_band_rows 6                   ;# keep-out and straps over the column
 set south_strip 0.0                    ;# none: the ring node sits east of the column
+set lane_x0 1209.72
 set channel_from_table_top 1
 
 # PINS

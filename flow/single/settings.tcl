@@ -28,6 +28,7 @@ set resid_table_pattern {^u_resid\.}
 set coef_pairs {0 1 2 3}                ;# upper and lower table of each pair, north pair first
 set resid_channel 56.0                  ;# um, the residual wrapper's cells (about 25,000 um2) and the tracks at its mouth
 set lms_strip 1
+set lane_x0 1079.72
 
 # CLOCK TREE
 # The coefficient tables' clock pins came 0.50 to 0.53 ns ahead of their read
