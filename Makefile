@@ -361,7 +361,7 @@ compact-ci-pins:
 
 # The derivative with one residual table has RTL of its own, so sign-off's function checks run on it too. Then its
 # flow through global placement, the proof of its netlist, early sign-off, floorplan check and pin plan, as for the
-# compact derivative, and the short lockstep run against release 3.1's RTL.
+# compact derivative, and the short lockstep run against the mainline RTL.
 single-ci-signoff:
 	signoff run signoff/gavdos_lin_170m.toml --only $(SIGNOFF_CI_CHECKS) --out build/single/signoff_ci
 
@@ -452,7 +452,7 @@ signoff-compact:
 # DERIVATIVE WITH ONE RESIDUAL TABLE
 # make signoff-single is make signoff for the derivative with one residual table. Its RTL is its own, so the RTL's
 # own checks (four-state reset, counter saturation, gate activity on the RTL with its bad case) run here, and the long
-# lockstep run holds its ports to release 3.1's. The layout identity check belongs to releases 2.3 and 3.2 and stays
+# lockstep run holds its ports to the mainline RTL's. The layout identity check belongs to releases 2.3 and 3.2 and stays
 # in their makes.
 SIGNOFF_STEPS_single := signoff-run mission-power current-density current-density-case power-breakdown \
   power-breakdown-case gate-activity gate-activity-case gate-activity-netlist four-state bench-saturation lms-swap \

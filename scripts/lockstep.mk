@@ -1,5 +1,5 @@
-# LOCKSTEP AGAINST RELEASE 3.1
-# The derivative with one residual table must drive every output port as release 3.1 does, at every edge of both
+# LOCKSTEP AGAINST THE MAINLINE
+# The derivative with one residual table must drive every output port as the mainline RTL does, at every edge of both
 # clocks. Both RTL sets run the same seeded bench in simulations of their own, side by side, and the two port
 # traces are compared line by line.
 LOCKSTEP_DIR := build/lockstep
@@ -25,7 +25,7 @@ LOCKSTEP_CANDIDATE_FILES = $(call lockstep_files,$(LOCKSTEP_CANDIDATE_DESIGN))
 lockstep_sim = timeout $(LOCKSTEP_TIMEOUT) $(SIM) $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_TOP) lockstep_tb \
   tb/lockstep_tb.sv $(1) $(KIT_MODELS) +seed=$(2) +cycles=$(3) > $(4).trace 2> $(4).log
 
-# $(call lockstep_pair,CANDIDATE_FILES,SEED,CYCLES,DIR) runs release 3.1 and the candidate side by side and writes
+# $(call lockstep_pair,CANDIDATE_FILES,SEED,CYCLES,DIR) runs the mainline and the candidate side by side and writes
 # the comparison to DIR/compare.log. A simulation that fails or times out fails the pair before any comparison.
 define lockstep_pair
 mkdir -p $(4) && rm -f $(4)/golden.trace $(4)/candidate.trace $(4)/compare.log && \
