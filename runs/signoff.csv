@@ -102,66 +102,66 @@ gavdos_lin_170-revb,wire_length_um,3.38865e+06
 gavdos_lin_170c,bench_latency_cycles,7
 gavdos_lin_170c,bench_samples_per_cycle,4
 gavdos_lin_170c,bench_wave_latency_cycles,2
-gavdos_lin_170c,cell_area_um2,718854
+gavdos_lin_170c,cell_area_um2,728540
 gavdos_lin_170c,core_area_um2,2.07531e+06
 gavdos_lin_170c,die_area_um2,2.14007e+06
-gavdos_lin_170c,excepted_endpoints,362
+gavdos_lin_170c,excepted_endpoints,360
 gavdos_lin_170c,exceptions,15
-gavdos_lin_170c,hold_slack_ns,0.121444
+gavdos_lin_170c,hold_slack_ns,0.094182
 gavdos_lin_170c,max_delays_ns,5.882
 gavdos_lin_170c,period_ns,5.882
-gavdos_lin_170c,power_mw,39.3285
-gavdos_lin_170c,setup_slack_ns,0.195258
-gavdos_lin_170c,synth_cells,40956
-gavdos_lin_170c,timed_endpoints,21078
-gavdos_lin_170c,wire_length_um,3.26059e+06
+gavdos_lin_170c,power_mw,39.5206
+gavdos_lin_170c,setup_slack_ns,0.231565
+gavdos_lin_170c,synth_cells,41686
+gavdos_lin_170c,timed_endpoints,21077
+gavdos_lin_170c,wire_length_um,3.28015e+06
 gavdos_lin_170c-revb,bench_latency_cycles,7
 gavdos_lin_170c-revb,bench_samples_per_cycle,4
 gavdos_lin_170c-revb,bench_wave_latency_cycles,2
-gavdos_lin_170c-revb,cell_area_um2,718854
+gavdos_lin_170c-revb,cell_area_um2,728540
 gavdos_lin_170c-revb,core_area_um2,2.07531e+06
 gavdos_lin_170c-revb,die_area_um2,2.14007e+06
 gavdos_lin_170c-revb,eco_cells_touched,0
-gavdos_lin_170c-revb,excepted_endpoints,362
+gavdos_lin_170c-revb,excepted_endpoints,360
 gavdos_lin_170c-revb,exceptions,15
-gavdos_lin_170c-revb,hold_slack_ns,0.121485
+gavdos_lin_170c-revb,hold_slack_ns,0.094182
 gavdos_lin_170c-revb,max_delays_ns,5.882
 gavdos_lin_170c-revb,period_ns,5.882
-gavdos_lin_170c-revb,power_mw,39.3775
-gavdos_lin_170c-revb,setup_slack_ns,0.195258
-gavdos_lin_170c-revb,synth_cells,49017
-gavdos_lin_170c-revb,timed_endpoints,21078
-gavdos_lin_170c-revb,wire_length_um,3.26491e+06
+gavdos_lin_170c-revb,power_mw,39.558
+gavdos_lin_170c-revb,setup_slack_ns,0.231565
+gavdos_lin_170c-revb,synth_cells,50087
+gavdos_lin_170c-revb,timed_endpoints,21077
+gavdos_lin_170c-revb,wire_length_um,3.28366e+06
 gavdos_lin_170m,bench_latency_cycles,7
 gavdos_lin_170m,bench_samples_per_cycle,4
 gavdos_lin_170m,bench_wave_latency_cycles,2
-gavdos_lin_170m,cell_area_um2,703648
+gavdos_lin_170m,cell_area_um2,699859
 gavdos_lin_170m,core_area_um2,1.92265e+06
 gavdos_lin_170m,die_area_um2,1.98498e+06
 gavdos_lin_170m,excepted_endpoints,358
 gavdos_lin_170m,exceptions,15
-gavdos_lin_170m,hold_slack_ns,0.130562
+gavdos_lin_170m,hold_slack_ns,0.120337
 gavdos_lin_170m,max_delays_ns,5.882
 gavdos_lin_170m,period_ns,5.882
-gavdos_lin_170m,power_mw,40.7829
-gavdos_lin_170m,setup_slack_ns,0.126189
-gavdos_lin_170m,synth_cells,41279
+gavdos_lin_170m,power_mw,40.9933
+gavdos_lin_170m,setup_slack_ns,0.157236
+gavdos_lin_170m,synth_cells,40776
 gavdos_lin_170m,timed_endpoints,19774
-gavdos_lin_170m,wire_length_um,3.06298e+06
+gavdos_lin_170m,wire_length_um,2.96967e+06
 gavdos_lin_170m-revb,bench_latency_cycles,7
 gavdos_lin_170m-revb,bench_samples_per_cycle,4
 gavdos_lin_170m-revb,bench_wave_latency_cycles,2
-gavdos_lin_170m-revb,cell_area_um2,703648
+gavdos_lin_170m-revb,cell_area_um2,699859
 gavdos_lin_170m-revb,core_area_um2,1.92265e+06
 gavdos_lin_170m-revb,die_area_um2,1.98498e+06
 gavdos_lin_170m-revb,eco_cells_touched,0
 gavdos_lin_170m-revb,excepted_endpoints,358
 gavdos_lin_170m-revb,exceptions,15
-gavdos_lin_170m-revb,hold_slack_ns,0.130562
+gavdos_lin_170m-revb,hold_slack_ns,0.120337
 gavdos_lin_170m-revb,max_delays_ns,5.882
 gavdos_lin_170m-revb,period_ns,5.882
-gavdos_lin_170m-revb,power_mw,40.8234
-gavdos_lin_170m-revb,setup_slack_ns,0.126189
-gavdos_lin_170m-revb,synth_cells,48702
+gavdos_lin_170m-revb,power_mw,41.0352
+gavdos_lin_170m-revb,setup_slack_ns,0.157236
+gavdos_lin_170m-revb,synth_cells,48171
 gavdos_lin_170m-revb,timed_endpoints,19774
-gavdos_lin_170m-revb,wire_length_um,3.0667e+06
+gavdos_lin_170m-revb,wire_length_um,2.97328e+06
