@@ -69,36 +69,36 @@ gavdos_lin-revb-m1,wire_length_um,3.1331e+06
 gavdos_lin_170,bench_latency_cycles,7
 gavdos_lin_170,bench_samples_per_cycle,4
 gavdos_lin_170,bench_wave_latency_cycles,2
-gavdos_lin_170,cell_area_um2,724484
+gavdos_lin_170,cell_area_um2,735525
 gavdos_lin_170,core_area_um2,2.5352e+06
 gavdos_lin_170,die_area_um2,2.60672e+06
-gavdos_lin_170,excepted_endpoints,362
+gavdos_lin_170,excepted_endpoints,358
 gavdos_lin_170,exceptions,15
-gavdos_lin_170,hold_slack_ns,0.069684
+gavdos_lin_170,hold_slack_ns,0.105627
 gavdos_lin_170,max_delays_ns,5.882
 gavdos_lin_170,period_ns,5.882
-gavdos_lin_170,power_mw,40.4279
-gavdos_lin_170,setup_slack_ns,0.197967
-gavdos_lin_170,synth_cells,40956
-gavdos_lin_170,timed_endpoints,21078
-gavdos_lin_170,wire_length_um,3.38391e+06
+gavdos_lin_170,power_mw,41.1484
+gavdos_lin_170,setup_slack_ns,0.09077
+gavdos_lin_170,synth_cells,41686
+gavdos_lin_170,timed_endpoints,21076
+gavdos_lin_170,wire_length_um,3.37873e+06
 gavdos_lin_170-revb,bench_latency_cycles,7
 gavdos_lin_170-revb,bench_samples_per_cycle,4
 gavdos_lin_170-revb,bench_wave_latency_cycles,2
-gavdos_lin_170-revb,cell_area_um2,724769
+gavdos_lin_170-revb,cell_area_um2,736434
 gavdos_lin_170-revb,core_area_um2,2.5352e+06
 gavdos_lin_170-revb,die_area_um2,2.60672e+06
 gavdos_lin_170-revb,eco_cells_touched,58
-gavdos_lin_170-revb,excepted_endpoints,362
+gavdos_lin_170-revb,excepted_endpoints,358
 gavdos_lin_170-revb,exceptions,15
-gavdos_lin_170-revb,hold_slack_ns,0.11864
+gavdos_lin_170-revb,hold_slack_ns,0.105617
 gavdos_lin_170-revb,max_delays_ns,5.882
 gavdos_lin_170-revb,period_ns,5.882
-gavdos_lin_170-revb,power_mw,40.4635
-gavdos_lin_170-revb,setup_slack_ns,0.100054
-gavdos_lin_170-revb,synth_cells,49601
-gavdos_lin_170-revb,timed_endpoints,21078
-gavdos_lin_170-revb,wire_length_um,3.38865e+06
+gavdos_lin_170-revb,power_mw,41.224
+gavdos_lin_170-revb,setup_slack_ns,0.07924
+gavdos_lin_170-revb,synth_cells,51016
+gavdos_lin_170-revb,timed_endpoints,21076
+gavdos_lin_170-revb,wire_length_um,3.38391e+06
 gavdos_lin_170c,bench_latency_cycles,7
 gavdos_lin_170c,bench_samples_per_cycle,4
 gavdos_lin_170c,bench_wave_latency_cycles,2
