@@ -88,7 +88,7 @@ gavdos_lin_170-revb,bench_wave_latency_cycles,2
 gavdos_lin_170-revb,cell_area_um2,736434
 gavdos_lin_170-revb,core_area_um2,2.5352e+06
 gavdos_lin_170-revb,die_area_um2,2.60672e+06
-gavdos_lin_170-revb,eco_cells_touched,58
+gavdos_lin_170-revb,eco_cells_touched,328
 gavdos_lin_170-revb,excepted_endpoints,358
 gavdos_lin_170-revb,exceptions,15
 gavdos_lin_170-revb,hold_slack_ns,0.105617
