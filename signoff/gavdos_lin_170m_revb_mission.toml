@@ -12,4 +12,4 @@ corner = "typ_1p20V_25C"
 [power]
 corner = "$corner"
 from_ns = 673575.289
-to_ns = 707158.568
+to_ns = 706493.902
