@@ -1017,3 +1017,61 @@ cells and scan balance.
        holds the read gate open.
      - ``make VARIANT=single gate-activity gate-activity-case
        gate-activity-netlist`` and ``revb-gate-activity`` (run 64)
+
+Releases 2.3, 3.2 and 4.1
+-------------------------
+
+Four faults were found in the signed-off releases 2.2, 3.1 and 4.0, each
+with a failing case. The first two are in the LMS unit of both RTL sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - A non-identity set active, every phase paired at N = 1, and a marker
+       whose word enters R3 at an edge where ref_start rises. The swap makes
+       an apply pending; the new pick pairs at S+7 and counts, but its four
+       adds fall into the apply's shift cycles and are dropped, so the next
+       swap writes phase 1's residual word back unchanged.
+     - high
+     - A pair accumulated while the apply shifts the accumulators out keeps
+       its error and starts its multiply after the last shift. A swap that
+       applies nothing clears the accumulators at its edge.
+     - ``make lms-swap`` (``pick_at_swap_apply``, ``pick_at_swap_no_apply``)
+       on both RTL sets and both kernel sizes, and ``make lms-swap-cases``
+       (run 67)
+   * - U2
+     - Every pick misses, ref_start rises every 16 edges, and a swap applies
+       nothing. The next ref_start comes 19 edges after the previous one and
+       LMS_BUSY stays 1 for about 18 cycles, while the update already
+       proceeds.
+     - medium
+     - Picks and LMS_BUSY wait only for a pending or running apply, and a
+       swap that applies no phase starts none.
+     - ``make lms-swap`` (``swap_no_apply_spacing``) (run 67)
+   * - U3
+     - The hand-off Liberty views are written from the hand-off SDC, which
+       leaves the tree to the chip, without set_propagated_clock and without
+       the extraction read back: a register behind three buffers shows a
+       clock-to-output of 0.231 ns where the propagated clock gives 0.592 ns.
+     - high
+     - The views propagate the block's clocks and read the SPEF that they
+       write before each timing model.
+     - One input and one output arc of each level's views against sign-off's
+       timing of the same layout (run 68)
+   * - U4
+     - The clock figures take each sink midway between early and late
+       arrival, so the skew target, set with OCV, is judged without it;
+       release 4.0's 0.589 ns is at least 0.618 ns with the derates.
+     - medium
+     - Insertion and skew are taken with the derates and the common path's
+       credit, and the hold ECO's SRAM trim uses the same figure. No tree
+       meets 0.6 ns on it, and the misses stand in tb/pending.
+     - ``make clock-figures`` and ``revb-clock-figures`` on every level
+       (runs 67 and 68)

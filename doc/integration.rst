@@ -1,7 +1,7 @@
 Gavdos-LIN integration notes
 ============================
 
-Release 2.2 of Gavdos-LIN is the 170 MHz grade of the block with clock
+Release 2.3 of Gavdos-LIN is the 170 MHz grade of the block with clock
 gating and metal fill, delivered as one
 flat hard block, ``gavdos_lin``, with eight SRAM macros inside, in two
 revisions. The base has the waveform exit on the east edge. Revision B has it
@@ -47,7 +47,7 @@ with its metal revision M1 it keeps:
 - M1's function: every corrected sample clipped symmetrically to -32767 to
   +32767 (0x8000 becomes 0x8001, and the identity set gives -32767 for ADC
   code 0x800), and ID 0x4C494E02;
-- the power budget: 40.4 mW on the locked testbench's workload run at
+- the power budget: 41.1 mW on the locked testbench's workload run at
   170 MHz, under release 1.2's 48.6 mW at 140 MHz (see Power).
 
 The pins are checked by the project's pin check against tables generated
@@ -60,13 +60,15 @@ Releases and receivers
 
 - The 140 MHz receiver is served by release 1.2 (commit c582ee7), which
   builds from its own commit and keeps its sign-off records (runs 28 to 33).
-- Release 2.1 serves the 170 MHz product. It replaces release 2.0 (commit
-  d1cd8e8), which has the same ports, function and timing but draws 61.5 mW
-  on the workload run against release 2.1's 40.4 mW. Every bar of the
+- Release 2.3 serves the 170 MHz product. It replaces releases 2.0 to 2.2,
+  which have the same ports and timing budgets. Release 2.0 (commit d1cd8e8)
+  draws 61.5 mW on the workload run against release 2.3's 41.1 mW, and
+  releases 2.0 to 2.2 differ from 2.3 only where the LMS unit meets a swap
+  (*Gavdos-LIN specification*, LMS unit). Every bar of the
   specification's 140 MHz limits is equal to or looser than the 170 MHz one,
   so the same die also serves a 140 MHz receiver. That is stated, and not
   signed off separately.
-- The ID register reads 0x4C494E02 in releases 2.0 and 2.1 as in M1, because
+- The ID register reads 0x4C494E02 in releases 2.0 to 2.3 as in M1, because
   the function is M1's. It does not tell these dies from a release 1.2 M1
   die or from each other, so the chip tells its dies apart by its own ID.
 
@@ -132,12 +134,16 @@ Clocks and resets
 - clk is 170 MHz and ring_clk 50 MHz, asynchronous to each other. In scan
   shift both run at 25 MHz.
 - The block's clock trees start at the clk pin on the south edge and at the
-  ring_clk pin on the west edge. The clk tree's insertion delay is 1.456 ns
-  with 0.527 ns of skew at the slow corner over every register, spare flop
-  and SRAM clock pin, against targets of 2.7 ns and 0.6 ns, and the ring_clk
-  tree's is 0.528 ns with 0.008 ns of skew (run 46). The clk tree passes
-  through 54 clock gates inside the block. Revision B's tree is the base's
-  cell for cell.
+  ring_clk pin on the west edge. Taken at the slow corner with the derates,
+  as the late arrival at the latest sink and, for skew, that less the early
+  arrival at another sink with their common path credited, over every
+  register, spare flop and SRAM clock pin with the fill, the mainline's clk
+  tree has 1.651 ns of insertion delay and 0.632 ns of skew, against targets
+  of 2.7 ns and 0.6 ns, and its ring_clk tree 0.522 ns and 0.037 ns (run
+  67). The skew target is missed on every product (open items in the
+  README), because the SRAM clock pins lead their read registers by design.
+  The clk tree passes through 54 clock gates inside the block. Revision B's
+  tree is the base's cell for cell.
 - rst_n and ring_rst_n are asynchronous, active low, and synchronized inside on
   both edges. rst_n must be low for at least 16 clk cycles and ring_rst_n for
   at least 4 ring_clk cycles, and both clocks must run during reset.
@@ -210,10 +216,10 @@ of run 46:
 Power
 -----
 
-The block draws 40.4 mW at 170 MHz on the locked testbench's workload run, at
-the typical corner (sign-off's power check, run 46): 24.3 mW internal,
-16.0 mW switching and 0.08 mW leakage, of which the clock network takes
-7.3 mW. The specification's limit on that run is 48.0 mW, the budget that the
+The block draws 41.1 mW at 170 MHz on the locked testbench's workload run, at
+the typical corner (sign-off's power check, run 68): 24.9 mW internal,
+16.1 mW switching and 0.08 mW leakage, of which the clock network takes
+7.8 mW. The specification's limit on that run is 48.0 mW, the budget that the
 chip set for the 140 MHz block.
 
 .. list-table::
@@ -235,11 +241,15 @@ chip set for the 140 MHz block.
      - 170 MHz
      - 40.4 mW
      - 46
+   * - 2.3, base and revision B
+     - 170 MHz
+     - 41.1 and 41.2 mW
+     - 68
 
 The workload run is the locked testbench's sustained stream: four samples
 in every cycle with frame markers, the tables loaded over the ring for most
 of the run, then the interpolator and LMS unit running, with swaps. The
-chip's power budget can take 40.4 mW for that activity at 170 MHz and the
+chip's power budget can take 41.1 mW for that activity at 170 MHz and the
 typical corner. The figure rests on the SRAM macros' Liberty power, leaves
 out glitches, as sign-off's note says, and scales with the data's activity:
 the lanes and the waveform stages, which load in every cycle, draw about
@@ -253,8 +263,8 @@ ring. The chip's budget must also take the block's mission, in which the
 interpolator and the LMS unit run and the coefficient sets swap on frame
 markers. Sign-off's power check on the part of the same run after the table
 load gives it, from 673,575 ns, when the ring write that enables the
-interpolator has reached the control register, to 707,159 ns, when the
-sustained stream ends (33.6 µs, run 58). Release 1.2's base with its
+interpolator has reached the control register, to 706,494 ns, when the
+sustained stream ends (32.9 µs, run 68). Release 1.2's base with its
 metal revision M1, the 140 MHz block that the grade replaces, was measured
 the same way on the same workload test of the same bench, from 692,579 to
 731,020 ns at its 7.142 ns period (38.4 µs, run 60). The two grades run at
@@ -403,15 +413,16 @@ base, in 16 groups: three groups over each lane in the two north rows of the
 grid, one beside the ring core's state registers (group 0_4) and four in
 the south strip.
 
-Compact derivative (releases 3.0 and 3.1)
------------------------------------------
+Compact derivative (release 3.2)
+--------------------------------
 
-Release 3.0 is release 2.1's block in a smaller die, ``gavdos_lin_170c``,
-and release 3.1 is release 3.0 with metal fill, for a chip that has room for the block's area but not for the mainline's
-outline. Its function, ports by name, clocks, budgets, cycle behaviour and
-test modes are release 2.1's, and so is its revision B, an ECO on its own
-routed base. It is not a drop-in for the mainline: outline and pin positions
-differ, and the west-edge ports are on Metal5.
+The compact derivative, ``gavdos_lin_170c``, is the mainline's block in a
+smaller die, for a chip that has room for the block's area but not for the
+mainline's outline. Release 3.2 has the pins of releases 3.0 and 3.1. Its
+function, ports by name, clocks, budgets, cycle behaviour and test modes are
+the mainline's, and so is its revision B, an ECO on its own routed base. It
+is not a drop-in for the mainline: outline and pin positions differ, and the
+west-edge ports are on Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -514,14 +525,14 @@ The hand-off views of the derivative come from ``make VARIANT=compact
 handoff`` (in ``make signoff-compact``) into build/compact/handoff/base and
 build/compact/handoff/revb, made and checked as those of the mainline.
 
-Derivative with one residual table (release 4.0)
+Derivative with one residual table (release 4.1)
 ------------------------------------------------
 
-Release 4.0, ``gavdos_lin_170m``, is the compact derivative's block with the
+Release 4.1, ``gavdos_lin_170m``, is the compact derivative's block with the
 four residual tables in one SRAM, for a chip that wants the block smaller
 still. Its ports, clocks, budgets, test modes and cycle behaviour are release
-3.1's: every output equals release 3.1's at every edge for the same inputs in
-the functional mode, so a chip model or testbench made for release 3.1
+3.2's: every output equals release 3.2's at every edge for the same inputs in
+the functional mode, so a chip model or testbench made for release 3.2
 serves. Its revision B is the same ECO on its own routed base. It is not a
 drop-in for either earlier product: the outline and the pin positions
 differ, and the west-edge ports stand beside the north end of the west edge.
@@ -624,10 +635,10 @@ margin: the sensor inputs at 2.9 ns keep +0.358 ns, wave_in +0.571 ns at
 3.6 ns, the reference inputs +1.303 ns. The corr outputs keep +1.001 ns at
 3.2 ns in the base and +0.301 ns at 3.9 ns in revision B.
 
-Only functional mode is behaviour-equal to release 3.1. Raising scan_en
+Only functional mode is behaviour-equal to release 3.2. Raising scan_en
 without test_mode while an update or an LMS apply uses the tables, which no
 mode of the specification does, makes the derivative's holding registers
-load the last word read, where release 3.1's read registers kept their own
+load the last word read, where release 3.2's read registers keep their own
 tables' words, so the corrected samples can differ afterwards (verification
 note, Derivative with one residual table).
 
@@ -701,9 +712,13 @@ chip top reads ``func.sdc`` for timing and ``shift.sdc`` for scan shift.
 Each Liberty view is written in a session of its own corner, from the
 functional SDC without its driving cells, since the chip top brings its own.
 The kit's extraction rules are nominal only, so the three SPEF files of a
-revision carry the same parasitics. The timing views leave out path
-exceptions with -through or -to, so they can be slightly tighter than the
-block.
+revision carry the same parasitics. Each Liberty view is timed with the
+block's clock trees propagated and its extraction read back, so an output's
+arc runs from the clk pin through the tree, and an input's setup and hold are
+taken at the clk pin. The views carry each corner's delays without the
+constraints' 5 % derates and clock uncertainty, which the chip applies as it
+does to its own paths. They leave out path exceptions with -through or -to,
+so they can be tighter than the block there.
 
 The SDC files ``func.sdc`` and ``shift.sdc`` stand alone. They are generated
 from the revision's final database by ``flow/handoff_sdc.tcl``, which says so

@@ -38,10 +38,10 @@ Every port, register address and outcome in this note is that of release
 Its base and revision B, without M1, saturate to -32768 to 32767 and read
 0x4C494E01.
 
-The compact derivative (releases 3.0 and 3.1) is release 2.1's RTL in a
-smaller die. The derivative with one residual table (release 4.0) holds the
-four residual tables in one SRAM, and for every input sequence in the
-functional mode its ports equal release 3.1's at every edge, so this note
+The compact derivative (releases 3.0 to 3.2) is the mainline's RTL in a
+smaller die. The derivative with one residual table (releases 4.0 and 4.1)
+holds the four residual tables in one SRAM, and for every input sequence in
+the functional mode its ports equal the mainline RTL's at every edge, so this note
 holds for it unchanged, residual words at 0x2000 + 128 x phase + 2 x bin +
 half included. Only raising scan_en outside the shift mode while the tables
 are in use can make them differ (*Gavdos-LIN specification*, Derivative with

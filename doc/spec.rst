@@ -1273,17 +1273,25 @@ ahead of its read registers, or earlier than the latest register less
 0.55 ns, it gets a delay buffer, and a second one where one is not enough.
 The latter bound keeps the skew over every register and SRAM clock pin
 inside its 0.6 ns target, since the latest registers (about 1.6 ns on the
-final base) set its top end. A leaf
-buffer left without loads is removed. The step compares the slow corner's
-late arrivals alone, and measures the advance again after each change
-rather than predicting a buffer's delay.
+final base) set its top end. A leaf buffer left without loads is removed. A
+pin left on a net over the fanout limit of 8 moves up once more where that
+net has room, and a pin short of its advance moves up two levels where the
+net one level up is full. The step compares the slow corner's late arrivals
+alone, and measures the advance again after each change rather than
+predicting a buffer's delay.
 
 Insertion delay, skew and each SRAM's advance (the mean arrival at its 64
 read registers less the arrival at its clock pin) are measured over every
 register and SRAM clock pin by the project's clock figures script, since
-sign-off's own figures count registers alone. The script fails below an
-advance of 0.368 ns, the least of release 1.2, so that the read paths keep
-at least the advance they had.
+sign-off's own figures count registers alone. At the slow corner with the
+constraints' derates, insertion is the late arrival at the latest sink, and
+skew the largest late arrival at one sink less the early arrival at another,
+less the late less early arrival at the last driver pin that the two share.
+The advance is taken midway between early and late arrival. The script fails
+below an advance of 0.368 ns, the least of release 1.2, so that the read
+paths keep at least the advance they had. Up to run 66 the insertion and
+skew were also taken midway between early and late arrival, without OCV, as
+the table's earlier columns give them.
 
 .. list-table::
    :header-rows: 1
@@ -1294,40 +1302,47 @@ at least the advance they had.
      - run 36
      - run 40 (release 2.0)
      - run 46 (release 2.1)
+     - run 67 (release 2.3, with OCV)
    * - insertion delay
      - at most 2.7 ns
      - 1.432 ns
      - 1.437 ns
      - 1.588 ns
      - 1.456 ns
+     - 1.651 ns
    * - skew
      - at most 0.6 ns
      - 0.392 ns
      - 0.558 ns
      - 0.576 ns
      - 0.527 ns
+     - 0.632 ns
    * - SRAM advance
      - at least 0.368 ns
      - 0.211 to 0.320 ns
      - 0.387 to 0.471 ns
      - 0.424 to 0.524 ns
      - 0.403 to 0.459 ns
+     - 0.298 to 0.461 ns
    * - setup, slow corner (sign-off)
      - met
      - -0.086 ns
      - +0.139 ns
      - +0.160 ns
      - +0.198 ns
+     - +0.091 ns
    * - hold, fast corner (sign-off)
      - met
      - +0.100 ns
      - +0.101 ns
      - +0.115 ns
      - +0.070 ns
+     - +0.106 ns
 
-The skew margin on release 2.1's base is 73 ps. The SRAM read paths keep
-+0.261 ns (release 2.0: +0.160 ns), and the worst setup path is now a ring
-core register path at +0.198 ns (run 46).
+With OCV the skew misses its target on every product, and the mainline's
+table 3 residual SRAM is short of the least advance, while its read paths
+keep +0.129 ns and the worst setup path is a ring core register path at
++0.091 ns (runs 67 and 68).
 
 Tree through the gates. The tree builder takes every gate's clock pin as a
 sink and builds a subtree under each gate, balanced against the rest. Its
@@ -1620,7 +1635,7 @@ derivative base's 49,164 instances touched (1,474).
 Derivative with one residual table
 ----------------------------------
 
-The derivative with one residual table (release 4.0) is the compact
+The derivative with one residual table (releases 4.0 and 4.1) is the compact
 derivative's function with the four 64x64 residual tables in one 256x64
 SRAM, in a die of at most 2,000,000 µm². A 64x64 table is mostly periphery
 (12.3 µm² a bit against 5.7 µm² in the 256x64), so the macro area falls from
@@ -1635,15 +1650,14 @@ metal fill and both floorplan variants. It is signed off as
 ``gavdos_lin_170m`` and ``gavdos_lin_170m-revb`` against the specification's
 limits for it, and built with ``make VARIANT=single``.
 
-Behaviour. For every input sequence every port of the derivative equals
-release 3.1's at every edge. The register map, the ring's address map, the ID
+Behaviour. For every input sequence every port of the derivative equals the
+mainline RTL's at every edge. The register map, the ring's address map, the ID
 value, the update's 44 edges, the LMS apply's length and release edge, the
 arbiter's priority and a ring access's latency are those of the sections
 above. Its RTL is its own file set (designs/gavdos_lin_170m.json): the units
 that change stand in rtl/single/ under the mainline's module names, and every
-other unit is the mainline's file. The derivative's RTL is frozen at commit
-592d901, on which its first full pass ran; no report, review or test has
-asked for a change since.
+other unit is the mainline's file. Its LMS unit handles a swap as the
+mainline's does (see *LMS unit*).
 
 Memory. The residual table is one RM_IHPSG13_1P_256x64_c2_bm_bist at address
 {phase, bin}, where phase and bin are bits 8 to 7 and 6 to 1 of a ring
@@ -1656,8 +1670,8 @@ phase's register after edge t+3, as in the compact derivative. The phase of
 each read travels with its read flag, because the address register may
 already hold the next access when the word returns. Each of the four
 registers, the address and the data registers has its own clock gate,
-enabled only when it loads. The four registers hold 256 bits, as the four
-read registers of release 3.1 did.
+enabled only when it loads. The four registers hold 256 bits, as the
+mainline's four read registers do.
 
 Single port. The arbiter grants every table to one requester at a time, so
 no two readers ever meet on the port, and each requester issues at most one
@@ -1686,14 +1700,14 @@ access per cycle. The readers use the port as follows.
 The interpolator adds the residual at the saturation step instead of at the
 accumulator's start. Each field starts from 2048, and the coefficient is
 c = sat16(((v + 2048) >>> 12) + R), where v is the weighted sum of the four
-corners and R the residual field. This is the same number as release 3.1's
+corners and R the residual field. This is the same number as the mainline's
 sat16((R x 4096 + 2048 + v) >>> 12), because R x 4096 is a multiple of 4096,
 and neither sum overflows. With one port, phases 2 and 3 could not be in
-their registers by step 4, where release 3.1 starts the accumulator. Each
+their registers by step 4, where the mainline starts the accumulator. Each
 reader reads phase 3 last, and no other read reaches the port before the
 reader's last use, so the read register still holds phase 3's word when its
 fields are taken. The apply's reads end at t + 3, before its first write at
-t + 8, and it releases the tables at the same edge as in release 3.1.
+t + 8, and it releases the tables at the same edge as in the mainline.
 
 Floorplan. The column stands on the west side and is stacked from the core's
 south edge: the pair of coefficient tables 2 (upper, R0, pins down) and 3
@@ -1765,9 +1779,9 @@ over every register and SRAM clock pin reached 0.732 ns (run 62). The routes
 then move the pins against their read registers by up to 0.1 ns, and the
 upper channels' registers by up to 0.3 ns, where the builder's wires go
 round the tables, so the hold ECO trims the SRAM clock on the extracted
-routes: a pin that misses its window (the least advance and the skew target,
-each with 0.03 ns of margin) has its delay buffer resized or taken out
-(run 63).
+routes: a pin that misses its window (the least advance and the skew target
+with OCV, each with 0.03 ns of margin, the advance first) has its delay
+buffer resized or taken out (runs 63 and 67).
 
 Closure. As in the compact derivative, the base is laid out against revision
 B's corr output delay of 3.9 ns, and the hold ECO also repairs setup. The
@@ -1777,7 +1791,7 @@ there once legal, and their pin nets kept from repair.
 Scan enable. Raising scan_en makes every gate transparent. With it raised
 outside the shift mode while an update or an apply uses the tables, the
 holding registers take the last word read instead of keeping their phases'
-words, which release 3.1's four read registers kept, and later corrected
+words, which the mainline's four read registers keep, and later corrected
 samples can differ. No mode of this specification does so: the functional
 mode holds scan_en at 0, and in the shift mode the chains overwrite the
 registers.
@@ -1801,8 +1815,168 @@ configurations leave the density rules out.
 
 Release 4.0 (see Derivative with one residual table) is the third
 product beside releases 2.2 and 3.1, whose RTL, netlists and layouts it
-leaves as released (runs 61 to 66). The tables of targets against results of
-releases 3.1 and 2.2 follow, as their README gave them.
+left as released (runs 61 to 66). Releases 2.3, 3.2 and 4.1 change the LMS
+unit's handling of a swap in both RTL sets, time the hand-off views with the
+block's tree and extraction, take the clock figures with OCV, and keep the
+tree stage within the fanout limit, so every product has a new layout (runs
+67 to 69). The tables of targets against results of releases 4.0, 3.1 and
+2.2 follow, as their README gave them. Their clock figures were taken midway
+between early and late arrival, without OCV.
+
+Targets and results of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 is the first layout of the derivative with one residual table.
+Sign-off figures come from the whole sign-off runs of the base
+(``gavdos_lin_170m``) and revision B (``gavdos_lin_170m-revb``) in ``make
+signoff-single`` from a clean checkout of ``02429c6`` (run 65), whose layouts and
+figures equal those of the runs with --record (run 64), unless a row names
+another source. Sign-off's extraction leaves the fill out, and the clock figures
+are taken with the fill, midway between early and late arrival, without OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base
+     - revision B
+     - source
+   * - die area
+     - at most 2,000,000 µm², 1.6:1, long side east-west
+     - 1,984,983 µm² (1,774.08 x 1,118.88 µm), core 1.600:1 in 290 rows
+     - same
+     - sign-off goals, floorplan check
+   * - function
+     - every port equal to release 3.1's at every edge
+     - locked bench, 12 of 12 runs; lockstep against release 3.1's RTL equal
+       over 4 million cycles (CI) and 6 x 20 million (sign-off make); both bad
+       cases refused
+     - same RTL
+     - sign-off bench, ``make lockstep-short lockstep-long lockstep-cases``
+   * - power, workload run, typical corner
+     - at most 48.0 mW
+     - 40.8 mW
+     - 40.8 mW
+     - sign-off power
+   * - mission-mode power, after the table load
+     - for the chip's budget
+     - 49.6 mW typical (73.0 pJ per corrected sample at 680 MS/s), 60.2 mW fast
+     - 49.7 mW typical (73.1 pJ), 60.2 mW fast
+     - ``make mission-power``; release 3.1 47.3 mW (69.6 pJ)
+   * - throughput, latency, waveform bus
+     - 4 samples per cycle; at most 10, 7 kept; exactly 2
+     - 4.0, 7, 2
+     - same RTL
+     - bench workload run
+   * - setup at 170 MHz, slow corner, 5 % OCV, 210 ps uncertainty, extracted
+     - met
+     - +0.126 ns (a flag of the residual wrapper's holding registers)
+     - +0.126 ns
+     - sign-off slack
+   * - hold, fast corner
+     - met
+     - +0.131 ns
+     - +0.131 ns
+     - sign-off slack
+   * - SRAM read paths
+     - met
+     - +0.143 ns (residual table), +0.243 ns (coefficient tables)
+     - same
+     - endpoint sorter on sign-off's timing
+   * - corr_samples output delay
+     - 3.2 ns (revision B 3.9 ns)
+     - +1.001 ns at 3.2 ns
+     - +0.301 ns at 3.9 ns
+     - endpoint sorter, ``make check-revb-sdc``
+   * - west-edge inputs
+     - sens_* 2.9 ns, wave_in 3.6 ns, ref_* 2.9 ns
+     - +0.358 ns (sens), +0.571 ns (wave_in), +1.303 ns (ref)
+     - same
+     - endpoint sorter
+   * - scan shift at 25 MHz
+     - met
+     - +4.174 ns setup
+     - same
+     - sign-off slack, mode shift
+   * - clock insertion and skew, every register and SRAM clock pin, with the
+       fill
+     - at most 2.7 ns and 0.6 ns
+     - 1.764 ns, 0.589 ns
+     - the base's tree, 1.764 ns, 0.589 ns
+     - own clock figures script
+   * - SRAM clock advance over its read registers, with the fill
+     - at least 0.368 ns
+     - 0.410 to 0.448 ns
+     - same tree
+     - own clock figures script
+   * - clock gates
+     - enabled no more often than release 2.0 loads the group
+     - 32 gates pass, the residual wrapper's six with exactly release 2.0's
+       counts of the four tables' loads
+     - same
+     - gate activity check, own table
+   * - utilization
+     - about 60 %
+     - 60.8 %
+     - same
+     - sign-off placement
+   * - pins
+     - the mainline's names, edges and bit order; west ports beside the LMS
+       strip
+     - 391 pins as the pin plan, every corr pin over its lane, 120 µm reserve
+       free
+     - wave_out in the reserve, bit 0 west-most
+     - ``make check-pin-plan``, ``check-revb-pin-plan``
+   * - signal layers
+     - Metal1 to Metal5
+     - Metal2 to Metal5
+     - same
+     - sign-off routing
+   * - static IR drop
+     - 3 % per rail
+     - 0.20 % (2.36 mV) on VDD, 0.24 % (2.93 mV) on VSS
+     - same
+     - sign-off ir
+   * - supply-grid current density
+     - the technology LEF's DC average limit
+     - worst 0.50 of the limit, on a 0.26 µm Metal1 supply pin of a NAND gate
+     - worst 0.50 of the limit
+     - ``make current-density``, at the mission-mode power
+   * - metal density
+     - the kit's density rules
+     - ``gavdos_lin_170m_density.toml``, drc only: SIGNOFF PARTIAL, drc OPEN, 3
+       of 4 items passed; every rule met (Metal1 to Metal5 38.0 to 43.4 % over
+       the die, Activ 38.5 %, GatPoly 24.0 %, TopMetal1 35.0 %), TM2.c open
+       (TopMetal2 0.00 % against 25 %)
+     - ``gavdos_lin_170m_revb_density.toml``: SIGNOFF PARTIAL, drc OPEN, 3 of 4
+       items passed; the same densities within 0.04 %, TM2.c open
+     - density configurations in ``make signoff-single``; TM2.c in tb/pending
+       under their names
+   * - DRC and LVS
+     - clean
+     - 0 markers, 118,100 instances matched
+     - same
+     - sign-off drc, lvs
+   * - spare cells
+     - every register within 150 µm of a group
+     - 80 groups, 1,220 cells, farthest register 138.5 µm
+     - kept
+     - floorplan check,
+       [doc/spare_cells_single.rst](doc/spare_cells_single.rst)
+   * - ECO size
+     - at most 3 % of the base's 48,727 instances
+     - 
+     - 0 cells touched
+     - sign-off goals and frozen
+   * - equivalence
+     - netlist equal to the RTL
+     - proof of the placed and final netlists against the derivative's RTL;
+       sign-off's rtl check proves 14,045 of 14,737 points, 692 on random
+       cycles
+     - sign-off equiv against the base, own proof against the RTL
+     - ``make equivalence``, sign-off
+
 
 Targets and results of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -328,9 +328,10 @@ behind a new gate is covered as the table says.
      - also run
    * - LMS unit: accumulators, picked word, error and product, pair counts,
        write word
-     - proved equal, register by register, with the gates taken as enables
-       (``make release-equivalence``)
-     - locked bench (lms, rmw, workload runs), gate activity check
+     - not compared, since its handling of a swap differs from release 2.0's
+       by design (see *LMS picks at a swap*)
+     - locked bench (lms, rmw, workload runs), directed LMS tests, gate
+       activity check
    * - interpolator: set and active codes, operands, accumulators,
        coefficients
      - proved equal, as above
@@ -358,7 +359,10 @@ The gate activity check (``make gate-activity``, on the RTL in CI and on both
 final netlists in ``make signoff``) runs the locked bench's workload inside a
 monitor, counts the cycles in which each new gate is enabled, and compares
 them cycle by cycle with the cycles in which release 2.0's RTL loads the same
-group, from a run of commit d1cd8e8 kept in tests/cases. For the table
+group, from a run of commit d1cd8e8 kept in tests/cases. Release 2.0's LMS
+unit is given the current handling of a swap for that run
+(tests/cases/release_2_0_lms_swap.patch), so that both runs stay equal at the
+ports. For the table
 wrappers it takes release 2.0's macro accesses, writes and reads as the
 reference. It fails on a gate enabled in a cycle in which release 2.0 loads
 nothing, and on a register that changes while its gate is closed. A copy of
@@ -477,11 +481,12 @@ to fail on a bad input:
 Derivative with one residual table
 ----------------------------------
 
-Release 4.0 has RTL of its own (designs/gavdos_lin_170m.json): the residual
-wrapper of every phase, the table arbiter, the interpolator, the LMS unit and
-the top differ from release 3.1's, and every other unit is the same file. Its
-ports must equal release 3.1's at every edge, so the locked bench and model
-apply unchanged, and two checks stand beside them.
+The derivative with one residual table (releases 4.0 and 4.1) has RTL of its
+own (designs/gavdos_lin_170m.json): the residual wrapper of every phase, the
+table arbiter, the interpolator, the LMS unit and the top differ from the
+mainline's, and every other unit is the same file. Its ports must equal the
+mainline RTL's at every edge, so the locked bench and model apply unchanged,
+and two checks stand beside them.
 
 Sign-off's function checks were run on the derivative's RTL and netlists in
 both whole runs of run 64: the bench (twelve runs, throughput 4, latency 7,
@@ -499,7 +504,7 @@ scan_en at 0.
 
 Lockstep comparison (``make lockstep-short``, ``lockstep-long``,
 ``lockstep-cases``, scripts/lockstep.mk). One stimulus bench
-(tb/lockstep_tb.sv) runs on release 3.1's file set and on the derivative's,
+(tb/lockstep_tb.sv) runs on the mainline's file set and on the derivative's,
 in two simulations with the same seed, and each run writes a trace line at
 every edge of clk and ring_clk with every output port and a digest of the
 inputs. scripts/lockstep_compare.py compares the two traces and fails on the
@@ -549,7 +554,7 @@ Weaknesses of the comparison, none of which a run has shown to hide a fault:
 - With scan_en raised while an update uses the tables (the bench's
   ``+scan_busy=1``, outside every mode of the specification), the two sets
   differ: scan_en opens every gate, the derivative's holding registers then
-  take the last word read, and release 3.1's read registers keep their own
+  take the last word read, and the mainline's read registers keep their own
   tables' words (seed 1, first difference at clk edge 325,886 on
   corr_samples). In a netlist the scan chains overwrite these registers in
   shift anyway. The default runs hold scan shift off the tables, and this
@@ -577,6 +582,74 @@ per-cycle part cannot tell which phase a holding register served, and the
 counts and the ring's single-phase reads carry that. The bad case holds the
 read gate open and is refused (120,309 cycles in which release 2.0 loads
 nothing).
+
+LMS picks at a swap
+-------------------
+
+Releases 2.3, 3.2 and 4.1 change the LMS unit's handling of a swap in both
+RTL sets (*Gavdos-LIN specification*, LMS unit, Apply). A directed bench
+(tb/lms_swap_tb.sv, scripts/lms_swap.mk) drives the block at its ports and
+computes every expected residual word from the stimulus: err from the
+reference and the corrected sample seen at corr_samples, the terms from one
+constant ADC word, and sensor codes at a supply point with zero fractions, so
+that each coefficient is a table word plus its residual. Every pair carries
+an error of its own, so a residual word shows which pair moved it. The
+marker is timed from an observed ref_start, and the bench fails unless its
+word enters R3 at a ref_start edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what must hold
+   * - ``pick_at_swap_apply``
+     - The pick whose ref_start rises at the edge of a swap that makes an
+       apply pending is accumulated into the new set, and the next swap moves
+       that phase's word by its delta in every field.
+   * - ``pick_at_swap_no_apply``
+     - The same at swaps that apply nothing: one that replaces the identity
+       set, and one that replaces a learned set in which no phase had a pair.
+   * - ``swap_no_apply_spacing``
+     - With every pick missing, ref_start keeps its 16-edge spacing across
+       swaps that apply nothing, and the LMS unit is busy only while a pick
+       waits or is open.
+
+``make lms-swap`` runs the three tests on the mainline RTL with three and
+four kernel terms and on the derivative's RTL, and passes on all nine runs.
+``make lms-swap-cases`` runs them on both RTL sets with the LMS unit as it
+was before (tests/cases/lms_swap_flush_before_mend.patch) and requires each
+to fail in its own checks: all nine are refused. There, the word of phase 0
+at bin 20 reads back unchanged (0xfa8802bcffc7e29c where 0xf6b6ff78ffc7d2df
+is due), and ref_start comes 19 to 29 edges after the previous one with the
+unit busy for up to 18 cycles after the swap. Both targets run in CI and in
+``make signoff`` and ``make signoff-single``.
+
+Weaknesses of the directed bench: it watches LMS_BUSY at the LMS unit's
+output (dut.u_lms.lms_busy) for the exact edges, and reads STATUS only before
+the final read-back; its stimulus is fixed, with no seed; the interpolation
+between bins is not exercised; a ring access that delays the apply's grant is
+not run.
+
+The locked bench and model pass unchanged on both RTL sets (twelve runs).
+In sign-off's function checks on commit 4ef513b (CI's step), the mutant check
+passed its bars on both RTL sets: 28 of 30 over all modules on the mainline
+and 29 of 30 on the derivative, and 20 of 20 in control logic on both. The
+mainline's first survivor is ``g_table[1].u_resid.en_q`` stuck at 1, listed
+under Clock gating. The other, in both sets, is ``u_lms.req`` with
+``apply_state != APPLY_FLUSH`` read as ``apply_state != APPLY_IDLE``
+(rtl/gavdos_lms.sv and rtl/single/gavdos_lms.sv, line 350). By the RTL, the
+apply then requests the tables from its flush on, so it can hold off an
+update or a ring access for up to four cycles more and take its grant
+earlier, and its words are the same. No output of the locked bench changes.
+The test it needs is a ring access or an update that asks for the tables in
+the cycle after a swap that makes an apply pending, with its grant edge
+checked at the ports. It was not written.
+
+The release 2.0 proof (``make release-equivalence``) now compares the
+interpolator, the ring core and both table wrappers only, and its bad case
+takes swap out of the interpolator's code gate enable. The lockstep
+comparison holds the derivative's ports to the mainline RTL of the same
+commit, whose LMS unit has the same mend.
 
 Metal revision M1
 -----------------

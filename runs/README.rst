@@ -696,6 +696,21 @@ fix stands beside each numbered run.
      - 0.0949
      - 0
      - 1,169,551 (sign-off)
+   * - 67
+     - LMS swap mend in both RTL sets with directed tests, hand-off views
+       with propagated clocks and extraction, clock figures with OCV, tree
+       stage within the fanout limit, lanes fixed at their released places;
+       new layouts of every product, figures of record written with --record
+       --only
+     - routed and filled, all three products and revisions B; clock figures
+       miss the skew with OCV on every level (0.632, 0.634, 0.642 ns) and the
+       SRAM advance on two (0.298, 0.360 ns)
+     - +0.091 (mainline, sign-off)
+     - 0.000
+     - +0.106
+     - 0.0950
+     - 0
+     - 1,310,204 (mainline, sign-off)
 
 Trial synthesis
 ---------------
