@@ -280,25 +280,35 @@ times the clock period over four samples a cycle.
      - energy per corrected sample, mission window, typical
      - mission window, fast corner (1.32 V, -40 °C)
    * - ``gavdos_lin_170``
-     - 40.4 mW
-     - 48.4 mW
-     - 71.1 pJ
-     - 59.0 mW
+     - 41.1 mW
+     - 49.2 mW
+     - 72.3 pJ
+     - 60.0 mW
    * - ``gavdos_lin_170-revb``
-     - 40.5 mW
-     - 48.4 mW
-     - 71.2 pJ
-     - 59.0 mW
+     - 41.2 mW
+     - 49.3 mW
+     - 72.4 pJ
+     - 60.1 mW
    * - ``gavdos_lin_170c``
-     - 39.3 mW
-     - 47.3 mW
-     - 69.6 pJ
-     - 57.7 mW
+     - 39.5 mW
+     - 47.6 mW
+     - 70.0 pJ
+     - 58.1 mW
    * - ``gavdos_lin_170c-revb``
-     - 39.4 mW
-     - 47.4 mW
-     - 69.7 pJ
-     - 57.8 mW
+     - 39.6 mW
+     - 47.7 mW
+     - 70.1 pJ
+     - 58.2 mW
+   * - ``gavdos_lin_170m``
+     - 41.0 mW
+     - 49.8 mW
+     - 73.2 pJ
+     - 60.4 mW
+   * - ``gavdos_lin_170m-revb``
+     - 41.0 mW
+     - 49.8 mW
+     - 73.3 pJ
+     - 60.4 mW
    * - release 1.2, base with M1, 140 MHz
      - 48.7 mW
      - 54.1 mW
@@ -306,10 +316,10 @@ times the clock period over four samples a cycle.
      - not run
 
 In the mission window the 170 MHz grade draws less than the 140 MHz block
-that it replaces: 48.4 mW against 54.1 mW, and 71.1 pJ against 96.6 pJ per
+that it replaces: 49.2 mW against 54.1 mW, and 72.3 pJ against 96.6 pJ per
 corrected sample. Release 1.2 has no clock gates; release 2.1 added them.
 Release 1.2's workload-run figure of 48.7 mW is that of run 60 on the base
-with M1 (run 25 gave 48.6 mW before M1). The mainline's 48.4 mW still lies over
+with M1 (run 25 gave 48.6 mW before M1). The mainline's 49.2 mW still lies over
 the 48.0 mW that the chip set for the 140 MHz block on the workload run; the
 specification's limit applies to the workload run, which the block meets, so
 this is a figure for the chip's supply and thermal budget, not a miss of the
@@ -428,8 +438,8 @@ west-edge ports are on Metal5.
    :header-rows: 1
 
    * - figure
-     - mainline (release 2.1)
-     - compact derivative (release 3.0)
+     - mainline (release 2.3)
+     - compact derivative (release 3.2)
    * - die
      - 2,034.24 x 1,281.42 µm, 2,606,716 µm²
      - 1,844.16 x 1,160.46 µm, 2,140,074 µm²
@@ -437,17 +447,18 @@ west-edge ports are on Metal5.
      - 2,014.08 x 1,258.74 µm
      - 1,824.00 x 1,137.78 µm
    * - utilization
-     - 51.2 %
-     - 62.3 %
+     - 51.7 %
+     - 62.8 %
    * - power, workload run, typical corner
-     - 40.4 mW
-     - 39.3 mW (revision B 39.4 mW)
+     - 41.1 mW (revision B 41.2 mW)
+     - 39.5 mW (revision B 39.6 mW)
    * - static drop, VDD and VSS
-     - 0.15 % and 0.11 %
-     - 0.13 % and 0.17 %
-   * - clock insertion, skew (every register and SRAM pin)
-     - 1.456 ns, 0.527 ns
-     - 1.701 ns, 0.497 ns
+     - 0.12 % and 0.13 %
+     - 0.11 % and 0.17 %
+   * - clock insertion, skew with OCV (every register and SRAM pin, with the
+       fill)
+     - 1.651 ns, 0.632 ns
+     - 1.638 ns, 0.634 ns
    * - sign-off configurations
      - ``gavdos_lin_170``, ``gavdos_lin_170-revb``
      - ``gavdos_lin_170c``, ``gavdos_lin_170c-revb``
@@ -541,8 +552,8 @@ differ, and the west-edge ports stand beside the north end of the west edge.
    :header-rows: 1
 
    * - figure
-     - compact derivative (release 3.1)
-     - derivative with one residual table (release 4.0)
+     - compact derivative (release 3.2)
+     - derivative with one residual table (release 4.1)
    * - die
      - 1,844.16 x 1,160.46 µm, 2,140,074 µm²
      - 1,774.08 x 1,118.88 µm, 1,984,983 µm²
@@ -553,17 +564,18 @@ differ, and the west-edge ports stand beside the north end of the west edge.
      - four 256x64, four 64x64
      - five 256x64
    * - utilization
-     - 62.3 %
-     - 60.8 %
+     - 62.8 %
+     - 60.6 %
    * - power, workload run, typical corner
-     - 39.3 mW
-     - 40.8 mW (revision B 40.8 mW)
+     - 39.5 mW (revision B 39.6 mW)
+     - 41.0 mW (revision B 41.0 mW)
    * - mission-mode power, typical and fast corners
-     - 47.3 mW, 57.7 mW
-     - 49.6 mW, 60.2 mW
-   * - clock insertion, skew (every register and SRAM pin, with the fill)
-     - 1.734 ns, 0.506 ns
-     - 1.764 ns, 0.589 ns
+     - 47.6 mW, 58.1 mW
+     - 49.8 mW, 60.4 mW
+   * - clock insertion, skew with OCV (every register and SRAM pin, with the
+       fill)
+     - 1.638 ns, 0.634 ns
+     - 1.757 ns, 0.642 ns
    * - sign-off configurations
      - ``gavdos_lin_170c``, ``gavdos_lin_170c-revb``
      - ``gavdos_lin_170m``, ``gavdos_lin_170m-revb``
@@ -631,9 +643,9 @@ and none crosses the tables. Each input and output buffer of these ports
 stands at its pin, within 25 µm, and the wires to the ring node in the
 south-west corner of the logic area (about 1.7 mm), the interpolator and
 waveform stage 1 run buffered inside the block. Their budgets hold with
-margin: the sensor inputs at 2.9 ns keep +0.358 ns, wave_in +0.571 ns at
-3.6 ns, the reference inputs +1.303 ns. The corr outputs keep +1.001 ns at
-3.2 ns in the base and +0.301 ns at 3.9 ns in revision B.
+margin: the sensor inputs at 2.9 ns keep +0.275 ns, wave_in +0.592 ns at
+3.6 ns, the reference inputs +0.738 ns. The corr outputs keep +1.314 ns at
+3.2 ns in the base and +0.614 ns at 3.9 ns in revision B (run 68).
 
 Only functional mode is behaviour-equal to release 3.2. Raising scan_en
 without test_mode while an update or an LMS apply uses the tables, which no
@@ -716,9 +728,14 @@ revision carry the same parasitics. Each Liberty view is timed with the
 block's clock trees propagated and its extraction read back, so an output's
 arc runs from the clk pin through the tree, and an input's setup and hold are
 taken at the clk pin. The views carry each corner's delays without the
-constraints' 5 % derates and clock uncertainty, which the chip applies as it
-does to its own paths. They leave out path exceptions with -through or -to,
-so they can be tighter than the block there.
+constraints' 5 % derates, clock uncertainty and driving cells, which the chip
+applies as it does to its own paths. Against sign-off's timing of the same
+layout, a corr output's clock-to-output arc reads 0.05 to 0.25 ns earlier
+than sign-off's arrival, an input's setup arc 0.11 to 0.27 ns less than
+sign-off asks, and its hold arc within 0.08 ns of sign-off's figure (run 68),
+so the views are looser than the block on setup until the chip's derates are
+applied. They leave out path exceptions with -through or -to, so they can be
+tighter than the block there.
 
 The SDC files ``func.sdc`` and ``shift.sdc`` stand alone. They are generated
 from the revision's final database by ``flow/handoff_sdc.tcl``, which says so

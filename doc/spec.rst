@@ -1819,7 +1819,7 @@ left as released (runs 61 to 66). Releases 2.3, 3.2 and 4.1 change the LMS
 unit's handling of a swap in both RTL sets, time the hand-off views with the
 block's tree and extraction, take the clock figures with OCV, and keep the
 tree stage within the fanout limit, so every product has a new layout (runs
-67 to 69). The tables of targets against results of releases 4.0, 3.1 and
+67 and 68). The tables of targets against results of releases 4.0, 3.1 and
 2.2 follow, as their README gave them. Their clock figures were taken midway
 between early and late arrival, without OCV.
 

@@ -711,6 +711,19 @@ fix stands beside each numbered run.
      - 0.0950
      - 0
      - 1,310,204 (mainline, sign-off)
+   * - 68
+     - make signoff, make signoff-compact and make signoff-single from clean
+       clones of 7a020ec and 2499b27, side by side; mission-mode power and
+       the failed own steps again at c55e35b
+     - sign-off, SIGNOFF PASS for all six levels (compact revision B run
+       again alone after the kernel ended it for memory); clock figures
+       open as listed; hand-off views compared with sign-off
+     - +0.091 (mainline)
+     - 0.000
+     - +0.106
+     - 0.0950
+     - 0
+     - 1,310,204 (mainline, sign-off)
 
 Trial synthesis
 ---------------
