@@ -153,7 +153,7 @@ capacitance and the current density check's small case, each with its bad
 case; the short lockstep run against the mainline RTL with its two bad
 cases; and the directed LMS tests on both RTL sets with their bad case. It
 ends with a line `N passed, N failed`. On a clean clone with an empty
-environment, `.ci/run` passed its 36 steps in 15 minutes 38 seconds at `c55e35b`, beside two sign-off makes (runs/68).
+environment, `.ci/run` passed its 36 steps in 15 minutes 38 seconds at `c55e35b`, beside two sign-off makes, and in 10 minutes 15 seconds at `56d89d7` (runs/68).
 
 `make signoff`, `make signoff-compact` and `make signoff-single` each
 rebuild their product through the filled GDS, apply revision B and fill it,
