@@ -30,14 +30,13 @@ equal the mainline RTL's at every edge for every input sequence in the
 functional mode. Each release keeps the outline and the pins of the release
 before it (2.2, 3.1 and 4.0).
 
-**Every level passes sign-off, and two of the project's own clock checks
-are missed.** The bases and revisions B of all three products end in SIGNOFF
-PASS from clean checkouts in `make signoff`, `make signoff-compact` and `make
-signoff-single` (runs/68). The clock figures, taken with OCV as the targets
-are, miss the 0.6 ns skew on every level (0.632 to 0.642 ns), and the least
-SRAM clock advance of 0.368 ns on the mainline (0.298 ns) and on the
-derivative with one residual table (0.360 ns), while sign-off's timing of
-every SRAM read path is met. These stand in tb/pending and under Open items.
+**The design is not signed off: the clock skew target is missed on every
+level, while sign-off's own runs pass at every level.** The bases and
+revisions B of all three products end in SIGNOFF PASS from clean checkouts in
+`make signoff`, `make signoff-compact` and `make signoff-single` (runs/68);
+the project's clock figures script, which those makes run, misses the skew on
+every level and the least SRAM clock advance on two. The figures and their
+cause stand under Open items and in tb/pending.
 The kit's density deck runs in a configuration of its own for each level
 (`signoff/NAME_density.toml`, drc only): every density rule is met but the
 global TopMetal2 density (TM2.c, at least 25 %), which reads 0.00 % because
@@ -85,7 +84,7 @@ taken with the fill.
 
 | release | what | commit | signed off by |
 |---|---|---|---|
-| 4.1, 3.2, 2.3 | the LMS unit's handling of a swap mended in both RTL sets, hand-off views timed with the block's trees and extraction, clock figures with OCV, new layouts of every product with the outlines and pins of 4.0, 3.1 and 2.2; base and revision B | this README's commit (layouts of `7f1e0f7`) | runs/67 and 68 |
+| 4.1, 3.2, 2.3 | the LMS unit's handling of a swap mended in both RTL sets, hand-off views timed with the block's trees and extraction, clock figures with OCV, new layouts of every product with the outlines and pins of 4.0, 3.1 and 2.2; base and revision B | this README's commit (layouts of `7f1e0f7`) | not signed off (runs/67 and 68): sign-off's whole runs SIGNOFF PASS, the clock skew target missed on every level |
 | 4.0 | derivative with one residual table: the four residual tables in one 256x64 SRAM, in a die of 1,984,983 µm²; base and revision B | `36939f9` (layouts of `c0cde12`) | runs/61 to 66 |
 | 3.1 | compact derivative with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | `969070a` to `36939f9`, layouts of `23be5f7` | runs/58 and 59 (whole and release runs SIGNOFF PASS; density configurations open on TM2.c alone); fill and first runs 55 to 57 |
 | 2.2 | mainline with metal fill, the kit's density rules, current density and mission-mode power; base and revision B | `969070a` to `36939f9`, layouts of `23be5f7` | runs/58 and 59 (whole and release runs SIGNOFF PASS; density configurations open on TM2.c alone); fill and first runs 55 to 57 |
